@@ -77,7 +77,8 @@ on the rising edge that ends cycle t) is answered in cycle t+5 with
 ``hN_rsp_valid`` high for exactly one cycle. A head answers one request in
 every cycle, so a request in every cycle gives a response in every cycle. The
 latency is exactly five head cycles for every request, whatever its outcome.
-``hN_rsp_data`` is zero in every cycle in which ``hN_rsp_valid`` is low.
+``hN_rsp_data`` is zero in every cycle in which ``hN_rsp_valid`` is low,
+except while ``rst_hN_n`` is low, when it is undefined.
 
 Request fields:
 
@@ -198,7 +199,10 @@ Head revocation and acknowledgment ports
 Both channels are valid/ready channels in the ordinary sense: a transfer
 takes place on a rising edge where valid and ready are both high, valid does
 not depend on ready, and the data are held while valid is high and ready is
-low. Both run at one transfer per head cycle.
+low. The revocation channel runs at one transfer per head cycle. The
+acknowledgment channel takes four acknowledgments back to back and may then
+hold ready low for a few cycles while its entries cross to the core, which is
+ample for one acknowledgment per revoke notice.
 
 A lease notice on the revocation channel:
 
@@ -224,13 +228,20 @@ counter, which starts at 0 after a reset of either side of the head's queue
 and counts every notice that the core offers to that head, dropped ones too.
 A host acknowledges each revoke notice once it has no access to the extent in
 flight, and must do so before 2^23 further notices have been offered to its
-head, or not at all. Grant notices need no acknowledgment, and an
+head, or not at all. The tag counter restarts only after a core reset. A
+head reset clears the head's queue, so a slot that was waiting on that head
+ignores its acknowledgments from then on and waits for the expiry plus the
+guard band. A host drops the notices it holds, and owes no acknowledgment for
+them, once its head answers ``NOT_READY``. Grant notices need no acknowledgment, and an
 acknowledgment of a grant notice is ignored.
 
 The queue between the core and a head holds 64 notices. A notice is never
 held back: when the queue is full, or the head is in reset, the notice is
 dropped and counted in ``NOTICES_DROPPED_N``, and the remap or revocation
 that offered it waits for the lease's expiry plus the guard band instead.
+The fabric manager must set ``GUARD`` to at least the longest time a host
+keeps a translated access in flight, because the expiry fallback relies on
+it.
 Notices leave in the order they were offered. An acknowledgment whose tag no
 waiting slot expects, or that arrives after the slot stopped waiting, is
 ignored and counted in ``ACKS_UNMATCHED_N``.
@@ -381,7 +392,7 @@ Command status codes:
      - A field or value is out of range: unknown or read-only register, extent shift outside 16 to 28, burst length not a power of two from 1 to 128, expiry out of range, ``REMAP`` with equal source and destination
    * - 0x04
      - ``LOCKED``
-     - A configuration write that needs no valid lease and no busy slot came while a lease was valid or a slot was busy
+     - A configuration write came while its register was locked: ``BURST_BEATS`` while a slot is busy, the other writable registers while a lease is valid or a slot is busy
    * - 0x05
      - ``BUSY``
      - The command names a device extent that a busy slot holds
@@ -476,7 +487,8 @@ at any other time is refused with ``LOCKED``. Bits above a register's width
 read as zero and are ignored on writes. ``EXTENT_SHIFT`` S gives extents of
 2^S bytes (64 KB to 256 MB), and 2^(S-5) beats. The window of head N covers
 128 extents from ``WINDOW_BASE_N`` with its bits S+6:0 ignored. ``TIME``
-counts ticks of 4,096 core cycles. ``GUARD`` is in ticks. ``BURST_BEATS`` is
+counts ticks of 4,096 core cycles. A written value reaches the heads' lookups
+within 16 head cycles of the response. ``GUARD`` is in ticks. ``BURST_BEATS`` is
 the AXI4 burst length in 32-byte beats. The counters saturate at 2^32-1.
 
 Tables
@@ -626,7 +638,7 @@ OKAY, aborts the copy. An aborted copy issues no new bursts, takes every beat
 and response still owed by the interconnect, and then reports the abort.
 
 Throughput: the engine moves one beat a cycle in each direction. On a 1 MB
-copy against a memory that never holds ready low, with 64 or more cycles of
+copy against a memory that never holds ready low, with 64 to 200 cycles of
 read latency, it writes at least 990 beats per 1,000 core cycles between its
 first read request and its last write response.
 
@@ -675,7 +687,7 @@ Resets
    * - ``rst_hN_n`` alone
      - Head N's lookup pipeline, fences, revocation queue (both sides) and acknowledgment FIFO (both sides) are cleared. Lookups in flight get no response. ``hN_rsp_valid``, ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Queued notices are lost, not counted, and no notice is ever replayed. The lease tables keep their content, and the core goes on writing the head copy without fences. After release the head answers every request, ``NOT_READY`` until the core has confirmed that no unfenced write is in progress (at most 16 head cycles), then normally. The core, other heads and busy slots carry on; a slot waiting on head N goes on waiting for the acknowledgment or the expiry.
    * - ``rst_core_n`` alone
-     - Every core register, slot, counter and configuration register is reset, the time base goes to 0, and both sides of all four queues and acknowledgment FIFOs are cleared. ``cmd_in_ready``, ``cmd_out_valid``, every AXI4 valid and ready output fall at once with the reset. Responses not yet sent are lost. Every head answers ``NOT_READY`` from the reset until the core has cleared all lease copies and the owner table (about 300 core cycles after release) and confirmed the head. The first packet after release, or the rest of a packet cut by the reset, is discarded up to its ``last`` and answered ``RESET_DISCARD``. The AXI4 interconnect must be reset by the same pin.
+     - Every core register, slot, counter and configuration register is reset, the time base goes to 0, and both sides of all four queues and acknowledgment FIFOs are cleared. ``cmd_in_ready``, ``cmd_out_valid``, every AXI4 valid and ready output, and every ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Responses not yet sent are lost. Every head answers ``NOT_READY`` from the reset until the core has cleared all lease copies and the owner table (about 300 core cycles after release) and confirmed the head. The first packet after release, or the rest of a packet cut by the reset, is discarded up to its ``last`` and answered ``RESET_DISCARD``. The AXI4 interconnect must be reset by the same pin.
    * - All resets together
      - As the core reset, with every head also as in its own reset.
 

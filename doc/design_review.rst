@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. The interface and the port rules got a
+second review of the same kind. Each row is a case that failed on the plan as
+written, with what was done and the test or run that covers it. Bench runs are
+named by their plusargs, Murphi models by name, and flow runs by their record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - Single-port copy buffers, filled and drained a whole buffer at a time, move 512 beats in 616 cycles at 100 cycles of read latency, 0.83 beats a cycle against 1.0.
+     - serious
+     - Beats alternate between the buffers (even beats in one, odd in the other), so one is written while the other is read. The pair is a 512-beat ring, and reads go out whenever their beats have room.
+     - ``+test=workload`` (``copy_beats_per_kcycle`` at least 990 on a 1 MB copy at 64 cycles of read latency)
+   * - DR-2
+     - A remap of an extent held read-only by head 0 and read-write by head 2 must restore each holder's permission and expiry, but the core held neither.
+     - serious
+     - Each head has a core lease copy that the core reads. New leases keep the holder's permission, and an abort writes the saved leases back.
+     - ``+test=remap`` (mixed permissions), ``+test=ecc`` (abort by a double-bit error), leases checked by lookups afterwards
+   * - DR-3
+     - Host extent 3 of head 0 holds extent 5, expires silently, and is granted extent 7. The stale owner byte of extent 5 makes a later remap of 5 revoke and repoint the live lease on 7.
+     - serious
+     - A grant onto a host extent with a live lease elsewhere is refused, and an expired one is released from its owner entry first. Slots check each owner byte against the core copy and drop stale ones.
+     - ``+test=grant`` (this sequence, with lookups on host extent 3 before and after the remap of 5), ``messages``
+   * - DR-4
+     - A time base of core cycles wraps its half range in 46 hours, so an expired lease left valid reads as live again, and an expiry wait can run 46 hours long.
+     - serious
+     - The time base counts ticks of 4,096 core cycles (half range 21 years), and a grant must end within 2^46 ticks.
+     - ``+test=lookup`` (time base set near the wrap by command, leases ending after it)
+   * - DR-5
+     - A host that holds its revocation ready low fills its queue after 64 notices. A slot that must push then waits forever and never reaches its expiry fallback, and all slots can stop this way.
+     - serious
+     - A push never waits. The expiry wait starts when the lease is invalidated, and a full queue drops the notice and counts it.
+     - ``+test=silent_host``
+   * - DR-6
+     - A head reset alone sets its read pointer to 0 while the queue is empty at 37, so 37 old notices replay and an old tag can match a live slot. A core reset alone replays the other way, and the acknowledgment FIFO has the same fault.
+     - serious
+     - A reset of either side clears both sides of every two-clock queue and FIFO, and pushes and pops wait until both sides are out of reset.
+     - ``+test=reset_head``, ``+test=reset_core``, ``+test=reset_min``
+   * - DR-7
+     - A core reset drops the time base to 0 in one edge. The Gray code can be sampled as any value, and heads keep serving with time 0, so long-expired leases pass the check during the reset and the table clear.
+     - serious
+     - Each head takes ``rst_core_n`` through its own synchronizer and answers ``NOT_READY``, ignoring its time copy, until the core confirms it after the clear.
+     - ``+test=reset_core`` (lookups on all heads with live and expired leases present)
+   * - DR-8
+     - A core reset with two read bursts and one write burst open leaves the interconnect owing R beats and a B response, and the next copy takes them as its own.
+     - serious
+     - ``rst_core_n`` also resets the AXI4 interconnect behind the port, as AXI4 requires.
+     - ``+test=reset_core`` (memory model reset by the same pin, the next remap checked word by word)
+   * - DR-9
+     - A core reset after a packet's header leaves the mailbox sending the rest, and the decoder runs a payload beat as a header. A beat can also be lost when the reset falls just before an accepting edge.
+     - serious
+     - ``cmd_in_ready`` falls with the asynchronous reset. After a core reset the decoder discards beats up to the first ``last`` and answers that packet ``RESET_DISCARD``.
+     - ``+test=reset_core`` (reset within and between packets, one response per packet), ``+test=packets``
+   * - DR-10
+     - The AXI4 write side had no budget, and counted from the clock source a 350 ps insertion leaves no time for the output register.
+     - serious
+     - Partly rejected: port delays count from the mean clock arrival at the domain's registers, so insertion is not in the budget. The write side is derived (376 ps at SS for clock-to-output and wire under 5% derate), and port registers sit against their pins, ungated, with ``clk_core`` entering at the south.
+     - Placement timing at SS (runs/ record), skew script
+   * - DR-11
+     - A 256-beat burst covers 8 KB and crosses a 4 KB boundary.
+     - minor
+     - Bursts are at most 128 beats (narrowed further by R2-5).
+     - ``+test=remap`` at each allowed ``BURST_BEATS``, with the memory model flagging any burst that crosses 4 KB in every run
+   * - DR-12
+     - Once a remap frees the only lease, a 256 MB extent size can be written while a 64 KB extent is being copied.
+     - minor
+     - Extent size, guard band and windows change only with no valid lease and no busy slot.
+     - ``+test=config`` (each such write tried during a remap, refused ``LOCKED``)
+   * - DR-13
+     - The size table came to 40,000 cells at 8 slots, 20% short of 50,000, and the outline was derived from that smaller netlist.
+     - minor
+     - The plan gives the fixed part and the cost per slot. ``REMAP_SLOTS`` is set within 4 to 16 at the first synthesis, and the outline is derived from that netlist.
+     - First synthesis (runs/ record with cells by unit and the outline computed from them)
+   * - LF-1
+     - With a core lease copy, lookups read only the head copy, and a core write of an entry can meet a lookup read of it in the two-clock macro, which returns corrupted data.
+     - serious
+     - Lease fences. The core writes entry x only after the head has set a fence on x and acknowledged it. A fenced index is not read and answers ``RETRY``, and the fence clears only after the write.
+     - ``lookup_pipeline``, ``messages``, ``+test=lookup`` (lookups on entries being granted and remapped)
+   * - R2-1
+     - A second grant of one device extent to the same head on another host extent is accepted. The owner byte records only one host extent, so the other lease stays live through every later remap.
+     - serious
+     - ``GRANT`` is refused ``CONFLICT`` while another host extent of that head has a valid lease on the device extent (Remap engine interface, section Grant, rule 4).
+     - ``+test=grant``
+   * - R2-2
+     - With slot numbers as tags, a late acknowledgment of a revocation that had already timed out releases a later revocation in the same slot.
+     - serious
+     - Tags are per-head 24-bit sequence numbers. Hosts answer within 2^23 notices or never, and an acknowledgment that matches no waiting slot is ignored and counted.
+     - ``+test=silent_host`` (late and unmatched acknowledgments), ``messages``
+   * - R2-3
+     - A remap can copy onto a destination extent that another host is using.
+     - serious
+     - ``REMAP`` reads the destination's owner entry first and answers ``DEST_HELD`` if any holder's lease is valid on it.
+     - ``+test=remap``
+   * - R2-4
+     - The time base can be written while a slot waits for an expiry, which ends the wait early or stretches it by years.
+     - serious
+     - ``TIME`` writes need no valid lease and no busy slot, and are refused ``LOCKED`` otherwise.
+     - ``+test=config``
+   * - R2-5
+     - Burst lengths that do not divide 128 (for example 96) cross 4 KB boundaries within a few bursts.
+     - minor
+     - ``BURST_BEATS`` accepts only powers of two from 1 to 128 and answers ``BAD_ARG`` otherwise.
+     - ``+test=config``, ``+test=remap``
+   * - R2-6
+     - The rule that every output leaves a register and ready never reaches an enable cannot work for valid/ready outputs. A sender must know in the same cycle whether its beat was taken, so the channel either loses a beat or runs at half rate.
+     - serious
+     - The ready input of each output channel drives the load enable of that channel's output registers directly. Input channels keep port registers with two-entry skid buffers and a registered ready.
+     - Placement timing at SS (runs/ record) of the AXI4 outputs
+   * - RE-1
+     - With the change of R2-6, ``m_axi_wready`` arrives 765 ps into a 1,176 ps cycle and must reach about 290 register enables spread along the south edge, within the 376 ps left at SS.
+     - serious
+     - The ready fan-out is part of the output budget (330 ps after the 30 ps clock offset and 5% derate, planned at about 260 ps). The output registers sit against their pins, and SLVT is allowed on the ready trees. The command and head channels have 611 and 712 ps for their smaller trees.
+     - Placement timing at SS (runs/ record), skew script, and ``+test=axi_error``, ``+test=packets`` and ``+test=silent_host`` with random ready patterns

@@ -1,0 +1,781 @@
+Remap engine specification
+==========================
+
+The remap engine ``rme`` lets four hosts share one DRAM pool of a pooled CXL
+memory expander. Every host address passes through the host's head, which
+translates it through a lease table written by the core. A lease names a
+device extent, read and write permission, and an expiry time, and a lookup is
+served only while the head's copy of the time base is short of that expiry
+less a guard band. The core moves device extents on request of the fabric
+manager. It revokes the leases on the extent, waits for each holder's
+acknowledgment or for the lease to run out, copies the extent through a
+SEC-DED checked AXI4 port, updates the owner table and grants the leases
+again on the new extent.
+
+Everything seen at the ports (formats, registers, status codes, the outcome
+of colliding requests, and what each reset does) is defined in the Remap
+engine interface. This document explains how the block does it, and derives
+the sizes, budgets and margins that the implementation is held to.
+
+The block is one flat level, ``rme``, of about 50,000 cells and 20 macros in
+ASAP7.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Contents
+     - Planned cells
+   * - Head decoder, one per head
+     - ``u_head0`` .. ``u_head3``
+     - ``clk_hN``, core side on ``clk_core``
+     - Lookup pipeline, head lease copy, fences, notice queue, acknowledgment FIFO, time receiver
+     - 16,000 for four
+   * - Lease store
+     - ``u_leases``
+     - ``clk_core``
+     - Four core lease copies, write arbiter for both copies, tag counters, head confirmation
+     - in the sequencer figure
+   * - Remap sequencer
+     - ``u_seq``
+     - ``clk_core``
+     - ``REMAP_SLOTS`` slots with their fence channels and expiry waits
+     - 1,400 a slot
+   * - Copy engine
+     - ``u_copy``
+     - ``clk_core``
+     - AXI4 master, SEC-DED check and encode, four copy-buffer macros
+     - 8,500
+   * - Command decoder, configuration, time base, owner table
+     - ``u_cmd``, ``u_config``, ``u_time``, ``u_owner``
+     - ``clk_core``
+     - Packet decoder, registers, 48-bit time base, four owner macros
+     - 5,000
+
+The fixed part is about 29,500 cells and each slot adds about 1,400.
+``REMAP_SLOTS`` is set once, at the first synthesis, to the value within 4 to
+16 that brings the block nearest 50,000 cells::
+
+   REMAP_SLOTS = round((50,000 - fixed cells) / cells per slot)
+               = round((50,000 - 29,500) / 1,400) = 15 on the plan's figures
+
+The measured counts replace the plan's figures, and the outline below is
+derived from the netlist at that count.
+
+Normal operation
+----------------
+
+A host sends one lookup per head cycle. The head cuts the host extent index
+out of the address, reads that entry of its own copy of the lease table, and
+answers five cycles later with the device address or a refusal. Lookups never
+stall, so the four heads serve 3.2 G lookups per second together.
+
+The fabric manager works through command packets. A ``GRANT`` writes one
+lease entry. The decoder reads the core copy of the entry and the owner entry
+of the device extent, checks the rules of the Remap engine interface, section
+Grant, and then fences the entry and writes it into the head copy and the
+core copy in the same core cycle. It sets the head's byte of the owner entry
+and pushes a grant notice to the head.
+
+A ``REMAP`` of device extent 5 to extent 9 takes a free slot. For example,
+with extent 5 leased read-only to host extent 3 of head 0 and read-write to
+host extent 40 of head 2, the slot goes through these steps:
+
+1. It reads owner entry 9 and finds no holder whose lease is valid on 9.
+2. It reads owner entry 5, which names head 0 extent 3 and head 2 extent 40,
+   and checks each against the core copy of that head.
+3. For each holder it saves the lease, invalidates it in both copies under a
+   fence, pushes a revoke notice, and starts that head's expiry wait.
+4. Each wait ends with the host's acknowledgment of that notice, or when the
+   time base passes the lease's expiry plus the guard band.
+5. The slot queues for the copy engine, which copies the extent beat by beat.
+6. Owner entry 9 takes both bytes, owner entry 5 is cleared, both leases are
+   written valid on extent 9 with their own permissions and the new expiry,
+   and a grant notice goes to each head. The response packet then leaves.
+
+A double-bit error or an AXI4 error response ends the copy early. The slot
+then writes the saved leases back unchanged and answers with ``ECC_ABORT`` or
+``AXI_ABORT``.
+
+Lookup pipeline
+---------------
+
+The lease check cannot be moved out of the lookup, so the table read, the
+expiry compare and the state check all sit in a fixed pipeline of five head
+registers. A request sampled on the edge that ends head cycle t is answered
+in cycle t+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+     - Estimated path at SS
+   * - t
+     - Port
+     - Request into its port registers
+     - Input budget, below
+   * - t+1
+     - Index
+     - Index x = ``address[S+6:S]`` by a 13-way mux on S, window compare, compare of x with every active fence, read enable and address to the head copy
+     - 100 clock-to-output + 80 mux + 100 fence compare + 60 wire + 50 macro setup = 390 ps
+   * - t+2
+     - Read
+     - Head copy access into the entry register
+     - 218 access + 40 wire + 40 setup = 300 ps
+   * - t+3
+     - Check
+     - Valid, permission, fence and window flags, ``expiry - (T + GUARD)`` as one 48-bit subtract, device address ``(device_extent << S) | address[S-1:0]``
+     - 100 + 300 subtract + 80 priority + 40 setup = 520 ps
+   * - t+4
+     - Respond
+     - Status by priority, address zeroed unless ``OK``, ``NOT_READY`` forced, into the response register
+     - about 250 ps
+   * - t+5
+     - Port
+     - Response leaves its register
+     - Output budget, below
+
+A stage has 1,250 - 38 = 1,212 ps at SS, so the longest stage uses under half
+of it. The macro figures come from the kit's typical-only abstract model and
+are estimates until the first placed timing. The lease is live when the
+difference ``d = expiry - (T + GUARD)`` is nonzero and its bit 47 is clear.
+``T + GUARD`` is formed in the time receiver, off the lookup path.
+
+The read enable of the head copy is low when x matches an active fence or the
+head is not serving, so a fenced entry is never read (see Lease fences). A
+head serves when its synchronized ``head_confirm`` is high and its own copy of
+``rst_core_n`` is released. That copy is asserted asynchronously and forces
+``NOT_READY`` at the response register too, so every response registered
+after a core reset asserts is ``NOT_READY``, whatever stage its request had
+reached.
+
+Lease fences
+------------
+
+A write to the head copy must never meet a lookup read of the same entry,
+because the two-clock macro returns corrupted data for a read within a cycle
+of a write to the same address. Each head therefore has ``REMAP_SLOTS + 1``
+fence channels from the core. Channel k belongs to slot k, and the last one to
+the command decoder. To write entry x of head N, the core goes through a
+four-phase handshake:
+
+1. The core holds x on a free channel and raises its request.
+2. The head synchronizes the request (three stages), captures x, and sets the
+   fence. From the next lookup on, index x is not read and answers ``RETRY``.
+3. One head cycle later the head raises the acknowledgment, which is
+   synchronized into the core.
+4. The core writes entry x into both copies in one cycle, then drops the
+   request.
+5. The head clears the fence and drops the acknowledgment. The channel is free
+   again once the core sees the acknowledgment low.
+
+The last lookup that can read x unfenced does so on the edge where the fence
+is set. The core writes at least one head cycle plus two core cycles later
+(about 3.6 ns), and the first lookup after the fence clears reads at least
+one core cycle plus two head cycles after the write. Both gaps exceed the one
+faster-clock cycle that the macro needs. A fenced write takes about ten
+cycles until the write and about twenty until the channel is free.
+
+A channel is idle only when its request is low and its synchronized
+acknowledgment is low. This holds after a core reset as well, so the core
+never starts a handshake against an acknowledgment left over from before the
+reset.
+
+While the core sees head N in reset (``head_up`` low), it writes that head's
+copy without fences and treats its channels as idle, because a head in reset
+does not read its table. When ``head_up`` rises, the core finishes any write
+already issued, uses fences from then on, and raises ``head_confirm``. The
+head serves only after the confirmation has crossed its synchronizer, which
+takes at most 16 head cycles from the release of its reset.
+
+Notices and acknowledgments
+---------------------------
+
+The core pushes lease notices into the head's 64-entry queue (the
+``fakeregfile_64x64`` macro, written on ``clk_core`` and read on ``clk_hN``).
+Pointers cross as Gray codes through three-stage synchronizers. A push never
+waits. A full queue, or a head in reset, drops the notice and counts it, and
+the slot that pushed it waits for the expiry alone.
+
+Each head has its own 24-bit tag counter, kept on the core side, which counts
+every notice offered to that head. A slot keeps the tag of each revoke notice
+it pushed and compares every incoming acknowledgment of that head against it.
+Hosts answer within 2^23 notices or never, so a late acknowledgment can never
+match a newer notice of the same number, which only comes 2^24 notices later.
+An acknowledgment that no waiting slot expects is dropped and counted in
+``ACKS_UNMATCHED_N``. Acknowledgments return through a four-entry flop FIFO,
+which the core side empties in every cycle.
+
+A reset of either side clears both sides of the queue and of the FIFO, and
+pushes and pops wait until both sides are out of reset. Otherwise a head reset
+would replay old notices, and an old tag could match a live slot.
+
+Time base
+---------
+
+The time base counts ticks of 4,096 core cycles, so a tick is
+4,096 x 1.176 ns = 4.82 us. It is 48 bits wide and compared modulo 2^48.
+Half the range, 2^47 ticks, is 2^47 x 4.82 us = 6.8 x 10^8 s, or 21 years,
+so a lease left valid after its expiry cannot read as live again within the
+life of the part.
+
+A grant must end within 2^46 ticks (10.7 years). The slot's expiry wait ends
+when ``(T - (expiry + GUARD)) mod 2^48`` is below 2^47, and with the expiry at
+most 2^46 ahead and ``GUARD`` below 2^32, ``expiry + GUARD`` stays less than
+2^47 ahead, so a wait can never end early by wrapping.
+
+The count crosses to each head as a Gray code through a three-stage
+synchronizer, is converted back, and has ``GUARD`` added. The head's copy lags
+the core by at most 8 head cycles plus one tick. A lookup is served while
+``T_head + GUARD`` is short of the expiry, and the expiry wait ends at
+``T >= expiry + GUARD``. An access translated just before its lease was
+fenced therefore has at least (2 x ``GUARD`` - 1) ticks less 8 head cycles to
+reach the pool before the fallback lets a copy start. The fabric manager sets
+``GUARD`` from the hosts' worst flight time. At 0 the fallback leaves no margin.
+
+A ``TIME`` write changes many bits of the Gray code at once, so a head may
+sample a wrong value for a few cycles. It is accepted only when no lease is
+valid and no slot is busy, because then no lookup can be served and no wait
+can be moved by the jump. A jump during a wait would end the wait early or
+stretch it by years.
+
+Copy engine and throughput
+--------------------------
+
+One copy runs at a time, in the order in which slots finished waiting. The
+copy engine moves one 32-byte beat per core cycle, 32 B x 850 MHz =
+27.2 GB/s, in each direction at once. The two copy buffers alternate beat by
+beat. Beat k goes to buffer k[0] at address k[8:1], so in a steady stream one
+buffer takes a read beat while the other gives a write beat. Together they
+hold a ring of 512 beats. Each buffer is 256 bits wide as a ``lo`` and a
+``hi`` macro (bits 127:0 and 255:128).
+
+A read burst is issued once all of its beats have room in the ring, and a
+ring slot is freed when its beat is accepted on the W channel. At one beat a
+cycle the ring holds the read latency L, the engine's own pipeline P (about 8
+cycles from the R port registers through the check, the buffer, the encoder
+and the W register) and the burst being reserved. Full rate therefore holds
+while::
+
+   L + P + BURST_BEATS <= 512
+   L <= 512 - 8 - 128 = 376 cycles at 128-beat bursts
+   L <= 512 - 8 - 16  = 488 cycles at the reset value of 16
+
+The bench figure ``copy_beats_per_kcycle`` counts a 1 MB copy (32,768 beats)
+from the first read request to the last write response. With a write response
+latency B it is 1,000 x 32,768 / (32,768 + L + P + B), which at L = B = 64
+gives 1,000 x 32,768 / 32,904 = 996 against the goal of 990. Fill and drain
+alone push it under 990 once L + B exceeds about 320 cycles.
+
+Bursts are ``BURST_BEATS`` long, which must be a power of two from 1 to 128.
+A copy starts on an extent boundary (at least 64 KB), and a power-of-two burst
+of at most 4 KB stays aligned to its own size, so no burst crosses a 4 KB
+boundary. A length such as 96 would cross one within a few bursts, so the
+decoder refuses it with ``BAD_ARG``.
+
+Each 64-bit word is checked against its check byte in ``m_axi_ruser``. Single
+errors are corrected and counted, and double errors abort. ``m_axi_wuser`` is
+encoded afresh from the corrected data. The check and correction logic for
+bits 127:0 sits between the two ``lo`` macros and that for bits 255:128 between
+the two ``hi`` macros, right above their AXI4 pins.
+
+Commands, grants and remaps
+---------------------------
+
+The decoder runs one command at a time and makes its checks in the order of
+the status table in the Remap engine interface, section Command port. A few
+rules need more than one table read.
+
+* ``GRANT`` of head h, host extent x onto device extent e reads ``L(x)``, then
+  owner entry e. If byte h of the owner entry names another host extent y, the
+  decoder also reads ``L(y)`` and refuses with ``CONFLICT`` while it is valid
+  on e. One owner byte records one host extent, so a second lease of one
+  device extent to one head would escape every later remap.
+* ``REMAP`` of a to b reads owner entry b before anything else and answers
+  ``DEST_HELD`` if any byte names a lease that is valid on b. A remap would
+  otherwise overwrite an extent that a host is using.
+* A slot checks every owner byte against the core copy before it revokes. A
+  byte whose lease has moved or been invalidated is stale and is dropped.
+* Configuration that the heads use directly (``EXTENT_SHIFT``, ``GUARD``,
+  ``WINDOW_BASE_N``) and ``TIME`` change only while no lease is valid and no
+  slot is busy. ``BURST_BEATS`` changes only while no slot is busy.
+
+The configuration registers reach the heads without synchronizers. Every head
+path from them is constrained to one head period, so a change is seen within
+one head cycle of the write. A lookup made during the change may see either
+value, and since no lease is valid it is refused either way.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Drives
+   * - ``clk_core``
+     - 1.176 ns (850 MHz)
+     - 35 ps
+     - 8 ps
+     - Sequencer, copy engine, AXI4 and command ports, owner table, time base, core side of every two-clock memory
+   * - ``clk_h0`` .. ``clk_h3``
+     - 1.25 ns (800 MHz)
+     - 38 ps
+     - 8 ps
+     - Head decoder N, read side of its head lease copy and queue
+   * - ``clk_scan``
+     - 10 ns (100 MHz)
+     - 38 ps
+     - 8 ps
+     - Every domain in scan shift
+
+The five functional clocks are asynchronous to each other. Each domain's clock
+passes through one clock multiplexer (``rme_clock_mux``), which selects
+``clk_scan`` when ``test_mode`` is high, and clock gates (``rme_clock_gate``)
+sit below it with their test enable on ``scan_en``. Port registers are never
+gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks timed
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_h0`` to ``clk_h3``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` on every domain
+
+Crossings use only the project's synchronizers. Each gets a written
+exception rather than a blanket false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Exception
+     - Reason
+   * - Level synchronizers (fence request and acknowledgment, ``head_up``, ``head_confirm``, reset synchronizers)
+     - Maximum delay of one destination period into the first stage
+     - Bounds the latency that the handshake arguments above count on
+   * - Gray pointers and the Gray time code
+     - Maximum delay of one source period, data path only
+     - The bits of one code must arrive within one source cycle of each other
+   * - Fence index, queue macro data, acknowledgment FIFO entries
+     - Maximum delay of one destination period
+     - Held stable from before the qualifying level rises until after it is used
+   * - Configuration registers to the heads
+     - Maximum delay of one head period
+     - Written only while no lease is valid (Commands, grants and remaps)
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a reset synchronizer in that domain. All other registers use
+the synchronized reset synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. Valid and ready outputs are ANDed with the synchronized
+reset after their register, so they fall as soon as the reset pin falls and no
+port accepts a transfer while its logic is in reset. In ``test_mode`` the
+synchronizers are bypassed and the reset pins control the domains directly.
+
+The reset behaviour seen at the ports, and the minimum length of 20 ns, are
+given in the Remap engine interface, section Resets. The minimum must cover the
+longest thing that a reset has to clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - What must be cleared
+     - Time
+   * - Registers of the reset domain: one edge after the asynchronous assertion
+     - 1.25 ns
+   * - The other side of a two-clock queue or FIFO, through its reset synchronizer
+     - 1.25 ns
+   * - A fence handshake cut by a core reset: the request falls (1 core cycle), crosses into the head (up to 4 head cycles), and the fence and acknowledgment fall (1 head cycle)
+     - 1.18 + 5.0 + 1.25 = 7.4 ns
+   * - The five-stage lookup pipeline, cleared on one edge
+     - 1.25 ns
+
+The longest is 7.4 ns, and 20 ns (16 head cycles) leaves more than twice that.
+The idle rule for fence channels (Lease fences) keeps a channel safe even if a
+reset were shorter.
+
+After a core reset the core clears every lease copy and the owner table. The
+four owner macros are written in parallel, so the clear takes 256 core
+cycles, and the eight lease copies finish in 128 alongside it. These writes
+need no fences, because a head reads its table only once the core has
+confirmed it, and the core confirms the heads only after the clear. ``cmd_in_ready``
+stays low until the clear is done, and each head is confirmed only after it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+     - Write clock
+     - Read clock
+   * - Head lease copy
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,124
+     - ``clk_core``
+     - ``clk_hN``
+   * - Core lease copy
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,124
+     - ``clk_core``
+     - ``clk_core``
+   * - Notice queue
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 4
+     - 936
+     - ``clk_core``
+     - ``clk_hN``
+   * - Owner table, 1,024 x 32 bits
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 4
+     - 1,404
+     - ``clk_core``
+     - ``clk_core``
+   * - Copy buffers, two of 256 x 256 bits
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,618
+     - ``clk_core``
+     - ``clk_core``
+   * - Total
+     -
+     -
+     - 20
+     - 10,206
+     -
+     -
+
+Every macro is behind its wrapper, and the project's behavioural models
+return corrupted data when a two-clock read and write meet on one address.
+No content is assumed at power-up. The kit's abstract timing for these macros
+is typical-only (218 ps access, 50 ps setup and hold, the same at every
+corner), so
+every figure that rests on it is an estimate.
+
+Ports and timing budgets
+------------------------
+
+Port delays count from the mean clock arrival at the domain's registers,
+because the chip delivers each neighbour's clock with the same latency, so
+insertion delay does not enter the budgets. What the block has left is the
+period less the external delay less the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Period
+     - External delay
+     - Uncertainty
+     - Left at SS
+   * - Head N
+     - ``hN_*``
+     - 1,250 ps
+     - 500 ps
+     - 38 ps
+     - 712 ps
+   * - Command
+     - ``cmd_*``
+     - 1,176 ps
+     - 530 ps
+     - 35 ps
+     - 611 ps
+   * - AXI4 memory
+     - ``m_axi_*``
+     - 1,176 ps
+     - 765 ps
+     - 35 ps
+     - 376 ps
+
+The lookup request and response have no ready and simply pass through their
+port registers. Input channels (``m_axi_r*``, ``m_axi_b*``, ``cmd_in_*``,
+``hN_ack_*``) register their data at the port into a two-entry skid buffer.
+The port registers load in every cycle in which the channel's own ready
+register is high, whether valid is high or not, so no input pin fans out to
+register enables. The ready output leaves a register. The second entry takes
+the beat that arrives in the cycle after ready falls.
+
+Output channels leave a register, but their ready input drives the load
+enable of that channel's output registers directly. A sender must know in the
+same cycle whether its beat was taken. With ready first registered, the
+channel would either lose the beat taken in that cycle or run at half rate.
+Each ready input also goes into one port register, and every other decision
+uses that registered copy a cycle later. A staging register behind the output
+registers holds the next beat meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ready input
+     - Output registers it enables
+   * - ``m_axi_wready``
+     - 290 (``wdata`` 256, ``wuser`` 32, ``wlast``, ``wvalid``)
+   * - ``m_axi_awready``, ``m_axi_arready``
+     - 47 each (address 38, ``len`` 8, ``valid``)
+   * - ``cmd_out_ready``
+     - 66 (data 64, ``last``, ``valid``)
+   * - ``hN_rvk_ready``
+     - 33 (data 32, ``valid``)
+
+The W channel is the hard case. Its output registers sit against their pins
+and spread along the south edge, and ``m_axi_wready`` must reach all 290
+enables within the AXI4 budget. With port registers kept within 30 ps of the
+domain's mean clock arrival and a 5% late derate, the AXI4 paths have
+(376 - 30) / 1.05 = 330 ps of underated cell and wire delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - AXI4 path
+     - Planned use of the 330 ps
+     - Left for wiring
+   * - Read data into its first register
+     - setup 40 ps
+     - 290 ps of wire from the pin
+   * - Write data from its last register
+     - clock-to-output 100 ps (``SDFHx1`` at SS, 4 fF)
+     - 230 ps of wire to the pin
+   * - ``m_axi_wready`` to 290 enables
+     - 40 ps pin wire, two buffer levels of about 17 loads (80 ps), 60 ps spread along the register row, 40 ps enable mux, 40 ps setup
+     - 70 ps of margin
+
+These are planning figures. Placed timing of the AXI4 ports at SS decides,
+and SLVT cells are allowed on the ready trees. The command and head ports
+have 611 and 712 ps for smaller trees and are not at risk.
+
+Floorplan
+---------
+
+Utilization counts standard cells plus macros over the core area. The core
+area and outline follow from it::
+
+   A_core = (A_cells + A_macros) / 0.53
+   width  = sqrt(1.4 x A_core),  height = width / 1.4
+
+A_macros is 10,206 um2 (Memories). A_cells is the synthesized standard-cell
+area at the chosen ``REMAP_SLOTS`` and is measured at the first synthesis.
+Until then the plan's estimate of 7,000 um2 stands (about 50,000 cells, a
+quarter of them scan flops of 0.36 um2 and the rest near 0.07 um2)::
+
+   A_core = (7,000 + 10,206) / 0.53 = 32,460 um2, about 213 x 152 um
+
+This outline is an estimate. It is recomputed from the measured netlist,
+rounded up to whole rows (0.27 um) and sites (0.054 um), and fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West edge, upper half
+     - Head 0 pins and port registers along the edge, its decoder, then its head lease copy and queue macro in one column
+   * - West edge, lower half
+     - Head 1, the same way
+   * - East edge
+     - Heads 2 and 3, mirrored
+   * - Beside the copy buffers, west and east
+     - Core lease copies of heads 0 and 1 (west) and 2 and 3 (east), with the core side of those heads' interfaces, and sequencer slots above them
+   * - South centre
+     - AXI4 pins and port registers along the edge, the four copy-buffer macros above them as two facing pairs, the check and encode logic in the channel of each pair
+   * - North centre
+     - Command pins and registers along the edge, the four owner macros below them as two facing pairs, command decoder, configuration, time base and the sequencer slots
+
+The signal pins of every macro are on M4 along one long edge, which faces
+west in R0 and east in MY. Only R0 and MY are used, so each macro's pins face
+the logic that drives it. West head macros are R0 and face their decoder, east
+head macros are MY. Core lease copies face the centre. In each facing pair the
+west macro is MY and the east macro R0. Every macro keeps a 2 um halo.
+
+The first plan put the core lease copies in the centre. They moved beside the
+copy buffers, because the centre above the copy buffers must also hold the
+owner macros and the sequencer. The main regions fit as follows:
+
+* Copy-buffer block: 4 x 16.72 um of macros, two 12 um channels, halos and a
+  10 um gap for the address and response channels make about 117 um of the
+  213 um width. The macros (84 um) stand on a 10 um strip of port registers,
+  so the block is about 96 um of the 152 um height.
+* Head column: 33.6 + 28.0 um of macros plus halos is 66 um of the 76 um half
+  height.
+* North centre and the side bands above the core lease copies: about
+  10,000 um2 hold the owner macros (2,300 um2 with halos) and the sequencer,
+  decoder and configuration. At 15 slots that is about 26,000 cells or
+  3,600 um2 (0.14 um2 a cell), under 50% local density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Mean pitch
+   * - West
+     - Heads 0 and 1 (200 each with clock and reset), scan ports of chains 4 and 5
+     - 404
+     - 0.38 um over 152 um
+   * - East
+     - Heads 2 and 3, scan ports of chains 6 and 7
+     - 404
+     - 0.38 um over 152 um
+   * - South
+     - AXI4 (683) and ``clk_core``
+     - 684
+     - 0.22 um over the middle 150 um
+   * - North
+     - Command (134), ``rst_core_n``, ``clk_scan``, ``test_mode``, ``scan_en``, scan ports of chains 0 to 3
+     - 146
+     - 1.46 um over 213 um
+
+The AXI4 data pins lie under the copy-buffer block, bits 127:0 under the
+``lo`` pair and bits 255:128 under the ``hi`` pair, and the address and
+response channels lie at the ends of the block. The ``clk_core`` pin and its
+multiplexer sit at the south edge among the AXI4 registers.
+
+Clock trees and scan
+--------------------
+
+Each domain has its own tree from its multiplexer output, with the macro
+clock pins on the same tree as the registers that drive their address and
+data. The targets are:
+
+* Insertion delay under 350 ps at every corner, counting the multiplexer.
+  The block's port budgets assume that the chip delivers each neighbour's
+  clock with the block's own latency, and the chip can only match a short
+  tree. A short tree also keeps the OCV derate on the unshared clock paths
+  small (5% of 350 ps is 17.5 ps per side).
+* Skew under 80 ps within each domain. Skew comes straight off the setup
+  budget of every internal path and adds to the hold that must be fixed. Port
+  registers are held within 30 ps of the mean arrival, which the AXI4 budget
+  above uses.
+
+The farthest ``clk_core`` sinks are about 260 um (Manhattan) from the south
+clock pin, so the core tree uses M5 and above with strong buffers. The
+project's skew script measures both targets, counting macro clock pins.
+
+There are eight scan chains. Chains 0 to 3 are in the core domain and chain
+4+N in head N. No chain crosses domains, so no lockup latches are needed.
+Reset synchronizers and synchronizer stages stay out of the chains. In
+``shift`` every domain runs from ``clk_scan``, and trees balanced separately
+meet with their full insertion difference. No timed path crosses domains in
+``shift``, though, because every capture register of a crossing is either a
+scan flop (which ignores D while ``scan_en`` is high) or a synchronizer stage
+that no scan register samples. The functional crossing exceptions therefore
+stay in ``shift``, and a scan shift simulation through every chain checks it.
+
+Hold buffers must stay under 10% of standard-cell area in both modes at both
+corners, because the outline is fixed at freeze. On the estimate that is
+700 um2, or about 12,000 ``HB1xp67`` cells (0.058 um2). The short paths into
+macro pins take most of it: about 1,700 macro inputs at up to three hold
+buffers each come to about 300 um2 (4%). That leaves 6% for scan hops and the
+remaining register-to-register paths at FF. Hold is repaired once for both
+modes and both corners, and the share is reported for each.
+
+SLVT cells are capped at 32% of cells (about 16,000). Synthesis maps to RVT,
+and repair uses LVT first and SLVT only where LVT is not enough. We expect
+SLVT on the AXI4 port paths, the ready trees and the lookup check stage, well
+under the cap.
+
+Power grid
+----------
+
+Rails run on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. M5
+straps also cross every macro and connect to its M4 supply stripes, so their
+pitch must give every 8.36 um wide macro at least one VDD and one VSS strap.
+Signals stay on M1 to M7. The grid is fed from a bump array on M9, which the
+sign-off configuration states.
+
+Static drop must stay under 3% of 0.63 V, which is 18.9 mV, on each rail. The
+block is flat, so this level holds the whole share. The analysis assumes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x128``
+     - 4
+     - 3 mW
+     - 12 mW
+   * - ``fakeram7_256x32``, ``fakeregfile_128x64``, ``fakeregfile_64x64``
+     - 16
+     - 1 mW
+     - 16 mW
+   * - Standard cells (estimate)
+     - about 50,000
+     -
+     - 10 mW
+   * - Total
+     -
+     -
+     - 38 mW, 60 mA at 0.63 V
+
+The standard-cell figure is an estimate (mainly the clock, about 15 pF
+switched each cycle, 15 pF x 0.63^2 x 850 MHz = 5 mW) and is replaced by the
+activity of the sustained workload run. At 60 mA the effective grid resistance
+from the bumps must stay under 18.9 mV / 60 mA = 0.31 ohm per rail. The copy
+buffers draw 19 mA in about 70 x 84 um, so the straps over the south centre
+carry the largest share.
+
+Protocol models
+---------------
+
+Two Murphi models check the lease protocol before its RTL. Each runs at the
+smallest size at which requests collide and is cut down if it runs past five
+minutes.
+
+* ``messages`` models the heads, hosts, notices, acknowledgments, fences,
+  slots, the decoder, the owner table and the resets at message level, with
+  two heads, three device extents, one slot, a two-entry queue, four tags and
+  time in guard bands. A message that a state does not expect is an error.
+  It checks that a host never reads data other than it last wrote, that owner
+  entries match the live leases, that notices stay in order and are never
+  replayed, and that every command completes. It leaves out data widths,
+  windows, permissions, configuration and AXI4 errors.
+* ``lookup_pipeline`` models one head's five-stage pipeline cycle by cycle,
+  with the head copy, every fence channel, the core's writes and the
+  synchronizer delays, and both clocks free to run at any ratio within the
+  stated periods. It checks that no read meets a write of the same entry
+  within one cycle of the faster clock, that every lookup is answered exactly
+  five cycles later, and that it answers from the old entry, ``RETRY`` or the
+  new entry. It leaves out the time base and the lease contents beyond one
+  version number.
+
+``make model`` runs both, and their results and the counterexamples turned
+into bench runs are kept in the run table.

@@ -1,0 +1,471 @@
+// Sequencing of one copy through the 512-beat ring of copy buffers. A read burst is requested
+// whenever the ring has room for all its beats, and every beat is written into the ring as it leaves
+// the check pipeline. A burst whose beats have all passed the check gets its write address, and only
+// then are its beats read out of the ring into three slots ahead of the write data registers. The
+// ring write always takes its buffer, so a ring read waits a cycle when both fall on one buffer.
+module rme_copy_control (
+  input         clk,
+  input         rst_n,
+
+  // copy request
+  input         start,
+  input  [37:0] src_addr,
+  input  [37:0] dst_addr,
+  input  [4:0]  extent_shift,
+  input  [7:0]  burst_beats,
+  output        busy,
+  output        done,
+  output [1:0]  result,
+  output [2:0]  ecc_corrected,
+
+  // AXI4 control signals
+  output        awvalid,
+  input         awready,
+  output [37:0] awaddr,
+  output [7:0]  awlen,
+  output        wvalid,
+  input         wready,
+  output        wlast,
+  input         bvalid,
+  output        bready,
+  input  [1:0]  bresp,
+  output        arvalid,
+  input         arready,
+  output [37:0] araddr,
+  output [7:0]  arlen,
+  input         rvalid,
+  output        rready,
+  input  [1:0]  rresp,
+
+  // check results of the four words, ring write stage
+  input  [3:0]  corrected,
+  input  [3:0]  uncorrectable,
+
+  // drain slots and write data registers in the lanes
+  output        drain_side,
+  output [2:0]  slot_load,
+  output [2:0]  slot_select,
+  output        write_load,
+
+  // copy buffers
+  output        buffer0_enable,
+  output        buffer0_write,
+  output [7:0]  buffer0_address,
+  output        buffer1_enable,
+  output        buffer1_write,
+  output [7:0]  buffer1_address
+);
+
+  localparam [1:0] RESULT_ECC = 2'd1;
+  localparam [1:0] RESULT_AXI = 2'd2;
+
+  reg         busy_q;
+  reg         abort_q;
+  reg [1:0]   cause_q;
+  reg         done_q;
+  reg [1:0]   result_q;
+  reg [2:0]   ecc_q;
+
+  reg [6:0]   burst_mask;
+  reg [7:0]   burst_step;
+  reg [23:0]  copy_beats;
+  reg [37:0]  src_base;
+  reg [37:0]  dst_base;
+
+  wire launch = start & ~busy_q;
+
+  // Ring positions count beats modulo 1,024. No two of them are ever more than 512 beats apart,
+  // so their differences and equalities are exact. The request, write address and response
+  // positions also carry a page count above them, which steps when the low part wraps, to avoid
+  // a wide adder in one cycle.
+  reg  [9:0]  ar_count;
+  reg  [9:0]  fill_count;
+  reg  [9:0]  commit_count;
+  reg  [9:0]  aw_count;
+  reg  [9:0]  drain_count;
+
+  // read address channel
+  reg         arvalid_q;
+  reg  [37:0] araddr_q;
+  reg  [7:0]  arlen_q;
+  reg  [13:0] ar_page;
+  reg         ring_room;
+
+  wire        ar_end = {ar_page, ar_count} == copy_beats;
+  wire        ar_wrap = &(ar_count | {3'b000, burst_mask});
+  wire        ar_want = busy_q & ~abort_q & ~ar_end & ring_room;
+  wire        ar_load = arready | ~arvalid_q;
+  wire        ar_issue = ar_load & ar_want;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      arvalid_q <= 1'b0;
+    else if (ar_load)
+      arvalid_q <= ar_want;
+  end
+
+  always @(posedge clk) begin
+    if (ar_load)
+      araddr_q <= {src_base[37:29], src_base[28:0] | {ar_page, ar_count, 5'd0}};
+  end
+
+  always @(posedge clk) begin
+    if (launch)
+      arlen_q <= burst_beats - 8'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ar_page <= 14'd0;
+      ar_count <= 10'd0;
+    end else if (launch) begin
+      ar_page <= 14'd0;
+      ar_count <= 10'd0;
+    end else if (ar_issue) begin
+      ar_count <= ar_count + {2'd0, burst_step};
+      if (ar_wrap)
+        ar_page <= ar_page + 14'd1;
+    end
+  end
+
+  // Room in the ring is registered. A burst requested in this cycle is taken off the free count
+  // by asking for room for two bursts, so only the late request selects between two ready results.
+  wire [9:0]  ring_free = (drain_count - ar_count) ^ 10'h200;
+  wire        room_one = |(ring_free & ~{3'b000, burst_mask});
+  wire        room_two = |(ring_free & ~{2'b00, burst_mask, 1'b1});
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ring_room <= 1'b0;
+    else
+      ring_room <= ar_issue ? room_two : room_one;
+  end
+
+  // read data port registers
+  reg         rready_q;
+  reg         port_valid;
+  reg  [1:0]  port_resp;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rready_q <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      rready_q <= 1'b1;
+      port_valid <= rvalid & rready_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    port_resp <= rresp;
+  end
+
+  // check pipeline, two stages behind the port registers
+  reg         check1_valid;
+  reg         check1_error;
+  reg         check2_valid;
+  reg         check2_error;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check1_valid <= 1'b0;
+      check2_valid <= 1'b0;
+    end else begin
+      check1_valid <= port_valid & busy_q;
+      check2_valid <= check1_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    check1_error <= port_resp != 2'b00;
+    check2_error <= check1_error;
+  end
+
+  // ring write and burst commit
+  wire        fill_last = &(fill_count[6:0] | ~burst_mask);
+  wire        fill_ecc_error = check2_valid & (|uncorrectable);
+  wire        fill_axi_error = check2_valid & check2_error;
+  wire        commit = check2_valid & fill_last & ~fill_ecc_error & ~fill_axi_error & ~abort_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_count <= 10'd0;
+      commit_count <= 10'd0;
+    end else if (launch) begin
+      fill_count <= 10'd0;
+      commit_count <= 10'd0;
+    end else begin
+      if (check2_valid)
+        fill_count <= fill_count + 10'd1;
+      if (commit)
+        commit_count <= commit_count + {2'd0, burst_step};
+    end
+  end
+
+  // corrected words
+  wire [2:0]  corrected_sum = {2'd0, corrected[0]} + {2'd0, corrected[1]} + {2'd0, corrected[2]} + {2'd0, corrected[3]};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      ecc_q <= 3'd0;
+    else if (check2_valid & ~check2_error & ~abort_q)
+      ecc_q <= corrected_sum;
+    else
+      ecc_q <= 3'd0;
+  end
+
+  // write address channel
+  reg         awvalid_q;
+  reg  [37:0] awaddr_q;
+  reg  [7:0]  awlen_q;
+  reg  [13:0] aw_page;
+
+  wire        aw_wrap = &(aw_count | {3'b000, burst_mask});
+  wire        aw_want = busy_q & ~abort_q & (commit_count != aw_count);
+  wire        aw_load = awready | ~awvalid_q;
+  wire        aw_issue = aw_load & aw_want;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      awvalid_q <= 1'b0;
+    else if (aw_load)
+      awvalid_q <= aw_want;
+  end
+
+  always @(posedge clk) begin
+    if (aw_load)
+      awaddr_q <= {dst_base[37:29], dst_base[28:0] | {aw_page, aw_count, 5'd0}};
+  end
+
+  always @(posedge clk) begin
+    if (launch)
+      awlen_q <= burst_beats - 8'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_page <= 14'd0;
+      aw_count <= 10'd0;
+    end else if (launch) begin
+      aw_page <= 14'd0;
+      aw_count <= 10'd0;
+    end else if (aw_issue) begin
+      aw_count <= aw_count + {2'd0, burst_step};
+      if (aw_wrap)
+        aw_page <= aw_page + 14'd1;
+    end
+  end
+
+  // ring read, allowed for beats whose burst has its write address
+  reg  [1:0]  drain_used;
+  wire        drain_clash = check2_valid & (fill_count[0] == drain_count[0]);
+  wire        drain_go = (drain_count != aw_count) & (drain_used != 2'd3) & ~drain_clash;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      drain_count <= 10'd0;
+    else if (launch)
+      drain_count <= 10'd0;
+    else if (drain_go)
+      drain_count <= drain_count + 10'd1;
+  end
+
+  reg         drain_valid;
+  reg         drain_side_q;
+  reg         drain_end;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      drain_valid <= 1'b0;
+    else
+      drain_valid <= drain_go;
+  end
+
+  always @(posedge clk) begin
+    drain_side_q <= drain_count[0];
+    drain_end <= &(drain_count[6:0] | ~burst_mask);
+  end
+
+  // drain slots
+  reg  [2:0]  slot_in;
+  reg  [2:0]  slot_out;
+  reg  [2:0]  slot_last;
+  reg  [1:0]  slot_count;
+  reg         wvalid_q;
+  reg         wlast_q;
+
+  wire        slot_ready = slot_count != 2'd0;
+  wire        slot_pop = write_load & slot_ready;
+
+  assign write_load = wready | ~wvalid_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_in <= 3'b001;
+      slot_last <= 3'b000;
+    end else if (drain_valid) begin
+      slot_in <= {slot_in[1:0], slot_in[2]};
+      slot_last <= (slot_last & ~slot_in) | ({3{drain_end}} & slot_in);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      slot_out <= 3'b001;
+    else if (slot_pop)
+      slot_out <= {slot_out[1:0], slot_out[2]};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count <= 2'd0;
+      drain_used <= 2'd0;
+    end else begin
+      slot_count <= slot_count + {1'b0, drain_valid} - {1'b0, slot_pop};
+      drain_used <= drain_used + {1'b0, drain_go} - {1'b0, slot_pop};
+    end
+  end
+
+  // write data valid and last
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wvalid_q <= 1'b0;
+      wlast_q <= 1'b0;
+    end else if (write_load) begin
+      wvalid_q <= slot_ready;
+      wlast_q <= slot_ready & (|(slot_last & slot_out));
+    end
+  end
+
+  // write response port registers
+  reg         bready_q;
+  reg         b_valid_q;
+  reg  [1:0]  b_resp_q;
+  reg  [13:0] b_page;
+  reg  [9:0]  b_count;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bready_q <= 1'b0;
+      b_valid_q <= 1'b0;
+    end else begin
+      bready_q <= 1'b1;
+      b_valid_q <= bvalid & bready_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    b_resp_q <= bresp;
+  end
+
+  wire        b_error = b_valid_q & (b_resp_q != 2'b00);
+
+  wire        b_wrap = &(b_count | {3'b000, burst_mask});
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      b_page <= 14'd0;
+      b_count <= 10'd0;
+    end else if (launch) begin
+      b_page <= 14'd0;
+      b_count <= 10'd0;
+    end else if (b_valid_q & busy_q) begin
+      b_count <= b_count + {2'd0, burst_step};
+      if (b_wrap)
+        b_page <= b_page + 14'd1;
+    end
+  end
+
+  // abort
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      abort_q <= 1'b0;
+      cause_q <= 2'd0;
+    end else if (launch) begin
+      abort_q <= 1'b0;
+      cause_q <= 2'd0;
+    end else if (busy_q & ~abort_q & (fill_axi_error | b_error)) begin
+      abort_q <= 1'b1;
+      cause_q <= RESULT_AXI;
+    end else if (busy_q & ~abort_q & fill_ecc_error) begin
+      abort_q <= 1'b1;
+      cause_q <= RESULT_ECC;
+    end
+  end
+
+  // An aborted copy ends once nothing is owed on any channel: every requested read beat has
+  // passed the check pipeline, every write burst with an address has sent its data, and every
+  // write response is in.
+  wire        drained = ~arvalid_q & ~awvalid_q & (ar_count == fill_count) & (drain_count == aw_count) & (drain_used == 2'd0) & ~wvalid_q & ({b_page, b_count} == {aw_page, aw_count});
+  wire        finish = busy_q & (({b_page, b_count} == copy_beats) | (abort_q & drained));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+      result_q <= 2'd0;
+    end else begin
+      done_q <= finish;
+      if (launch)
+        busy_q <= 1'b1;
+      else if (finish)
+        busy_q <= 1'b0;
+      if (finish)
+        result_q <= cause_q;
+    end
+  end
+
+  // copy setup
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      burst_mask <= 7'd0;
+      burst_step <= 8'd1;
+    end else if (launch) begin
+      burst_mask <= burst_beats[6:0] - 7'd1;
+      burst_step <= burst_beats;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (launch) begin
+      copy_beats <= 24'd1 << (extent_shift - 5'd5);
+      src_base <= src_addr;
+      dst_base <= dst_addr;
+    end
+  end
+
+  // copy buffers
+  wire        fill_even = check2_valid & ~fill_count[0];
+  wire        fill_odd = check2_valid & fill_count[0];
+  wire        drain_even = drain_go & ~drain_count[0];
+  wire        drain_odd = drain_go & drain_count[0];
+
+  assign buffer0_enable = fill_even | drain_even;
+  assign buffer0_write = fill_even;
+  assign buffer0_address = fill_even ? fill_count[8:1] : drain_count[8:1];
+  assign buffer1_enable = fill_odd | drain_odd;
+  assign buffer1_write = fill_odd;
+  assign buffer1_address = fill_odd ? fill_count[8:1] : drain_count[8:1];
+
+  assign drain_side = drain_side_q;
+  assign slot_load = {3{drain_valid}} & slot_in;
+  assign slot_select = slot_out;
+
+  // outputs
+  assign busy = busy_q;
+  assign done = done_q;
+  assign result = result_q;
+  assign ecc_corrected = ecc_q;
+
+  assign awvalid = awvalid_q & rst_n;
+  assign awaddr = awaddr_q;
+  assign awlen = awlen_q;
+  assign wvalid = wvalid_q & rst_n;
+  assign wlast = wlast_q;
+  assign bready = bready_q & rst_n;
+  assign arvalid = arvalid_q & rst_n;
+  assign araddr = araddr_q;
+  assign arlen = arlen_q;
+  assign rready = rready_q & rst_n;
+
+endmodule
