@@ -685,7 +685,7 @@ Resets
    * - Reset
      - What it does
    * - ``rst_hN_n`` alone
-     - Head N's lookup pipeline, fences, revocation queue (both sides) and acknowledgment FIFO (both sides) are cleared. Lookups in flight get no response. ``hN_rsp_valid``, ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Queued notices are lost, not counted, and no notice is ever replayed. The lease tables keep their content, and the core goes on writing the head copy without fences. After release the head answers every request, ``NOT_READY`` until the core has confirmed that no unfenced write is in progress (at most 16 head cycles), then normally. The core, other heads and busy slots carry on; a slot waiting on head N goes on waiting for the acknowledgment or the expiry.
+     - Head N's lookup pipeline, fences, revocation queue (both sides) and acknowledgment FIFO (both sides) are cleared. Lookups in flight get no response. ``hN_rsp_valid``, ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Queued notices are lost, not counted, and no notice is ever replayed. The lease tables keep their content, and the core goes on writing the head copy without fences. After release the head answers every request, ``NOT_READY`` until the core has confirmed that no unfenced write is in progress (at most 16 head cycles), then normally. The core, other heads and busy slots carry on. A slot waiting on head N ignores that head's acknowledgments from the reset on and waits for the expiry plus ``GUARD``, because the notice it waits for was lost with the queue. The head's tag counter does not restart.
    * - ``rst_core_n`` alone
      - Every core register, slot, counter and configuration register is reset, the time base goes to 0, and both sides of all four queues and acknowledgment FIFOs are cleared. ``cmd_in_ready``, ``cmd_out_valid``, every AXI4 valid and ready output, and every ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Responses not yet sent are lost. Every head answers ``NOT_READY`` from the reset until the core has cleared all lease copies and the owner table (about 300 core cycles after release) and confirmed the head. The first packet after release, or the rest of a packet cut by the reset, is discarded up to its ``last`` and answered ``RESET_DISCARD``. The AXI4 interconnect must be reset by the same pin.
    * - All resets together

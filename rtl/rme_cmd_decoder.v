@@ -1,9 +1,9 @@
-// Command decoder. Beats enter a two-entry skid at the port; we take one
-// packet at a time, check it in the order of the status codes and execute it,
-// spreading the checks over several cycles because commands are rare. Reads,
-// configuration writes and grants are done here and answered at once; revokes
-// and remaps are handed to a free slot, which answers when it completes. After
-// a core reset the beats up to the first last are discarded.
+// Command decoder. Beats enter a two-entry skid at the port, and we take one
+// packet at a time and make its checks in the order of the status codes,
+// spread over several cycles because commands are rare. Reads, configuration
+// writes and grants are answered at once, while revokes and remaps go to a free
+// slot that answers when it completes. After a core reset the beats up to the
+// first last are discarded.
 module rme_cmd_decoder #(
   parameter SLOTS = 8
 ) (

@@ -171,45 +171,47 @@ module rme_config #(
   assign guard = guard_r;
   assign burst_beats = burst_beats_r;
 
-  // saturating counters
-  reg [31:0] ecc_count;
+  // Saturating counters. Overflow is only possible within four of the top,
+  // so it is found from the low bits there rather than from the carry out of
+  // the whole adder.
+  reg [31:0]  ecc_count;
   reg [127:0] dropped_count;
   reg [127:0] unmatched_count;
 
-  wire [32:0] ecc_sum;
+  wire [31:0] ecc_sum;
+  wire [2:0]  ecc_low;
 
-  assign ecc_sum = {1'b0, ecc_count} + {30'd0, ecc_corrected};
+  assign ecc_sum = ecc_count + {29'd0, ecc_corrected};
+  assign ecc_low = {1'b0, ecc_count[1:0]} + ecc_corrected;
 
   always @(posedge clk) begin
     if (!rst_n)
       ecc_count <= 32'd0;
-    else if (ecc_sum[32])
+    else if ((&ecc_count[31:2]) && (ecc_low > 3'd3))
       ecc_count <= 32'hFFFF_FFFF;
     else
-      ecc_count <= ecc_sum[31:0];
+      ecc_count <= ecc_sum;
   end
 
   generate
     for (head = 0; head < 4; head = head + 1) begin : counter
-      wire [32:0] dropped_sum;
-      wire [32:0] unmatched_sum;
+      wire [31:0] dropped;
+      wire [31:0] unmatched;
 
-      assign dropped_sum = {1'b0, dropped_count[32*head +: 32]} + {31'd0, notices_dropped[2*head +: 2]};
-      assign unmatched_sum = {1'b0, unmatched_count[32*head +: 32]} + {32'd0, acks_unmatched[head]};
+      assign dropped = dropped_count[32*head +: 32];
+      assign unmatched = unmatched_count[32*head +: 32];
 
       always @(posedge clk) begin
         if (!rst_n) begin
           dropped_count[32*head +: 32] <= 32'd0;
           unmatched_count[32*head +: 32] <= 32'd0;
         end else begin
-          if (dropped_sum[32])
+          if ((&dropped[31:1]) && (dropped[0] || notices_dropped[2*head+1]))
             dropped_count[32*head +: 32] <= 32'hFFFF_FFFF;
           else
-            dropped_count[32*head +: 32] <= dropped_sum[31:0];
-          if (unmatched_sum[32])
-            unmatched_count[32*head +: 32] <= 32'hFFFF_FFFF;
-          else
-            unmatched_count[32*head +: 32] <= unmatched_sum[31:0];
+            dropped_count[32*head +: 32] <= dropped + {30'd0, notices_dropped[2*head +: 2]};
+          if (!(&unmatched))
+            unmatched_count[32*head +: 32] <= unmatched + {31'd0, acks_unmatched[head]};
         end
       end
     end

@@ -1,11 +1,10 @@
-// Core side of the lease tables. We hold the four core lease copies, and every
-// lease write goes to a head copy and its core copy in the same cycle, after
-// the client's fence channel has fenced the entry on that head (or without a
-// fence while the head is in reset). One access port serves reads and writes
-// of all clients in turn; a write first reads the old entry to keep the count
-// of valid leases. We also number and push the lease notices of each head,
-// spread the heads' acknowledgments to the slots, and clear every copy after
-// reset before any head is confirmed.
+// Core side of the lease tables, holding the four core lease copies. Every
+// lease write goes to a head copy and its core copy in the same cycle, once the
+// client's fence channel has fenced the entry on that head, or at once while
+// the head is in reset. One access port serves the reads and writes of all
+// clients in turn, and a write first reads the old entry to keep the count of
+// valid leases. We also number and push each head's lease notices and hand the
+// heads' acknowledgments to the slots.
 module rme_lease_store #(
   parameter SLOTS = 8
 ) (
@@ -97,6 +96,10 @@ module rme_lease_store #(
   reg               lease_ready;
 
   wire [CLIENTS-1:0] channel_ready;
+  wire [CLIENTS-1:0] write_pick;
+  wire [CLIENTS-1:0] read_pick;
+  wire [CLIENTS-1:0] pick;
+  wire               pick_write;
   wire [CLIENTS-1:0] channel_unfenced;
   wire [2*CLIENTS-1:0] channel_head;
 
@@ -118,10 +121,12 @@ module rme_lease_store #(
       wire up;
       wire acknowledged;
       wire served;
+      wire in_service;
 
       assign up = head_up_r[head];
       assign acknowledged = fence_ack[head*CLIENTS + client];
       assign served = port_write_done && op_client[client];
+      assign in_service = (phase == PHASE_IDLE) ? (pick_write && write_pick[client]) : (op_write && op_client[client]);
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -159,10 +164,16 @@ module rme_lease_store #(
                 state <= CHANNEL_READY;
               end
             end
+            // A write that skipped the fence and is still waiting for the
+            // port goes back for a fence once the head is up again, so the
+            // head's confirmation waits for at most the write in service.
             CHANNEL_READY: begin
               if (!up) begin
                 request <= 4'd0;
                 unfenced <= 1'b1;
+              end else if (unfenced && !in_service) begin
+                unfenced <= 1'b0;
+                state <= CHANNEL_PREPARE;
               end
               if (served) begin
                 request <= 4'd0;
@@ -193,11 +204,6 @@ module rme_lease_store #(
   endgenerate
 
   // port arbitration, writes ahead of reads
-  wire [CLIENTS-1:0] write_pick;
-  wire [CLIENTS-1:0] read_pick;
-  wire [CLIENTS-1:0] pick;
-  wire               pick_write;
-
   assign write_pick = channel_ready & ~(channel_ready - {{(CLIENTS-1){1'b0}}, 1'b1});
   assign read_pick = read_req & ~(read_req - {{(CLIENTS-1){1'b0}}, 1'b1});
   assign pick_write = |channel_ready;

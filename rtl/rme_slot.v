@@ -1,9 +1,9 @@
-// One remap slot. It runs a single REMAP or REVOKE: it checks the holders in
-// the owner entries against the core lease copies, saves and invalidates each
-// holder's lease and offers a revoke notice, then waits on every head for the
+// A remap slot runs one REMAP or REVOKE. It checks the holders named in the
+// owner entries against the core lease copies, saves and invalidates each
+// holder's lease, offers a revoke notice and waits on every head for the
 // acknowledgment or for expiry plus guard. A remap then queues for the copy
-// engine and writes the owner entries and new leases, or on an abort the saved
-// leases. The slot walks the heads one at a time with one request out at once.
+// engine and writes the owner entries and the new leases, or after an abort
+// the saved ones. The heads are visited one at a time, one request at a time.
 module rme_slot #(
   parameter [3:0] INDEX = 4'd0
 ) (

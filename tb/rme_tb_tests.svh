@@ -1,0 +1,1279 @@
+// Runs of the remap engine testbench, selected by +test=NAME
+
+  localparam logic [47:0] FAR = 48'd1_000_000;
+
+  function automatic logic [47:0] far_expiry();
+    return time_high_now() + FAR;
+  endfunction
+
+  function automatic longint extent_beat(int e, int k);
+    return (longint'(e) << (int'(model.extent_shift) - 5)) + longint'(k);
+  endfunction
+
+  // data bit index at a codeword position, or -1 at a check position
+  function automatic int data_bit_at(int position);
+    for (int i = 0; i < 64; i++)
+      if (ecc_position(i) == position)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void inject_data_bits(longint beat, int word, int bits [$], bit fatal);
+    logic [255:0] mask;
+    mask = memory.inject_data.exists(beat) ? memory.inject_data[beat] : 256'd0;
+    foreach (bits[i])
+      mask[64 * word + bits[i]] = ~mask[64 * word + bits[i]];
+    memory.inject_data[beat] = mask;
+    if (fatal)
+      memory.inject_fatal[beat] = 1;
+  endfunction
+
+  function automatic void inject_check_bit(longint beat, int word, int check_bit, bit fatal);
+    logic [31:0] mask;
+    mask = memory.inject_user.exists(beat) ? memory.inject_user[beat] : 32'd0;
+    mask[8 * word + check_bit] = ~mask[8 * word + check_bit];
+    memory.inject_user[beat] = mask;
+    if (fatal)
+      memory.inject_fatal[beat] = 1;
+  endfunction
+
+  task automatic queue_packet(logic [63:0] beats [$], int last_at, bit ordered, int id);
+    if (ordered)
+      immediate_ids.push_back(id);
+    foreach (beats[i])
+      tx_queue.push_back('{beats[i], i == last_at});
+    tx_pushed += beats.size();
+  endtask
+
+  // a packet of the wrong length gets exactly one response
+  task automatic do_bad_packet(int opcode, int beats_count, int expected, string what);
+    logic [63:0] beats [$];
+    int id;
+    longint accepted;
+    response_t packet;
+    id = allocate_id();
+    beats.push_back(header(opcode, id, 1, 5, 1, 1, 33, 2));
+    for (int i = 1; i < beats_count; i++)
+      beats.push_back(time_high_now() + FAR);
+    id_busy[id] = 1;
+    send_packet(beats, beats.size() - 1, !is_slot_opcode(opcode), id, accepted);
+    wait_response(id, packet, 3000);
+    id_busy[id] = 0;
+    check_status(what, packet.status, expected);
+    if (packet.status >= 0 && packet.opcode != opcode)
+      fail($sformatf("%s answered with opcode 0x%02x", what, packet.opcode));
+  endtask
+
+  task automatic pulse_head_reset(int h, realtime length);
+    #0.05;
+    rst_h_n[h] = 1'b0;
+    #(length);
+    rst_h_n[h] = 1'b1;
+  endtask
+
+  // a head reset a given number of core cycles after a packet beat is taken
+  bit armed = 0;
+  int armed_head;
+  longint armed_transfer;
+  int armed_delay;
+
+  initial begin
+    forever begin
+      while (!armed)
+        @(posedge clk_core);
+      while (tx_done < armed_transfer)
+        @(posedge clk_core);
+      wait_core(armed_delay);
+      #(real'(random_range(0, 1175)) / 1000.0);
+      pulse_head_reset(armed_head, 20);
+      armed = 0;
+    end
+  end
+
+  task automatic pulse_core_reset(realtime length);
+    #0.05;
+    rst_core_n = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      command_open[i] = 0;
+      id_busy[i] = 0;
+    end
+    #(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  // after a core reset: the first packet is discarded, then set the time again
+  task automatic recover_core(bit victim_pending);
+    logic [63:0] beats [$];
+    if (!victim_pending) begin
+      beats.push_back(header(OP_STATUS, 0));
+      queue_packet(beats, 0, 0, 0);
+    end
+    wait_discard(4000);
+    status_read();
+  endtask
+
+  task automatic wait_heads_ready(longint timeout_cycles = 4000);
+    longint start;
+    bit waiting;
+    start = core_cycle;
+    do begin
+      wait_core(16);
+      waiting = 0;
+      for (int n = 0; n < 4; n++)
+        if (lookup_percent[n] > 0 && not_ready_allowed[n])
+          waiting = 1;
+    end while (waiting && core_cycle - start < timeout_cycles);
+    if (waiting)
+      fail("a head still answers NOT_READY long after its reset");
+  endtask
+
+  //--------------------------------------------------------------------
+  // lookup: traffic on every head, windows, permissions, expiry over the
+  // wrap of the time base
+  //--------------------------------------------------------------------
+  task automatic test_lookup();
+    logic [47:0] start_time;
+    logic [47:0] expiry;
+    int x;
+    int e;
+    slot_job jobs [$];
+    slot_job job;
+    watchdog_ns = 90000;
+    set_lookups(100);
+    start_up();
+
+    cfg_write(REG_WINDOW_BASE + 1, 64'h0000_0280_0000 | 64'h12345, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 2, 64'h8000_0000_0000, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 3, 64'h0001_2380_0000 | 64'h7F_FFFF, ST_OK);
+    cfg_write(REG_GUARD, 1, ST_OK);
+    start_time = 48'hFFFF_FFFF_FFFE;
+    set_time(start_time);
+
+    // leases ending on both sides of the wrap
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 12; i++) begin
+        x = i * 10 + n;
+        e = n * 100 + i;
+        expiry = i < 4 ? start_time + 48'(3 + i % 2) : start_time + 48'h100_0000_0000;
+        grant_ok(n, x, e, (i % 4) != 2, (i % 4) >= 2, expiry);
+        focus(n, x);
+      end
+      focus(n, 127);
+    end
+    status_read();
+    wait_time(start_time + 48'd4);
+
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 4; i++) begin
+        x = i * 10 + n;
+        if ((seen_status[n * 128 + x] & (1 << LK_EXPIRED)) == 0)
+          fail($sformatf("head %0d host extent %0d never answered EXPIRED after its expiry", n, x));
+        if ((seen_status[n * 128 + x] & ((1 << LK_OK) | (1 << LK_DENIED))) == 0)
+          fail($sformatf("head %0d host extent %0d was never served before its expiry", n, x));
+      end
+      if (lookups_ok[n] == 0)
+        fail($sformatf("head %0d served no lookup", n));
+    end
+    check_leases(0, 0, 3);
+
+    // revoke everything, then run at the largest extent
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 12; i++) begin
+        revoke_send(n, i * 10 + n, job);
+        jobs.push_back(job);
+        if (jobs.size() == slots) begin
+          foreach (jobs[k])
+            job_finish(jobs[k]);
+          jobs.delete();
+        end
+      end
+    end
+    foreach (jobs[k])
+      job_finish(jobs[k]);
+    jobs.delete();
+    status_read();
+    for (int n = 0; n < 4; n++)
+      lookup_focus[n].delete();
+    cfg_write(REG_EXTENT_SHIFT, 28, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 0, 64'h0007_0000_0000, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 1, 64'hFFF8_0000_0000, ST_OK);
+    cfg_write(REG_GUARD, 0, ST_OK);
+    set_time(48'd5000);
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 6; i++) begin
+        x = 127 - i * 7 - n;
+        grant_ok(n, x, 1023 - n * 6 - i, 1, i % 2, far_expiry());
+        focus(n, x);
+      end
+    end
+    wait_core(2500);
+    notices_drained();
+    check_no_responses("lookup");
+  endtask
+
+  //--------------------------------------------------------------------
+  // grant: the rules of GRANT, mixed permissions kept over a remap and an
+  // aborted remap, and the stale owner case
+  //--------------------------------------------------------------------
+  task automatic test_grant();
+    logic [47:0] expiry;
+    logic [47:0] start_time;
+    slot_job job;
+    slot_job holding;
+    watchdog_ns = 60000;
+    set_lookups(60);
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 2, ST_OK);
+
+    // head 0's host extent 3 on extent 5 expires silently, then moves to 7
+    start_time = time_high_now();
+    expiry = start_time + 48'd3;
+    grant_ok(0, 3, 5, 1, 1, expiry);
+    focus(0, 3);
+    focus(0, 4);
+    owner_read(5);
+    wait_time(expiry - 48'd2);
+    wait_core(200);
+    if ((seen_status[3] & (1 << LK_EXPIRED)) == 0)
+      fail("head 0 host extent 3 never answered EXPIRED");
+    grant_ok(0, 3, 7, 1, 1, far_expiry());
+    owner_read(5);
+    owner_read(7);
+    lease_read(0, 3);
+    remap_now(5, 9, far_expiry());
+    wait_core(300);
+    lease_read(0, 3);
+    owner_read(5);
+    owner_read(7);
+    owner_read(9);
+
+    // mixed permissions on one extent
+    grant_ok(0, 10, 20, 1, 0, far_expiry());
+    grant_ok(2, 11, 20, 1, 1, far_expiry() + 48'd77);
+    grant_ok(1, 12, 20, 0, 1, far_expiry() + 48'd99);
+    grant_ok(3, 13, 21, 0, 0, far_expiry());
+    focus(0, 10);
+    focus(2, 11);
+    focus(1, 12);
+    focus(3, 13);
+    wait_core(300);
+    remap_now(20, 40, far_expiry() + 48'd5);
+    lease_read(0, 10);
+    lease_read(2, 11);
+    lease_read(1, 12);
+    lease_read(3, 13);
+    owner_read(20);
+    owner_read(40);
+    wait_core(300);
+
+    // an aborted remap writes the saved leases back
+    inject_data_bits(extent_beat(40, 700), 1, '{5, 40}, 1);
+    remap_now(40, 41, far_expiry() + 48'd1234, ST_ECC_ABORT);
+    lease_read(0, 10);
+    lease_read(2, 11);
+    lease_read(1, 12);
+    owner_read(40);
+    owner_read(41);
+    wait_core(300);
+
+    // conflicts
+    grant_expect(0, 10, 50, 1, 1, far_expiry(), ST_CONFLICT);
+    grant_expect(0, 14, 40, 1, 1, far_expiry(), ST_CONFLICT);
+    revoke_now(0, 10);
+    grant_ok(0, 14, 40, 1, 0, far_expiry());
+    focus(0, 14);
+    grant_ok(2, 11, 40, 1, 0, far_expiry() + 48'd500);
+    lease_read(2, 11);
+    owner_read(40);
+
+    // expiry range
+    grant_expect(1, 30, 60, 1, 1, time_low_now() - 48'd3, ST_BAD_ARG);
+    grant_expect(1, 30, 60, 1, 1, time_high_now() + 48'h4000_0000_0002, ST_BAD_ARG);
+    grant_ok(1, 30, 60, 1, 1, time_low_now() + 48'h3FFF_FFFF_FFF0);
+    lease_read(1, 30);
+
+    // busy extents
+    ack_auto[3] = 0;
+    grant_ok(3, 40, 61, 1, 1, far_expiry());
+    grant_ok(1, 44, 61, 1, 1, far_expiry());
+    revoke_send(3, 40, holding);
+    wait_revoke_notice(holding, 3);
+    grant_expect(1, 45, 61, 1, 1, far_expiry(), ST_BUSY);
+    grant_expect(1, 44, 70, 1, 1, far_expiry(), ST_BUSY);
+    grant_expect(2, 50, 61, 1, 1, far_expiry(), ST_BUSY);
+    revoke_send(1, 44, job, ST_BUSY);
+    status_read(1, 1);
+    acknowledge(holding, 3);
+    job_finish(holding);
+    ack_auto[3] = 1;
+    grant_expect(1, 44, 70, 1, 1, far_expiry(), ST_CONFLICT);
+    grant_ok(2, 50, 61, 1, 1, far_expiry());
+    owner_read(61);
+    owner_read(70);
+    status_read();
+    notices_drained();
+    check_counter(REG_ACKS_UNMATCHED + 3, 0);
+    check_counter(REG_NOTICES_DROPPED + 0, 0);
+    check_no_responses("grant");
+  endtask
+
+  //--------------------------------------------------------------------
+  // remap: concurrent remaps with acknowledgments, refusals, all slots busy
+  //--------------------------------------------------------------------
+  task automatic test_remap();
+    slot_job jobs [$];
+    slot_job job;
+    slot_job waiting;
+    int h;
+    watchdog_ns = 80000;
+    set_lookups(70);
+    memory.read_latency = 30;
+    memory.w_ready_percent = 80;
+    memory.r_gap_percent = 10;
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+
+    // holders on one or two heads, mixed permissions
+    for (int e = 100; e < 108; e++) begin
+      h = e % 4;
+      grant_ok(h, e - 100, e, (e % 3) != 0, (e % 3) != 1, far_expiry());
+      focus(h, e - 100);
+      if (e % 2 == 0) begin
+        grant_ok((h + 1) % 4, e - 80, e, 1, e % 4 == 0, far_expiry());
+        focus((h + 1) % 4, e - 80);
+      end
+    end
+    wait_core(200);
+    for (int e = 100; e < 100 + slots && e < 108; e++) begin
+      remap_send(e, e + 100, far_expiry() + 48'(e), ST_OK, job);
+      jobs.push_back(job);
+    end
+    for (int i = jobs.size() - 1; i >= 0; i--)
+      job_finish(jobs[i]);
+    jobs.delete();
+    for (int e = 100 + slots; e < 108; e++)
+      remap_now(e, e + 100, far_expiry());
+    for (int e = 100; e < 108; e++) begin
+      owner_read(e);
+      owner_read(e + 100);
+    end
+    for (int e = 0; e < 8; e++)
+      lease_read((e + 100) % 4, e);
+    status_read();
+
+    // a destination with a holder
+    grant_ok(2, 60, 300, 1, 1, far_expiry());
+    grant_ok(0, 61, 301, 1, 1, far_expiry());
+    focus(0, 61);
+    focus(2, 60);
+    remap_now(301, 300, far_expiry());
+    lease_read(0, 61);
+    lease_read(2, 60);
+    owner_read(300);
+    owner_read(301);
+
+    // busy extents and bad arguments
+    ack_auto[1] = 0;
+    grant_ok(1, 70, 310, 1, 1, far_expiry());
+    focus(1, 70);
+    remap_send(310, 311, far_expiry(), ST_OK, waiting);
+    wait_revoke_notice(waiting, 1);
+    remap_send(310, 312, far_expiry(), ST_OK, job, ST_BUSY);
+    remap_send(313, 311, far_expiry(), ST_OK, job, ST_BUSY);
+    revoke_send(1, 70, job, ST_NO_LEASE);
+    remap_send(320, 320, far_expiry(), ST_OK, job, ST_BAD_ARG);
+    remap_send(320, 321, time_low_now() - 48'd2, ST_OK, job, ST_BAD_ARG);
+    remap_send(320, 321, time_high_now() + 48'h4000_0000_0003, ST_OK, job, ST_BAD_ARG);
+    acknowledge(waiting, 1);
+    job_finish(waiting);
+    ack_auto[1] = 1;
+    lease_read(1, 70);
+
+    // every slot busy
+    ack_auto[2] = 0;
+    for (int i = 0; i < slots; i++)
+      grant_ok(2, 80 + i, 400 + i, 1, 1, far_expiry());
+    for (int i = 0; i < slots; i++) begin
+      revoke_send(2, 80 + i, job);
+      jobs.push_back(job);
+    end
+    foreach (jobs[i])
+      wait_revoke_notice(jobs[i], 2);
+    status_read(1, slots);
+    remap_send(500, 501, far_expiry(), ST_OK, job, ST_NO_SLOT);
+    revoke_send(0, 61, job, ST_NO_SLOT);
+    revoke_send(0, 126, job, ST_NO_SLOT);
+    foreach (jobs[i])
+      acknowledge(jobs[i], 2);
+    foreach (jobs[i])
+      job_finish(jobs[i]);
+    jobs.delete();
+    ack_auto[2] = 1;
+    for (int i = 0; i < slots; i++)
+      owner_read(400 + i);
+
+    // no lease, no holders, an acknowledgment nobody waits for
+    revoke_send(3, 127, job, ST_NO_LEASE);
+    remap_now(600, 601, far_expiry());
+    ack_queue[0].push_back('{24'hABCDE, hcycle[0]});
+    wait_core(200);
+    notices_drained();
+    check_counter(REG_ACKS_UNMATCHED + 0, 1);
+    for (int n = 1; n < 4; n++)
+      check_counter(REG_ACKS_UNMATCHED + n, 0);
+    for (int n = 0; n < 4; n++)
+      check_counter(REG_NOTICES_DROPPED + n, 0);
+    check_counter(REG_ECC_CORRECTED, 0);
+    status_read();
+    check_no_responses("remap");
+  endtask
+
+  //--------------------------------------------------------------------
+  // silent_host: head 3 never takes notices
+  //--------------------------------------------------------------------
+  task automatic test_silent_host();
+    slot_job first_other;
+    slot_job second_other;
+    slot_job shared;
+    slot_job lonely;
+    slot_job late;
+    slot_job later;
+    logic [47:0] expiry;
+    longint dropped;
+    longint offered;
+    longint delivered;
+    int late_tag;
+    bit answered;
+    watchdog_ns = 80000;
+    set_lookups(50);
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+    rvk_mode[3] = RVK_STALL;
+    notices_may_drop[3] = 1;
+    offered = 0;
+
+    // fill head 3's queue
+    for (int x = 0; x < 70; x++) begin
+      grant_ok(3, x, 100 + x, 1, x % 2, far_expiry());
+      offered++;
+    end
+    for (int x = 0; x < 70; x += 9)
+      focus(3, x);
+    wait_core(100);
+    read_counter(REG_NOTICES_DROPPED + 3, dropped);
+    if (offered - dropped < 64 || offered - dropped > 66)
+      fail($sformatf("head 3 queue took %0d of %0d notices, expected 64", offered - dropped, offered));
+
+    // leases for the remaps
+    expiry = time_high_now() + 48'd2;
+    grant_ok(0, 1, 10, 1, 1, far_expiry());
+    grant_ok(1, 2, 11, 1, 0, far_expiry());
+    grant_ok(0, 3, 12, 0, 1, far_expiry());
+    grant_ok(3, 70, 12, 1, 1, expiry);
+    grant_ok(3, 71, 13, 1, 0, expiry);
+    offered += 2;
+    focus(0, 1);
+    focus(1, 2);
+    focus(0, 3);
+    focus(3, 70);
+    focus(3, 71);
+    ack_auto[2] = 0;
+    grant_ok(2, 1, 30, 1, 1, expiry);
+    focus(2, 1);
+    revoke_send(2, 1, late);
+    wait_revoke_notice(late, 2);
+    late_tag = revoke_tag_of[late.id * 4 + 2];
+
+    remap_send(10, 20, far_expiry(), ST_OK, first_other);
+    remap_send(11, 21, far_expiry(), ST_OK, second_other);
+    remap_send(12, 22, far_expiry(), ST_OK, shared);
+    remap_send(13, 23, far_expiry(), ST_OK, lonely);
+    offered += 4;
+
+    // the other heads' remaps finish long before the expiry
+    job_finish(first_other, 3000);
+    job_finish(second_other, 3000);
+    if (model.time_low(core_cycle) - expiry < 48'h8000_0000_0000)
+      fail("remaps on the other heads ended only after head 3's leases ran out");
+    job_finish(late, 40000);
+    job_finish(shared, 40000);
+    job_finish(lonely, 40000);
+    lease_read(3, 70);
+    lease_read(3, 71);
+    lease_read(0, 3);
+    owner_read(12);
+    owner_read(22);
+    owner_read(23);
+
+    // a late acknowledgment of the timed-out revoke must not end a later one
+    grant_ok(2, 1, 31, 1, 1, far_expiry());
+    revoke_send(2, 1, later);
+    wait_revoke_notice(later, 2);
+    ack_queue[2].push_back('{late_tag, hcycle[2]});
+    wait_core(500);
+    answered = 0;
+    foreach (responses[i])
+      if (responses[i].id == later.id)
+        answered = 1;
+    if (answered)
+      fail($sformatf("a late acknowledgment with tag %0d ended the revoke waiting for tag %0d", late_tag,
+                     revoke_tag_of[later.id * 4 + 2]));
+    status_read(1, 1);
+    acknowledge(later, 2);
+    job_finish(later, 3000);
+    check_counter(REG_ACKS_UNMATCHED + 2, 1);
+    ack_auto[2] = 1;
+
+    // head 3 takes its notices at last: exactly the queued ones, in order
+    read_counter(REG_NOTICES_DROPPED + 3, dropped);
+    rvk_mode[3] = RVK_READY;
+    wait_core(800);
+    delivered = notices_received[3];
+    if (delivered + dropped != offered)
+      fail($sformatf("head 3: %0d notices delivered and %0d dropped, but %0d offered", delivered, dropped,
+                     offered));
+    if (delivered < 64 || delivered > 66)
+      fail($sformatf("head 3 delivered %0d notices from a full queue", delivered));
+    foreach (received_tags[3][i])
+      if (received_tags[3][i] != i)
+        fail($sformatf("head 3 notice %0d carries tag %0d", i, received_tags[3][i]));
+    notice_expected[3].delete();
+    notices_may_drop[3] = 0;
+    for (int n = 0; n < 3; n++)
+      check_counter(REG_NOTICES_DROPPED + n, 0);
+    notices_drained();
+    check_no_responses("silent_host");
+  endtask
+
+  //--------------------------------------------------------------------
+  // ecc: single errors corrected and counted, double errors abort
+  //--------------------------------------------------------------------
+  task automatic test_ecc();
+    int singles;
+    int triple [$];
+    longint beat;
+    watchdog_ns = 60000;
+    set_lookups(50);
+    memory.read_latency = 40;
+    start_up();
+    set_time(48'd1000);
+    grant_ok(0, 1, 200, 1, 1, far_expiry());
+    grant_ok(1, 2, 200, 1, 0, far_expiry());
+    grant_ok(2, 3, 200, 0, 1, far_expiry());
+    focus(0, 1);
+    focus(1, 2);
+    focus(2, 3);
+
+    // single errors in data bits, check bits and the overall parity
+    singles = 0;
+    for (int k = 0; k < 12; k++) begin
+      beat = extent_beat(200, 37 + k * 150);
+      case (k % 3)
+        0: inject_data_bits(beat, k % 4, '{random_range(0, 63)}, 0);
+        1: inject_check_bit(beat, k % 4, random_range(0, 6), 0);
+        default: inject_check_bit(beat, k % 4, 7, 0);
+      endcase
+      singles++;
+    end
+    inject_data_bits(extent_beat(200, 1999), 0, '{0}, 0);
+    inject_data_bits(extent_beat(200, 1999), 3, '{63}, 0);
+    inject_data_bits(extent_beat(200, 2047), 2, '{31}, 0);
+    singles += 3;
+    remap_now(200, 300, far_expiry());
+    check_counter(REG_ECC_CORRECTED, singles);
+    lease_read(0, 1);
+    lease_read(1, 2);
+
+    // two data bits in one word
+    inject_data_bits(extent_beat(300, 1000), 2, '{17, 50}, 1);
+    remap_now(300, 301, far_expiry(), ST_ECC_ABORT);
+    lease_read(0, 1);
+    lease_read(1, 2);
+    lease_read(2, 3);
+    owner_read(300);
+    owner_read(301);
+    wait_core(300);
+
+    // a data bit and a check bit
+    inject_data_bits(extent_beat(300, 5), 0, '{3}, 1);
+    inject_check_bit(extent_beat(300, 5), 0, 2, 0);
+    remap_now(300, 302, far_expiry(), ST_ECC_ABORT);
+
+    // three bits whose syndrome names no position
+    triple = '{data_bit_at(65), data_bit_at(9), data_bit_at(3)};
+    inject_data_bits(extent_beat(300, 1500), 1, triple, 1);
+    remap_now(300, 303, far_expiry(), ST_ECC_ABORT);
+    lease_read(0, 1);
+    owner_read(300);
+
+    remap_now(300, 304, far_expiry());
+    check_counter(REG_ECC_CORRECTED, singles);
+    lease_read(0, 1);
+    lease_read(1, 2);
+    lease_read(2, 3);
+    owner_read(304);
+    notices_drained();
+    check_no_responses("ecc");
+  endtask
+
+  //--------------------------------------------------------------------
+  // axi_error: error responses on reads and writes abort the copy
+  //--------------------------------------------------------------------
+  task automatic test_axi_error();
+    watchdog_ns = 60000;
+    set_lookups(50);
+    memory.read_latency = 25;
+    memory.ar_ready_percent = 70;
+    memory.aw_ready_percent = 70;
+    memory.w_ready_percent = 75;
+    memory.r_gap_percent = 15;
+    memory.write_latency = 9;
+    rx_ready_percent = 70;
+    start_up();
+    set_time(48'd1000);
+    grant_ok(0, 5, 210, 1, 1, far_expiry());
+    grant_ok(3, 6, 210, 1, 0, far_expiry());
+    focus(0, 5);
+    focus(3, 6);
+
+    memory.inject_rresp[extent_beat(210, 333)] = 2'b10;
+    memory.inject_fatal[extent_beat(210, 333)] = 1;
+    remap_now(210, 310, far_expiry(), ST_AXI_ABORT);
+    lease_read(0, 5);
+    lease_read(3, 6);
+    owner_read(210);
+
+    memory.inject_bresp[extent_beat(311, 640)] = 2'b10;
+    remap_now(210, 311, far_expiry(), ST_AXI_ABORT);
+    lease_read(0, 5);
+
+    memory.inject_rresp[extent_beat(210, 16 * 10 + 15)] = 2'b11;
+    memory.inject_fatal[extent_beat(210, 16 * 10 + 15)] = 1;
+    remap_now(210, 312, far_expiry(), ST_AXI_ABORT);
+
+    memory.inject_rresp[extent_beat(210, 1500)] = 2'b01;
+    memory.inject_fatal[extent_beat(210, 1500)] = 1;
+    remap_now(210, 313, far_expiry(), ST_AXI_ABORT);
+
+    memory.inject_bresp[extent_beat(315, 2048 - 16)] = 2'b11;
+    remap_now(210, 315, far_expiry(), ST_AXI_ABORT);
+    lease_read(0, 5);
+    lease_read(3, 6);
+    owner_read(210);
+    owner_read(315);
+
+    remap_now(210, 316, far_expiry());
+    lease_read(0, 5);
+    lease_read(3, 6);
+    owner_read(210);
+    owner_read(316);
+    remap_now(316, 210, far_expiry());
+    notices_drained();
+    check_no_responses("axi_error");
+  endtask
+
+  //--------------------------------------------------------------------
+  // packets: framing, bad opcodes, lengths and arguments, response order
+  //--------------------------------------------------------------------
+  task automatic test_packets();
+    logic [63:0] value;
+    logic [63:0] beats [$];
+    int ids [$];
+    int kinds [$];
+    int id;
+    int kind;
+    response_t packet;
+    slot_job job;
+    int registers [$];
+    int values [$];
+    watchdog_ns = 60000;
+    junk_headers = 1;
+    rx_ready_percent = 40;
+    tx_gap_percent = 30;
+    set_lookups(30);
+    start_up();
+
+    // reset values
+    registers = '{REG_ID, REG_EXTENT_SHIFT, REG_GUARD, REG_BURST_BEATS, REG_TIME, REG_WINDOW_BASE,
+                  REG_WINDOW_BASE + 1, REG_WINDOW_BASE + 2, REG_WINDOW_BASE + 3, REG_ECC_CORRECTED,
+                  REG_NOTICES_DROPPED, REG_NOTICES_DROPPED + 1, REG_NOTICES_DROPPED + 2,
+                  REG_NOTICES_DROPPED + 3, REG_ACKS_UNMATCHED, REG_ACKS_UNMATCHED + 1,
+                  REG_ACKS_UNMATCHED + 2, REG_ACKS_UNMATCHED + 3};
+    foreach (registers[i])
+      cfg_read(registers[i], value, ST_OK);
+
+    // unknown opcodes, of one beat and of several
+    values = '{8'h00, 8'h06, 8'h0F, 8'h13, 8'h80, 8'hFF};
+    foreach (values[i])
+      bad_packet(values[i], 1, ST_BAD_OPCODE, "unknown opcode");
+    bad_packet(8'h20, 3, ST_BAD_OPCODE, "unknown opcode of three beats");
+    status_read();
+
+    // last too early and too late
+    bad_packet(OP_CFG_WRITE, 1, ST_BAD_LENGTH, "CFG_WRITE without payload");
+    bad_packet(OP_GRANT, 1, ST_BAD_LENGTH, "GRANT without payload");
+    bad_packet(OP_REMAP, 1, ST_BAD_LENGTH, "REMAP without payload");
+    bad_packet(OP_CFG_READ, 2, ST_BAD_LENGTH, "CFG_READ of two beats");
+    bad_packet(OP_STATUS, 3, ST_BAD_LENGTH, "STATUS of three beats");
+    bad_packet(OP_LEASE_READ, 2, ST_BAD_LENGTH, "LEASE_READ of two beats");
+    bad_packet(OP_OWNER_READ, 2, ST_BAD_LENGTH, "OWNER_READ of two beats");
+    bad_packet(OP_REVOKE, 2, ST_BAD_LENGTH, "REVOKE of two beats");
+    bad_packet(OP_GRANT, 3, ST_BAD_LENGTH, "GRANT of three beats");
+    bad_packet(OP_CFG_WRITE, 3, ST_BAD_LENGTH, "CFG_WRITE of three beats");
+    bad_packet(OP_REMAP, 3, ST_BAD_LENGTH, "REMAP of three beats");
+    lease_read(1, 5);
+    owner_read(33);
+    cfg_read(REG_GUARD, value, ST_OK);
+    if (memory.copies != 0)
+      fail("a packet of the wrong length started a copy");
+
+    // bad arguments
+    values = '{16'h0005, 16'h000F, 16'h0014, 16'h0100, 16'hFFFF, 16'h0000, 16'h0020, 16'h0031, 16'h0036};
+    foreach (values[i])
+      cfg_write(values[i], 64'd20, ST_BAD_ARG);
+    cfg_read(16'h0005, value, ST_BAD_ARG);
+    cfg_read(16'h0024, value, ST_BAD_ARG);
+    cfg_read(16'h0038, value, ST_BAD_ARG);
+    values = '{15, 29, 0, 31};
+    foreach (values[i])
+      cfg_write(REG_EXTENT_SHIFT, values[i], ST_BAD_ARG);
+    values = '{0, 3, 96, 100, 255, 256};
+    foreach (values[i])
+      cfg_write(REG_BURST_BEATS, values[i], ST_BAD_ARG);
+    cfg_read(REG_EXTENT_SHIFT, value, ST_OK);
+    cfg_read(REG_BURST_BEATS, value, ST_OK);
+
+    // bits above a register's width are ignored
+    cfg_write(REG_EXTENT_SHIFT, 64'h34, ST_OK);
+    cfg_read(REG_EXTENT_SHIFT, value, ST_OK);
+    cfg_write(REG_EXTENT_SHIFT, 64'hFFFF_FFFF_FFFF_FFFC, ST_OK);
+    cfg_read(REG_EXTENT_SHIFT, value, ST_OK);
+    cfg_write(REG_EXTENT_SHIFT, 16, ST_OK);
+    cfg_write(REG_BURST_BEATS, 64'h140, ST_OK);
+    cfg_read(REG_BURST_BEATS, value, ST_OK);
+    cfg_write(REG_BURST_BEATS, 16, ST_OK);
+    cfg_write(REG_GUARD, 64'h1_0000_0005, ST_OK);
+    cfg_read(REG_GUARD, value, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 2, 64'hFFFF_8000_0000_0000, ST_OK);
+    cfg_read(REG_WINDOW_BASE + 2, value, ST_OK);
+    cfg_write(REG_TIME, 64'hABCD_0000_0000_1234, ST_OK);
+    cfg_read(REG_TIME, value, ST_OK);
+    cfg_write(REG_GUARD, 0, ST_OK);
+
+    // expiry and extent arguments
+    grant_expect(1, 5, 33, 1, 1, time_low_now() - 48'd3, ST_BAD_ARG);
+    grant_expect(1, 5, 33, 1, 1, time_high_now() + 48'h4000_0000_0002, ST_BAD_ARG);
+    remap_send(33, 33, far_expiry(), ST_OK, job, ST_BAD_ARG);
+    remap_send(33, 34, time_low_now(), ST_OK, job, ST_BAD_ARG);
+    revoke_send(2, 9, job, ST_NO_LEASE);
+    grant_ok(1, 5, 33, 1, 1, far_expiry());
+    grant_ok(2, 6, 1023, 0, 1, far_expiry());
+    focus(1, 5);
+    focus(2, 6);
+    lease_read(1, 5);
+    lease_read(2, 6);
+    owner_read(1023);
+    status_read();
+
+    // back-to-back packets, answered in order
+    for (int i = 0; i < 24; i++) begin
+      kind = random_range(0, 6);
+      id = allocate_id();
+      id_busy[id] = 1;
+      beats.delete();
+      case (kind)
+        0: beats.push_back(header(OP_CFG_READ, id, 0, 0, 0, 0, 0, REG_ID));
+        1: beats.push_back(header(OP_STATUS, id));
+        2: beats.push_back(header(OP_OWNER_READ, id, 0, 0, 0, 0, 1023));
+        3: beats.push_back(header(OP_LEASE_READ, id, 1, 5));
+        4: beats.push_back(header(8'h7E, id));
+        5: begin
+          beats.push_back(header(OP_LEASE_READ, id, 1, 5));
+          beats.push_back(64'd0);
+        end
+        default: begin
+          beats.push_back(header(OP_CFG_WRITE, id, 0, 0, 0, 0, 0, REG_ID));
+          beats.push_back(64'd0);
+        end
+      endcase
+      queue_packet(beats, beats.size() - 1, 1, id);
+      ids.push_back(id);
+      kinds.push_back(kind);
+    end
+    foreach (ids[i]) begin
+      wait_response(ids[i], packet, 5000);
+      id_busy[ids[i]] = 0;
+      case (kinds[i])
+        0: if (packet.status != ST_OK || packet.data != (64'h524D_0100 | 64'(slots)))
+             fail($sformatf("pipelined CFG_READ of ID: %s 0x%0x", status_name(packet.status), packet.data));
+        1: check_status("pipelined STATUS", packet.status, ST_OK);
+        2: if (packet.status != ST_OK || packet.data != 64'(model.owner[1023]))
+             fail($sformatf("pipelined OWNER_READ: %s 0x%0x", status_name(packet.status), packet.data));
+        3: if (packet.status != ST_OK || packet.data != model.lease[1][5])
+             fail($sformatf("pipelined LEASE_READ: %s 0x%0x", status_name(packet.status), packet.data));
+        4: check_status("pipelined unknown opcode", packet.status, ST_BAD_OPCODE);
+        5: check_status("pipelined LEASE_READ of two beats", packet.status, ST_BAD_LENGTH);
+        default: check_status("pipelined write of ID", packet.status, ST_BAD_ARG);
+      endcase
+    end
+    notices_drained();
+    check_no_responses("packets");
+  endtask
+
+  //--------------------------------------------------------------------
+  // config: locked writes during a remap, every burst length
+  //--------------------------------------------------------------------
+  task automatic test_config();
+    logic [63:0] value;
+    slot_job job;
+    int beats;
+    int values [$];
+    watchdog_ns = 70000;
+    set_lookups(40);
+    memory.read_latency = 12;
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+    grant_ok(0, 4, 50, 1, 1, far_expiry());
+    focus(0, 4);
+
+    // a valid lease locks everything but the burst length
+    cfg_write(REG_EXTENT_SHIFT, 17, ST_LOCKED);
+    cfg_write(REG_EXTENT_SHIFT, 40, ST_BAD_ARG);
+    cfg_write(REG_GUARD, 3, ST_LOCKED);
+    cfg_write(REG_TIME, 5, ST_LOCKED);
+    for (int n = 0; n < 4; n++)
+      cfg_write(REG_WINDOW_BASE + n, 64'h1000_0000, ST_LOCKED);
+    cfg_write(REG_BURST_BEATS, 32, ST_OK);
+    cfg_write(REG_BURST_BEATS, 16, ST_OK);
+
+    // the remap has invalidated the only lease, and its slot is busy
+    ack_auto[0] = 0;
+    remap_send(50, 51, far_expiry(), ST_OK, job);
+    wait_revoke_notice(job, 0);
+    status_read(1, 1);
+    cfg_write(REG_EXTENT_SHIFT, 24, ST_LOCKED);
+    cfg_write(REG_GUARD, 3, ST_LOCKED);
+    cfg_write(REG_TIME, 5, ST_LOCKED);
+    for (int n = 0; n < 4; n++)
+      cfg_write(REG_WINDOW_BASE + n, 64'h1000_0000, ST_LOCKED);
+    cfg_write(REG_BURST_BEATS, 32, ST_LOCKED);
+    cfg_write(REG_BURST_BEATS, 96, ST_BAD_ARG);
+    cfg_read(REG_EXTENT_SHIFT, value, ST_OK);
+    cfg_read(REG_GUARD, value, ST_OK);
+    cfg_read(REG_BURST_BEATS, value, ST_OK);
+    cfg_read(REG_WINDOW_BASE, value, ST_OK);
+    cfg_read(REG_TIME, value, ST_OK);
+    acknowledge(job, 0);
+    job_finish(job);
+    ack_auto[0] = 1;
+    cfg_write(REG_GUARD, 3, ST_LOCKED);
+    revoke_now(0, 4);
+    status_read();
+
+    // every allowed burst length, and the refused ones
+    beats = 1;
+    for (int i = 0; i < 8; i++) begin
+      cfg_write(REG_BURST_BEATS, beats, ST_OK);
+      remap_now(60 + i, 70 + i, far_expiry());
+      if (memory.aw_bursts == 0)
+        fail("no write bursts");
+      beats = beats * 2;
+    end
+    values = '{96, 3, 0, 100, 200, 255, 256, 129};
+    foreach (values[i])
+      cfg_write(REG_BURST_BEATS, values[i], ST_BAD_ARG);
+    cfg_read(REG_BURST_BEATS, value, ST_OK);
+
+    // an unlocked engine takes the other writes
+    cfg_write(REG_EXTENT_SHIFT, 17, ST_OK);
+    cfg_write(REG_TIME, 77, ST_OK);
+    cfg_write(REG_WINDOW_BASE + 3, 64'h4000_0000, ST_OK);
+    cfg_write(REG_GUARD, 0, ST_OK);
+    grant_ok(3, 9, 80, 1, 1, far_expiry());
+    focus(3, 9);
+    remap_now(80, 81, far_expiry());
+    lease_read(3, 9);
+    wait_core(300);
+    notices_drained();
+    check_no_responses("config");
+  endtask
+
+  //--------------------------------------------------------------------
+  // reset_head: each head reset alone in mid-traffic
+  //--------------------------------------------------------------------
+  task automatic test_reset_head();
+    slot_job job;
+    int tag;
+    watchdog_ns = 80000;
+    set_lookups(100);
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 0; x < 4; x++) begin
+        grant_ok(n, x, n * 10 + x, x != 1, x != 0, far_expiry());
+        focus(n, x);
+      end
+      grant_ok(n, 50, 100, 1, n % 2, far_expiry());
+      focus(n, 50);
+      focus(n, 63);
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      rvk_mode[n] = RVK_RANDOM;
+      ack_auto[n] = 0;
+      remap_send(100 + n, 101 + n, far_expiry(), ST_OK, job);
+      for (int x = 20; x < 24; x++)
+        grant_ok(n, x, 200 + n * 10 + x, 1, 1, far_expiry());
+      wait_revoke_notice(job, n);
+      tag = revoke_tag_of[job.id * 4 + n];
+      wait_head(n, random_range(0, 30));
+      #(real'(random_range(0, 1249)) / 1000.0);
+
+      // the reset, with a grant to the head while it is down
+      rst_h_n[n] = 1'b0;
+      notices_may_drop[n] = 1;
+      grant_ok(n, 63, 40 + n, 1, 1, far_expiry());
+      notices_may_drop[n] = 0;
+      #60;
+      #(real'(random_range(0, 1249)) / 1000.0);
+      rst_h_n[n] = 1'b1;
+
+      // the owed acknowledgment waits at the port from the first cycle
+      ack_queue[n].push_back('{tag, 0});
+      foreach (notice_expected[n][i])
+        if (notice_expected[n][i].command == job.id && notice_expected[n][i].kind == 1)
+          notice_expected[n][i].optional = 0;
+      job_finish(job, 4000);
+      rvk_mode[n] = RVK_READY;
+      ack_auto[n] = 1;
+      wait_heads_ready();
+      check_counter(REG_NOTICES_DROPPED + n, 1);
+      check_counter(REG_ACKS_UNMATCHED + n, 0);
+      lease_read(n, 63);
+      grant_ok(n, 64, 300 + n, 1, 1, far_expiry());
+      focus(n, 64);
+      notices_drained();
+      if (lookups_ok[n] == 0)
+        fail($sformatf("head %0d served no lookup", n));
+    end
+    for (int e = 100; e < 105; e++)
+      owner_read(e);
+    wait_core(300);
+    notices_drained();
+    check_no_responses("reset_head");
+  endtask
+
+  //--------------------------------------------------------------------
+  // reset_core: core reset in mid-lookup, mid-packet and mid-copy
+  //--------------------------------------------------------------------
+  task automatic test_reset_core();
+    logic [47:0] expiry;
+    logic [63:0] beats [$];
+    logic [63:0] value;
+    slot_job job;
+    longint target;
+    int id;
+    watchdog_ns = 80000;
+    set_lookups(100);
+    memory.read_latency = 40;
+    start_up();
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+
+    // live and expired leases on every head
+    expiry = time_high_now() + 48'd2;
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 0; x < 4; x++) begin
+        grant_ok(n, x, n * 10 + x, 1, 1, x < 2 ? far_expiry() : expiry);
+        focus(n, x);
+      end
+    end
+    wait_time(expiry - 48'd1);
+    wait_core(random_range(0, 200));
+
+    // during lookups
+    #(real'(random_range(0, 1175)) / 1000.0);
+    pulse_core_reset(40);
+    recover_core(0);
+    wait_heads_ready();
+    for (int n = 0; n < 4; n++)
+      lease_read(n, 0);
+    owner_read(0);
+    cfg_read(REG_TIME, value, ST_OK);
+    cfg_read(REG_GUARD, value, ST_OK);
+
+    // between the header and the payload of a packet
+    set_time(48'd1000);
+    id = allocate_id();
+    beats.delete();
+    beats.push_back(header(OP_GRANT, id, 1, 1, 1, 1, 77));
+    queue_packet(beats, -1, 0, id);
+    target = tx_pushed;
+    while (tx_done < target)
+      @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    beats.delete();
+    beats.push_back(64'(far_expiry()));
+    queue_packet(beats, 0, 0, id);
+    #30;
+    rst_core_n = 1'b1;
+    wait_discard(4000);
+    status_read();
+    lease_read(1, 1);
+
+    // a response that was never taken is lost
+    rx_ready_percent = 0;
+    id = allocate_id();
+    beats.delete();
+    beats.push_back(header(OP_CFG_READ, id, 0, 0, 0, 0, 0, REG_ID));
+    queue_packet(beats, 0, 1, id);
+    wait_core(60);
+    pulse_core_reset(25);
+    rx_ready_percent = 100;
+    recover_core(0);
+
+    // during a copy
+    set_time(48'd1000);
+    grant_ok(0, 1, 400, 1, 1, far_expiry());
+    grant_ok(2, 2, 400, 1, 0, far_expiry());
+    focus(0, 1);
+    focus(2, 2);
+    remap_send(400, 401, far_expiry(), ST_OK, job);
+    while (memory.copy_write_beats < 600)
+      @(posedge clk_core);
+    wait_core(random_range(0, 40));
+    pulse_core_reset(30);
+    recover_core(0);
+    wait_heads_ready();
+    set_time(48'd1000);
+    grant_ok(0, 1, 402, 1, 1, far_expiry());
+    remap_now(402, 401, far_expiry());
+    lease_read(0, 1);
+    owner_read(401);
+    wait_core(300);
+    notices_drained();
+    check_no_responses("reset_core");
+  endtask
+
+  //--------------------------------------------------------------------
+  // reset_min: every reset at its minimum length, alone and together,
+  // from a random state and over the cycles of each crossing
+  //--------------------------------------------------------------------
+  task automatic random_traffic(int operations);
+    slot_job job;
+    int h;
+    int x;
+    int e;
+    int answered;
+    for (int i = 0; i < operations; i++) begin
+      h = random_range(0, 3);
+      x = random_range(0, 31);
+      e = random_range(0, 63);
+      case (random_range(0, 5))
+        0, 1, 2: begin
+          grant(h, x, e, random32() % 2, random32() % 2, far_expiry(), -1, answered);
+          if (answered == ST_OK)
+            focus(h, x);
+        end
+        3: begin
+          if (model.lease[h][x][60])
+            revoke_now(h, x);
+        end
+        default: begin
+          if (model.remap_status(e, e + 64, far_expiry(), time_low_now()) < 0)
+            remap_now(e, e + 64, far_expiry());
+        end
+      endcase
+    end
+  endtask
+
+  task automatic test_reset_min();
+    slot_job job;
+    logic [63:0] beats [$];
+    longint target;
+    longint key;
+    int id;
+    int h;
+    int x;
+    logic [47:0] expiry;
+    watchdog_ns = 110000;
+    set_lookups(random_range(40, 100));
+    ack_delay_max = 8;
+    start_up();
+    set_time(48'(random_range(1000, 100000)));
+    cfg_write(REG_GUARD, random_range(0, 3), ST_OK);
+    random_traffic(random_range(10, 30));
+
+    // a head reset over each cycle of a grant's fence handshake
+    for (int k = 0; k < 24; k++) begin
+      h = k % 4;
+      x = 100 + k;
+      notices_may_drop[h] = 1;
+      armed_head = h;
+      armed_transfer = tx_pushed + 1;
+      armed_delay = k;
+      armed = 1;
+      grant_ok(h, x, 700 + k, 1, 1, far_expiry());
+      while (armed)
+        @(posedge clk_core);
+      focus(h, x);
+      wait_heads_ready();
+      notices_may_drop[h] = 0;
+    end
+    notices_drained();
+    for (int k = 0; k < 24; k += 5)
+      lease_read(k % 4, 100 + k);
+
+    // a head reset over each cycle of an acknowledgment crossing
+    for (int k = 0; k < 12; k++) begin
+      h = k % 4;
+      x = 40 + k;
+      grant_ok(h, x, 740 + k, 1, 1, far_expiry());
+      ack_auto[h] = 0;
+      revoke_send(h, x, job);
+      acknowledge(job, h);
+      key = (longint'(h) << 24) + longint'(revoke_tag_of[job.id * 4 + h]);
+      while (!ack_cycle_of.exists(key) || ack_cycle_of[key] < revoke_cycle_of[job.id * 4 + h])
+        @(posedge clk_h[h]);
+      wait_head(h, k);
+      #(real'(random_range(0, 1249)) / 1000.0);
+      pulse_head_reset(h, 20);
+      wait_core(300);
+      if (!response_waiting(job.id))
+        ack_queue[h].push_back('{revoke_tag_of[job.id * 4 + h], 0});
+      job_finish(job, 4000);
+      ack_auto[h] = 1;
+      wait_heads_ready();
+    end
+    notices_drained();
+
+    // a core reset over each cycle of a grant
+    for (int k = 0; k < 24; k++) begin
+      h = k % 4;
+      x = 60 + k;
+      id = allocate_id();
+      expiry = far_expiry();
+      command_open[id] = 1;
+      tracker_open(h, x, lease_word(1, 760 + k, 1, 0, expiry));
+      expect_notice(h, 1, x, id, 1);
+      beats.delete();
+      beats.push_back(header(OP_GRANT, id, h, x, 0, 1, 760 + k));
+      beats.push_back(64'(expiry));
+      queue_packet(beats, 1, 0, id);
+      target = tx_pushed;
+      while (tx_done < target - 1)
+        @(posedge clk_core);
+      wait_core(k);
+      #(real'(random_range(0, 1175)) / 1000.0);
+      pulse_core_reset(20);
+      recover_core(tx_done < target);
+      foreach (responses[i])
+        if (responses[i].id == id && responses[i].opcode == OP_GRANT)
+          responses.delete(i);
+      wait_heads_ready();
+      lease_read(h, x);
+      set_time(48'd2000);
+    end
+    check_no_responses("core reset sweep");
+
+    // every reset together during a copy
+    set_time(48'd1000);
+    grant_ok(1, 3, 500, 1, 1, far_expiry());
+    grant_ok(3, 4, 500, 1, 1, far_expiry());
+    focus(1, 3);
+    focus(3, 4);
+    remap_send(500, 501, far_expiry(), ST_OK, job);
+    wait_core(random_range(0, 1500));
+    #(real'(random_range(0, 1175)) / 1000.0);
+    rst_h_n = 4'b0000;
+    pulse_core_reset(20);
+    rst_h_n = 4'b1111;
+    recover_core(0);
+    wait_heads_ready();
+    set_time(48'd1000);
+    random_traffic(8);
+    grant_ok(1, 120, 502, 1, 1, far_expiry());
+    focus(1, 120);
+    remap_now(502, 501, far_expiry());
+    lease_read(1, 120);
+    wait_core(300);
+    notices_drained();
+    check_no_responses("reset_min");
+  endtask
+
+  function automatic bit response_waiting(int id);
+    foreach (responses[i])
+      if (responses[i].id == id)
+        return 1;
+    return 0;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // workload: a 1 MB copy at full rate with lookups on every head
+  //--------------------------------------------------------------------
+  task automatic test_workload();
+    slot_job job;
+    longint cycles;
+    longint beats;
+    longint rate;
+    watchdog_ns = 120000;
+    set_lookups(100);
+    ack_delay_max = 4;
+    start_up();
+    cfg_write(REG_EXTENT_SHIFT, 20, ST_OK);
+    cfg_write(REG_BURST_BEATS, 64, ST_OK);
+    set_time(48'd1000);
+    cfg_write(REG_GUARD, 1, ST_OK);
+    memory.read_latency = 96;
+    for (int n = 0; n < 4; n++) begin
+      grant_ok(n, 1, 3, 1, n != 1, far_expiry());
+      focus(n, 1);
+      for (int x = 2; x < 8; x++) begin
+        grant_ok(n, x, 10 + n * 8 + x, x % 3 != 0, x % 2 == 0, far_expiry());
+        focus(n, x);
+      end
+    end
+    wait_core(200);
+    remap_send(3, 4, far_expiry(), ST_OK, job);
+    job_finish(job, 60000);
+    beats = memory.copy_write_beats;
+    cycles = memory.copy_last_response_cycle - memory.copy_first_read_cycle;
+    rate = cycles > 0 ? beats * 1000 / cycles : 0;
+    note($sformatf("copy of %0d beats took %0d core cycles from its first read request to its last write response",
+                   beats, cycles));
+    $display("FIGURE copy_beats_per_kcycle %0d", rate);
+    $display("FIGURE lookup_latency_cycles %0d", max_latency);
+    if (beats != 32768)
+      fail($sformatf("1 MB copy wrote %0d beats", beats));
+    if (rate < 990)
+      fail($sformatf("copy moved %0d beats per 1,000 core cycles, below 990", rate));
+    for (int n = 0; n < 4; n++)
+      lease_read(n, 1);
+    owner_read(4);
+    notices_drained();
+    check_no_responses("workload");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "lookup": test_lookup();
+      "grant": test_grant();
+      "remap": test_remap();
+      "silent_host": test_silent_host();
+      "ecc": test_ecc();
+      "axi_error": test_axi_error();
+      "packets": test_packets();
+      "config": test_config();
+      "reset_head": test_reset_head();
+      "reset_core": test_reset_core();
+      "reset_min": test_reset_min();
+      "workload": test_workload();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
