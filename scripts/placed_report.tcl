@@ -1,0 +1,56 @@
+# Placed timing by clock at both corners, cells by unit, and a picture of the placement
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+load_design $stage.odb [expr {$stage eq "3_3_place_gp" ? "2_floorplan.sdc" : "$stage.sdc"}]
+estimate_parasitics -placement
+
+set report [open $::env(REPORT) w]
+puts $report "Placed timing of $stage, estimated wires, slow corner setup and fast corner hold (ps)"
+puts $report [format "%-10s %10s %12s %10s" clock setup_wns setup_tns hold_wns]
+foreach clock {clk_core clk_h0 clk_h1 clk_h2 clk_h3} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+  }
+  set path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow]
+  set setup [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
+  set path [find_timing_paths -path_delay min -to [get_clocks $clock] -corner fast]
+  set hold [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
+  puts $report [format "%-10s %10s %12.1f %10s" $clock $setup $total $hold]
+}
+
+# Cells by unit, by the top-level instance in their names
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![string match u_* $unit] || [string first . [$inst getName]] < 0} {
+    set unit (flow)
+  }
+  dict incr count $unit
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  dict set cell_area $unit [expr {[dict exists $cell_area $unit] ? [dict get $cell_area $unit] + $area : $area}]
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $report "\nCells by unit"
+foreach unit [lsort [dict keys $count]] {
+  puts $report [format "%-12s %7d %10.1f um2" $unit [dict get $count $unit] [dict get $cell_area $unit]]
+}
+puts $report [format "%-12s %7d, SLVT %.1f%%" total $cells [expr {100.0 * $slvt / $cells}]]
+
+puts $report "\nWorst setup path at the slow corner"
+close $report
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $::env(REPORT)
+
+if {[info exists ::env(IMAGE)]} {
+  save_image -resolution 0.25 $::env(IMAGE)
+}
