@@ -75,13 +75,15 @@ module rme_copy_control (
   wire launch = start & ~busy_q;
 
   // Ring positions count beats modulo 1,024. No two of them are ever more than 512 beats apart,
-  // so their differences and equalities are exact. The request, write address and response
-  // positions also carry a page count above them, which steps when the low part wraps, to avoid
-  // a wide adder in one cycle.
+  // so their differences and equalities are exact. The staged request, staged write address,
+  // issued write address and response positions also carry a page count above them, which
+  // steps when the low part wraps, to avoid a wide adder in one cycle.
   reg  [9:0]  ar_count;
+  reg  [9:0]  ar_issued;
   reg  [9:0]  fill_count;
   reg  [9:0]  commit_count;
   reg  [9:0]  aw_count;
+  reg  [9:0]  aw_issued;
   reg  [9:0]  drain_count;
 
   // read address channel
@@ -90,23 +92,41 @@ module rme_copy_control (
   reg  [7:0]  arlen_q;
   reg  [13:0] ar_page;
   reg         ring_room;
+  reg  [23:0] ar_stage0;
+  reg  [23:0] ar_stage1;
+  reg  [1:0]  ar_level;
+  reg         ar_tail;
+  reg         ar_front;
+  reg         ar_taken;
 
+  // The input delay of arready leaves room for nothing but the load enable of the port
+  // registers. The next two bursts therefore wait in two staging entries, and the staging and
+  // the counters see a burst taken by the port registers one cycle later, through ar_taken.
+  // Staged bursts that were never taken are dropped on an abort.
   wire        ar_end = {ar_page, ar_count} == copy_beats;
   wire        ar_wrap = &(ar_count | {3'b000, burst_mask});
-  wire        ar_want = busy_q & ~abort_q & ~ar_end & ring_room;
+  wire [1:0]  ar_left = ar_level - {1'b0, ar_taken};
+  wire        ar_head = ar_front ^ ar_taken;
+  wire        ar_fresh = (ar_left != 2'd0) & ~abort_q;
+  wire        ar_push = busy_q & ~abort_q & ~ar_end & ring_room & (ar_left != 2'd2);
   wire        ar_load = arready | ~arvalid_q;
-  wire        ar_issue = ar_load & ar_want;
+  wire [23:0] ar_next = ar_head ? ar_stage1 : ar_stage0;
 
+  // port registers
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       arvalid_q <= 1'b0;
-    else if (ar_load)
-      arvalid_q <= ar_want;
+      ar_taken <= 1'b0;
+    end else begin
+      if (ar_load)
+        arvalid_q <= ar_fresh;
+      ar_taken <= ar_load & ar_fresh;
+    end
   end
 
   always @(posedge clk) begin
     if (ar_load)
-      araddr_q <= {src_base[37:29], src_base[28:0] | {ar_page, ar_count, 5'd0}};
+      araddr_q <= {src_base[37:29], src_base[28:0] | {ar_next, 5'd0}};
   end
 
   always @(posedge clk) begin
@@ -114,6 +134,31 @@ module rme_copy_control (
       arlen_q <= burst_beats - 8'd1;
   end
 
+  // staging
+  always @(posedge clk) begin
+    if (ar_push & ~ar_tail)
+      ar_stage0 <= {ar_page, ar_count};
+    if (ar_push & ar_tail)
+      ar_stage1 <= {ar_page, ar_count};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ar_level <= 2'd0;
+      ar_tail <= 1'b0;
+      ar_front <= 1'b0;
+    end else if (launch) begin
+      ar_level <= 2'd0;
+      ar_tail <= 1'b0;
+      ar_front <= 1'b0;
+    end else begin
+      ar_level <= ar_left + {1'b0, ar_push};
+      ar_tail <= ar_tail ^ ar_push;
+      ar_front <= ar_head;
+    end
+  end
+
+  // staged and issued positions
   always @(posedge clk) begin
     if (!rst_n) begin
       ar_page <= 14'd0;
@@ -121,15 +166,24 @@ module rme_copy_control (
     end else if (launch) begin
       ar_page <= 14'd0;
       ar_count <= 10'd0;
-    end else if (ar_issue) begin
+    end else if (ar_push) begin
       ar_count <= ar_count + {2'd0, burst_step};
       if (ar_wrap)
         ar_page <= ar_page + 14'd1;
     end
   end
 
-  // Room in the ring is registered. A burst requested in this cycle is taken off the free count
-  // by asking for room for two bursts, so only the late request selects between two ready results.
+  always @(posedge clk) begin
+    if (!rst_n)
+      ar_issued <= 10'd0;
+    else if (launch)
+      ar_issued <= 10'd0;
+    else if (ar_taken)
+      ar_issued <= ar_issued + {2'd0, burst_step};
+  end
+
+  // Room in the ring is registered. A burst staged in this cycle is taken off the free count by
+  // asking for room for two bursts, so only the late request selects between two ready results.
   wire [9:0]  ring_free = (drain_count - ar_count) ^ 10'h200;
   wire        room_one = |(ring_free & ~{3'b000, burst_mask});
   wire        room_two = |(ring_free & ~{2'b00, burst_mask, 1'b1});
@@ -138,7 +192,7 @@ module rme_copy_control (
     if (!rst_n)
       ring_room <= 1'b0;
     else
-      ring_room <= ar_issue ? room_two : room_one;
+      ring_room <= ar_push ? room_two : room_one;
   end
 
   // read data port registers
@@ -219,22 +273,39 @@ module rme_copy_control (
   reg  [37:0] awaddr_q;
   reg  [7:0]  awlen_q;
   reg  [13:0] aw_page;
+  reg  [13:0] aw_issued_page;
+  reg  [23:0] aw_stage0;
+  reg  [23:0] aw_stage1;
+  reg  [1:0]  aw_level;
+  reg         aw_tail;
+  reg         aw_front;
+  reg         aw_taken;
 
+  // Staged like the read address channel, so awready only loads the port registers.
   wire        aw_wrap = &(aw_count | {3'b000, burst_mask});
-  wire        aw_want = busy_q & ~abort_q & (commit_count != aw_count);
+  wire        aw_issued_wrap = &(aw_issued | {3'b000, burst_mask});
+  wire [1:0]  aw_left = aw_level - {1'b0, aw_taken};
+  wire        aw_head = aw_front ^ aw_taken;
+  wire        aw_fresh = (aw_left != 2'd0) & ~abort_q;
+  wire        aw_push = busy_q & ~abort_q & (commit_count != aw_count) & (aw_left != 2'd2);
   wire        aw_load = awready | ~awvalid_q;
-  wire        aw_issue = aw_load & aw_want;
+  wire [23:0] aw_next = aw_head ? aw_stage1 : aw_stage0;
 
+  // port registers
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       awvalid_q <= 1'b0;
-    else if (aw_load)
-      awvalid_q <= aw_want;
+      aw_taken <= 1'b0;
+    end else begin
+      if (aw_load)
+        awvalid_q <= aw_fresh;
+      aw_taken <= aw_load & aw_fresh;
+    end
   end
 
   always @(posedge clk) begin
     if (aw_load)
-      awaddr_q <= {dst_base[37:29], dst_base[28:0] | {aw_page, aw_count, 5'd0}};
+      awaddr_q <= {dst_base[37:29], dst_base[28:0] | {aw_next, 5'd0}};
   end
 
   always @(posedge clk) begin
@@ -242,6 +313,31 @@ module rme_copy_control (
       awlen_q <= burst_beats - 8'd1;
   end
 
+  // staging
+  always @(posedge clk) begin
+    if (aw_push & ~aw_tail)
+      aw_stage0 <= {aw_page, aw_count};
+    if (aw_push & aw_tail)
+      aw_stage1 <= {aw_page, aw_count};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_level <= 2'd0;
+      aw_tail <= 1'b0;
+      aw_front <= 1'b0;
+    end else if (launch) begin
+      aw_level <= 2'd0;
+      aw_tail <= 1'b0;
+      aw_front <= 1'b0;
+    end else begin
+      aw_level <= aw_left + {1'b0, aw_push};
+      aw_tail <= aw_tail ^ aw_push;
+      aw_front <= aw_head;
+    end
+  end
+
+  // staged and issued positions
   always @(posedge clk) begin
     if (!rst_n) begin
       aw_page <= 14'd0;
@@ -249,17 +345,41 @@ module rme_copy_control (
     end else if (launch) begin
       aw_page <= 14'd0;
       aw_count <= 10'd0;
-    end else if (aw_issue) begin
+    end else if (aw_push) begin
       aw_count <= aw_count + {2'd0, burst_step};
       if (aw_wrap)
         aw_page <= aw_page + 14'd1;
     end
   end
 
-  // ring read, allowed for beats whose burst has its write address
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      aw_issued_page <= 14'd0;
+      aw_issued <= 10'd0;
+    end else if (launch) begin
+      aw_issued_page <= 14'd0;
+      aw_issued <= 10'd0;
+    end else if (aw_taken) begin
+      aw_issued <= aw_issued + {2'd0, burst_step};
+      if (aw_issued_wrap)
+        aw_issued_page <= aw_issued_page + 14'd1;
+    end
+  end
+
+  // Like the address channels, wready loads only the write data port registers and w_taken, and
+  // the slot pointer and counts follow w_taken one cycle later.
+  reg  [2:0]  slot_out;
+  reg  [1:0]  slot_count;
   reg  [1:0]  drain_used;
+  reg         w_taken;
+
+  wire [2:0]  slot_head = w_taken ? {slot_out[1:0], slot_out[2]} : slot_out;
+  wire [1:0]  slot_left = slot_count - {1'b0, w_taken};
+  wire [1:0]  drain_left = drain_used - {1'b0, w_taken};
+
+  // ring read, allowed for beats whose burst has its write address
   wire        drain_clash = check2_valid & (fill_count[0] == drain_count[0]);
-  wire        drain_go = (drain_count != aw_count) & (drain_used != 2'd3) & ~drain_clash;
+  wire        drain_go = (drain_count != aw_issued) & (drain_left != 2'd3) & ~drain_clash;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -288,14 +408,11 @@ module rme_copy_control (
 
   // drain slots
   reg  [2:0]  slot_in;
-  reg  [2:0]  slot_out;
   reg  [2:0]  slot_last;
-  reg  [1:0]  slot_count;
   reg         wvalid_q;
   reg         wlast_q;
 
-  wire        slot_ready = slot_count != 2'd0;
-  wire        slot_pop = write_load & slot_ready;
+  wire        slot_ready = slot_left != 2'd0;
 
   assign write_load = wready | ~wvalid_q;
 
@@ -310,30 +427,29 @@ module rme_copy_control (
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
-      slot_out <= 3'b001;
-    else if (slot_pop)
-      slot_out <= {slot_out[1:0], slot_out[2]};
-  end
-
-  always @(posedge clk) begin
     if (!rst_n) begin
+      slot_out <= 3'b001;
       slot_count <= 2'd0;
       drain_used <= 2'd0;
     end else begin
-      slot_count <= slot_count + {1'b0, drain_valid} - {1'b0, slot_pop};
-      drain_used <= drain_used + {1'b0, drain_go} - {1'b0, slot_pop};
+      slot_out <= slot_head;
+      slot_count <= slot_left + {1'b0, drain_valid};
+      drain_used <= drain_left + {1'b0, drain_go};
     end
   end
 
-  // write data valid and last
+  // write data port registers
   always @(posedge clk) begin
     if (!rst_n) begin
       wvalid_q <= 1'b0;
       wlast_q <= 1'b0;
-    end else if (write_load) begin
-      wvalid_q <= slot_ready;
-      wlast_q <= slot_ready & (|(slot_last & slot_out));
+      w_taken <= 1'b0;
+    end else begin
+      if (write_load) begin
+        wvalid_q <= slot_ready;
+        wlast_q <= slot_ready & (|(slot_last & slot_head));
+      end
+      w_taken <= write_load & slot_ready;
     end
   end
 
@@ -396,7 +512,7 @@ module rme_copy_control (
   // An aborted copy ends once nothing is owed on any channel: every requested read beat has
   // passed the check pipeline, every write burst with an address has sent its data, and every
   // write response is in.
-  wire        drained = ~arvalid_q & ~awvalid_q & (ar_count == fill_count) & (drain_count == aw_count) & (drain_used == 2'd0) & ~wvalid_q & ({b_page, b_count} == {aw_page, aw_count});
+  wire        drained = ~arvalid_q & ~awvalid_q & (ar_issued == fill_count) & (drain_count == aw_issued) & (drain_used == 2'd0) & ~wvalid_q & ({b_page, b_count} == {aw_issued_page, aw_issued});
   wire        finish = busy_q & (({b_page, b_count} == copy_beats) | (abort_q & drained));
 
   always @(posedge clk) begin
@@ -449,7 +565,7 @@ module rme_copy_control (
 
   assign drain_side = drain_side_q;
   assign slot_load = {3{drain_valid}} & slot_in;
-  assign slot_select = slot_out;
+  assign slot_select = slot_head;
 
   // outputs
   assign busy = busy_q;

@@ -270,6 +270,7 @@ module rme_tb;
   longint core_cycle;
   realtime core_assert_time;
   realtime head_assert_time [4];
+  longint head_reset_cycles [4][$];
   int core_epoch;
   longint core_release_cycle;
   bit core_released;
@@ -375,6 +376,7 @@ module rme_tb;
 
   int rvk_mode [4];
   bit trace_heads;
+  int trace_extent;
   int ack_auto [4];
   int ack_delay_max;
   notice_t notice_expected [4][$];
@@ -503,6 +505,9 @@ module rme_tb;
     x = model.host_extent_of(address);
     index = n * 128 + x;
     seen_status[index] |= 1 << status;
+    if (x == trace_extent)
+      note($sformatf("head %0d lookup of host extent %0d sampled at head cycle %0d: %s 0x%010x", n, x,
+                     request.cycle, lookup_name(status), response[37:0]));
     if (status == LK_RETRY) begin
       if (transient[index] == 0 && hcycle[n] > retry_until[index])
         fail($sformatf("head %0d lookup of host extent %0d answered RETRY with no write in progress", n, x));
@@ -584,7 +589,8 @@ module rme_tb;
       end
     end
     notice_expected[n] = kept;
-    last_tag[n] = -1;
+    if (!keep_open)
+      last_tag[n] = -1;
     tags_strict[n] = 0;
   endfunction
 
@@ -655,6 +661,10 @@ module rme_tb;
       end
 
       // revocation channel
+      if (!rst_core_n && $realtime > core_assert_time && (h_rvk_valid[n] || h_ack_ready[n]))
+        fail($sformatf("head %0d notice or acknowledgment channel active while the core is in reset", n));
+      if (!rst_core_n)
+        previous_rvk_valid[n] = 0;
       if (previous_rvk_valid[n] && !previous_rvk_ready[n]) begin
         if (!h_rvk_valid[n] || h_rvk_data[n] != previous_rvk_data[n])
           fail($sformatf("head %0d notice changed or dropped before it was taken", n));
@@ -702,6 +712,7 @@ module rme_tb;
 
     always @(negedge rst_h_n[n]) begin
       head_assert_time[n] = $realtime;
+      head_reset_cycles[n].push_back(core_cycle);
       pending[n].delete();
       notices_reset(n, 1);
       ack_queue[n].delete();
@@ -762,6 +773,7 @@ module rme_tb;
   endfunction
 
   function automatic void response_complete(response_t packet);
+    int found;
     packets_answered++;
     if (packet.status != ST_RESET_DISCARD && !is_slot_opcode(packet.opcode)) begin
       if (immediate_ids.size() == 0)
@@ -770,10 +782,12 @@ module rme_tb;
         fail($sformatf("response to id %0d (opcode 0x%02x, %s) came before the response to id %0d", packet.id,
                        packet.opcode, status_name(packet.status), immediate_ids[0]));
         // skip the missing ones so that one loss is reported once
+        found = -1;
         foreach (immediate_ids[i])
-          if (immediate_ids[i] == packet.id)
-            for (int k = 0; k <= i; k++)
-              void'(immediate_ids.pop_front());
+          if (found < 0 && immediate_ids[i] == packet.id)
+            found = i;
+        for (int k = 0; k <= found; k++)
+          void'(immediate_ids.pop_front());
       end else begin
         void'(immediate_ids.pop_front());
       end
@@ -870,11 +884,12 @@ module rme_tb;
         core_assert_hcycle[n] = hcycle[n];
         not_ready_allowed[n] = 1;
         notices_reset(n, 0);
+        ack_queue[n].delete();
       end
       #0.01;
       if (cmd_in_ready || cmd_out_valid || m_axi_arvalid || m_axi_awvalid || m_axi_wvalid ||
-          m_axi_rready || m_axi_bready)
-        fail("core outputs still active just after the core reset");
+          m_axi_rready || m_axi_bready || h_rvk_valid != 4'd0 || h_ack_ready != 4'd0)
+        fail("core outputs or head channels still active just after the core reset");
     end
   end
 
@@ -1059,6 +1074,8 @@ module rme_tb;
 
     $timeformat(-9, 3, " ns", 0);
     trace_heads = $test$plusargs("trace_heads");
+    if (!$value$plusargs("trace_extent=%d", trace_extent))
+      trace_extent = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "lookup";
     if (!$value$plusargs("seed=%d", seed))

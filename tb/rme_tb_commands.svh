@@ -340,6 +340,14 @@
     job.sent_cycle = accepted;
   endtask
 
+  // a head reset makes the slot ignore later acknowledgments from that head
+  function automatic bit head_reset_between(int h, longint first, longint last);
+    foreach (head_reset_cycles[h][i])
+      if (head_reset_cycles[h][i] > first && head_reset_cycles[h][i] <= last)
+        return 1;
+    return 0;
+  endfunction
+
   // the slot may go on only after an acknowledgment or once T reaches expiry plus GUARD
   function automatic void check_release(slot_job job, longint cycle, string what);
     int h;
@@ -356,7 +364,8 @@
         tag = revoke_tag_of[job.id * 4 + h];
         key = (longint'(h) << 24) + longint'(tag);
         if (ack_cycle_of.exists(key) && ack_cycle_of[key] < cycle &&
-            ack_cycle_of[key] >= revoke_cycle_of[job.id * 4 + h])
+            ack_cycle_of[key] >= revoke_cycle_of[job.id * 4 + h] &&
+            !head_reset_between(h, revoke_cycle_of[job.id * 4 + h], ack_cycle_of[key]))
           released = 1;
       end
       time_high = model.time_high(cycle);

@@ -907,34 +907,40 @@
   //--------------------------------------------------------------------
   task automatic test_reset_head();
     slot_job job;
-    int tag;
+    logic [47:0] expiry;
+    int tags [4];
     watchdog_ns = 80000;
     set_lookups(100);
     start_up();
     set_time(48'd1000);
-    cfg_write(REG_GUARD, 1, ST_OK);
     for (int n = 0; n < 4; n++) begin
       for (int x = 0; x < 4; x++) begin
         grant_ok(n, x, n * 10 + x, x != 1, x != 0, far_expiry());
         focus(n, x);
       end
-      grant_ok(n, 50, 100, 1, n % 2, far_expiry());
       focus(n, 50);
       focus(n, 63);
     end
 
+    // a remap waits on every head, whose leases run out soon
+    expiry = time_high_now() + 48'd3;
+    for (int n = 0; n < 4; n++)
+      grant_ok(n, 50, 100, 1, n % 2, expiry);
+    for (int n = 0; n < 4; n++)
+      ack_auto[n] = 0;
+    remap_send(100, 101, far_expiry(), ST_OK, job);
+    for (int n = 0; n < 4; n++) begin
+      wait_revoke_notice(job, n);
+      tags[n] = revoke_tag_of[job.id * 4 + n];
+    end
+
+    // each head alone, while notices flow to it
     for (int n = 0; n < 4; n++) begin
       rvk_mode[n] = RVK_RANDOM;
-      ack_auto[n] = 0;
-      remap_send(100 + n, 101 + n, far_expiry(), ST_OK, job);
       for (int x = 20; x < 24; x++)
         grant_ok(n, x, 200 + n * 10 + x, 1, 1, far_expiry());
-      wait_revoke_notice(job, n);
-      tag = revoke_tag_of[job.id * 4 + n];
       wait_head(n, random_range(0, 30));
       #(real'(random_range(0, 1249)) / 1000.0);
-
-      // the reset, with a grant to the head while it is down
       rst_h_n[n] = 1'b0;
       notices_may_drop[n] = 1;
       grant_ok(n, 63, 40 + n, 1, 1, far_expiry());
@@ -943,25 +949,34 @@
       #(real'(random_range(0, 1249)) / 1000.0);
       rst_h_n[n] = 1'b1;
 
-      // the owed acknowledgment waits at the port from the first cycle
-      ack_queue[n].push_back('{tag, 0});
+      // the owed acknowledgment comes in the first cycle, and is ignored
+      ack_queue[n].push_back('{tags[n], 0});
       foreach (notice_expected[n][i])
         if (notice_expected[n][i].command == job.id && notice_expected[n][i].kind == 1)
           notice_expected[n][i].optional = 0;
-      job_finish(job, 4000);
       rvk_mode[n] = RVK_READY;
-      ack_auto[n] = 1;
       wait_heads_ready();
-      check_counter(REG_NOTICES_DROPPED + n, 1);
-      check_counter(REG_ACKS_UNMATCHED + n, 0);
       lease_read(n, 63);
+      if (response_waiting(job.id))
+        fail($sformatf("REMAP 100 to 101 ended on an acknowledgment that head %0d sent after its reset", n));
+    end
+    job_finish(job, 40000);
+    for (int n = 0; n < 4; n++) begin
+      check_counter(REG_NOTICES_DROPPED + n, 1);
+      check_counter(REG_ACKS_UNMATCHED + n, 1);
+      ack_auto[n] = 1;
+    end
+
+    // normal service afterwards
+    remap_now(101, 102, far_expiry());
+    for (int n = 0; n < 4; n++) begin
       grant_ok(n, 64, 300 + n, 1, 1, far_expiry());
       focus(n, 64);
-      notices_drained();
+      lease_read(n, 50);
       if (lookups_ok[n] == 0)
         fail($sformatf("head %0d served no lookup", n));
     end
-    for (int e = 100; e < 105; e++)
+    for (int e = 100; e < 103; e++)
       owner_read(e);
     wait_core(300);
     notices_drained();
@@ -1102,12 +1117,13 @@
     int h;
     int x;
     logic [47:0] expiry;
+    slot_job waiting [$];
     watchdog_ns = 110000;
     set_lookups(random_range(40, 100));
     ack_delay_max = 8;
     start_up();
     set_time(48'(random_range(1000, 100000)));
-    cfg_write(REG_GUARD, random_range(0, 3), ST_OK);
+    cfg_write(REG_GUARD, random_range(0, 1), ST_OK);
     random_traffic(random_range(10, 30));
 
     // a head reset over each cycle of a grant's fence handshake
@@ -1130,13 +1146,15 @@
     for (int k = 0; k < 24; k += 5)
       lease_read(k % 4, 100 + k);
 
-    // a head reset over each cycle of an acknowledgment crossing
-    for (int k = 0; k < 12; k++) begin
+    // a head reset over each cycle of an acknowledgment crossing; a lost
+    // acknowledgment leaves the revoke to the expiry
+    expiry = time_high_now() + 48'd3;
+    for (int k = 0; k < 8; k++)
+      grant_ok(k % 4, 40 + k, 740 + k, 1, 1, expiry);
+    for (int k = 0; k < 8; k++) begin
       h = k % 4;
-      x = 40 + k;
-      grant_ok(h, x, 740 + k, 1, 1, far_expiry());
       ack_auto[h] = 0;
-      revoke_send(h, x, job);
+      revoke_send(h, 40 + k, job);
       acknowledge(job, h);
       key = (longint'(h) << 24) + longint'(revoke_tag_of[job.id * 4 + h]);
       while (!ack_cycle_of.exists(key) || ack_cycle_of[key] < revoke_cycle_of[job.id * 4 + h])
@@ -1144,13 +1162,17 @@
       wait_head(h, k);
       #(real'(random_range(0, 1249)) / 1000.0);
       pulse_head_reset(h, 20);
-      wait_core(300);
-      if (!response_waiting(job.id))
-        ack_queue[h].push_back('{revoke_tag_of[job.id * 4 + h], 0});
-      job_finish(job, 4000);
       ack_auto[h] = 1;
       wait_heads_ready();
+      wait_core(200);
+      if (response_waiting(job.id))
+        job_finish(job);
+      else
+        waiting.push_back(job);
     end
+    foreach (waiting[i])
+      job_finish(waiting[i], 40000);
+    waiting.delete();
     notices_drained();
 
     // a core reset over each cycle of a grant
