@@ -25,7 +25,7 @@ named by their plusargs, Murphi models by name, and flow runs by their record.
      - A remap of an extent held read-only by head 0 and read-write by head 2 must restore each holder's permission and expiry, but the core held neither.
      - serious
      - Each head has a core lease copy that the core reads. New leases keep the holder's permission, and an abort writes the saved leases back.
-     - ``+test=remap`` (mixed permissions), ``+test=ecc`` (abort by a double-bit error), leases checked by lookups afterwards
+     - ``+test=grant`` (mixed permissions over a remap and a remap aborted by a double-bit error), leases checked by lookups afterwards
    * - DR-3
      - Host extent 3 of head 0 holds extent 5, expires silently, and is granted extent 7. The stale owner byte of extent 5 makes a later remap of 5 revoke and repoint the live lease on 7.
      - serious
@@ -70,7 +70,7 @@ named by their plusargs, Murphi models by name, and flow runs by their record.
      - A 256-beat burst covers 8 KB and crosses a 4 KB boundary.
      - minor
      - Bursts are at most 128 beats (narrowed further by R2-5).
-     - ``+test=remap`` at each allowed ``BURST_BEATS``, with the memory model flagging any burst that crosses 4 KB in every run
+     - ``+test=config`` at each allowed ``BURST_BEATS``, with the memory model flagging any burst that crosses 4 KB in every run
    * - DR-12
      - Once a remap frees the only lease, a 256 MB extent size can be written while a 64 KB extent is being copied.
      - minor

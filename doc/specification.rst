@@ -64,8 +64,34 @@ The fixed part is about 29,500 cells and each slot adds about 1,400.
    REMAP_SLOTS = round((50,000 - fixed cells) / cells per slot)
                = round((50,000 - 29,500) / 1,400) = 15 on the plan's figures
 
-The measured counts replace the plan's figures, and the outline below is
-derived from the netlist at that count.
+The first synthesis (Yosys mapped to ASAP7, recorded in the run record
+First synthesis and slot count) measured the counts below. A slot costs
+about 2,200 cells in the whole block, not 1,400, because each slot also
+brings a fence channel on every head, a lease-store client and the
+decoder's extent compares. The block came to 40,040 cells at 4 slots,
+48,889 at 8 and 66,439 at 16, so 8 slots is nearest 50,000 and
+``REMAP_SLOTS`` is 8. The flow's own synthesis, with its cell mix and tie
+cells, counts 53,922 cells including the 20 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit at 8 slots
+     - Cells
+   * - Command decoder with its response path
+     - 3,032
+   * - Configuration
+     - 2,095
+   * - Time base
+     - 1,017
+   * - Owner table control
+     - 729
+   * - Lease store
+     - 3,077
+   * - Sequencer, 959 plus eight slots of about 1,600
+     - 13,783
+   * - Four heads and the copy engine
+     - about 25,200
 
 Normal operation
 ----------------
@@ -594,8 +620,10 @@ quarter of them scan flops of 0.36 um2 and the rest near 0.07 um2)::
 
    A_core = (7,000 + 10,206) / 0.53 = 32,460 um2, about 213 x 152 um
 
-This outline is an estimate. It is recomputed from the measured netlist,
-rounded up to whole rows (0.27 um) and sites (0.054 um), and fixed at RTL
+This outline is an estimate. The floorplan script recomputes it from the
+synthesized netlist, rounded to whole rows (0.27 um) and sites (0.054 um). On
+the first full-size netlist (run record First placement) it gave a core of
+218.6 x 156.1 um (1.401:1) at 52.94% utilization. It is fixed at RTL
 freeze.
 
 .. list-table::

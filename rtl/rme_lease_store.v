@@ -437,7 +437,9 @@ module rme_lease_store #(
           push_r[notice_head] <= 1'b1;
         else
           core_drop[notice_head] <= 1'b1;
-        tag_counter[24*notice_head +: 24] <= notice_next_tag + 24'd1;
+        for (index = 0; index < 4; index = index + 1)
+          if (notice_head == index)
+            tag_counter[24*index +: 24] <= notice_next_tag + 24'd1;
       end
     end
   end
