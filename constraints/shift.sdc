@@ -1,0 +1,75 @@
+# Scan shift mode, in ps and fF
+
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+set_clock_uncertainty -setup 38 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+# Every clock mux selects clk_scan, and every scan register shifts.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/environment.sdc
+
+# Tester
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival clk_scan]
+set inputs [get_ports -filter "direction == input" {scan_in* rst_* h*_* cmd_* m_axi_*}]
+set outputs [all_outputs]
+set_input_delay {*}$tester -max 2500 $inputs
+set_input_delay {*}$tester -min 0 $inputs
+set_output_delay {*}$tester -max 2500 $outputs
+set_output_delay {*}$tester -min 0 $outputs
+
+# Clock domains
+# In shift one clock reaches every domain, so each domain is the set of
+# registers behind its clock mux, through the tree and its clock gates. The
+# memories are left out: each of their ports times against its own clock pin.
+proc domain_registers {mux} {
+  set found {}
+  set visited {}
+  set drivers [get_pins -of_objects [get_cells $mux.u_cell] -filter "direction == output"]
+  while {[llength $drivers]} {
+    set next {}
+    foreach driver $drivers {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $visited $name]} continue
+        dict set visited $name 1
+        if {![get_property $load is_register_clock]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+          lappend found $cell
+        }
+      }
+    }
+    set drivers $next
+  }
+  return $found
+}
+
+# Crossings
+# The functional crossings keep their functional bounds: each capture register
+# either ignores its D input while scan_en is high or is a synchronizer stage
+# that no scan register samples.
+set core_period 1176
+set core_registers [domain_registers u_clk_mux_core]
+foreach head {0 1 2 3} {
+  set head_registers [domain_registers u_clk_mux_h$head]
+
+  # Core to head, bounded as in the functional mode
+  set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $head_registers
+  set_false_path -hold -from $core_registers -to $head_registers
+
+  # Head to core, bounded as in the functional mode
+  set_max_delay $core_period -ignore_clock_latency -from $head_registers -to $core_registers
+  set_false_path -hold -from $head_registers -to $core_registers
+}
+
+# Resets
+set resets [get_ports {rst_core_n rst_h*_n}]
+
+# The reset pins keep their functional bound. In test mode they reach the
+# registers directly, and the tester holds them still through every shift.
+set_max_delay $core_period -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

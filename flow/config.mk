@@ -1,0 +1,59 @@
+# ORFS settings for rme, run from the project root
+
+## Design and kit
+export DESIGN_NAME = rme
+export DESIGN_NICKNAME = rme
+export PLATFORM = asap7
+export WORK_HOME = build/flow
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export SDC_FILE = flow/rme.sdc
+
+memories = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach memory,$(memories),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(memories),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to the
+# mapper and to repair, within the specification's share of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The memories have only a typical view, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+## Synthesis
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass both give slow logic at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+## Floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = flow/pdn.tcl
+
+## Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PLACE_DENSITY = 0.60
+
+## Legalization
+# Buffers from placement and repair join the supply nets here.
+export POST_DETAIL_PLACE_TCL = flow/supplies.tcl
+
+## Clock tree and repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+## Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

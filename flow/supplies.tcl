@@ -1,0 +1,2 @@
+# Supply pins of cells added since the power grid, on their nets
+global_connect
