@@ -38,6 +38,7 @@ module rme_axi_memory
   int extent_shift;
   int expected_burst;
   longint unsigned salt;
+  bit trace;
 
   // error injection, keyed by beat address (address / 32)
   logic [255:0] inject_data [longint];
@@ -145,6 +146,7 @@ module rme_axi_memory
     extent_shift = 16;
     expected_burst = 0;
     salt = 64'h1234_5678_9ABC_DEF1;
+    trace = $test$plusargs("trace_injection");
     random_state = 64'h0DDB_1A5E_5BAD_5EED;
     errors = 0;
     first_error = "";
@@ -372,6 +374,9 @@ module rme_axi_memory
           r_fatal_q = 1;
           inject_fatal.delete(beat);
         end
+        if (trace && (data != peek(beat) || user != ecc_encode_beat(peek(beat))))
+          $display("[%0t] memory: beat 0x%08x given with data flips 0x%064x, check flips 0x%08x", $realtime,
+                   beat, data ^ peek(beat), user ^ ecc_encode_beat(peek(beat)));
         rdata_q <= data;
         ruser_q <= user;
         rresp_q <= response;

@@ -211,12 +211,16 @@ module rme_tb;
   endfunction
 
   bit finished = 0;
+  int lookup_errors = 0;
 
   function automatic void fail(string message);
     if (finished)
       return;
     errors++;
-    if (errors <= 25)
+    // lookup failures come in floods, so they get a smaller share of the log
+    if (message.substr(0, 4) == "head ")
+      lookup_errors++;
+    if (errors - lookup_errors <= 40 && (message.substr(0, 4) != "head " || lookup_errors <= 15))
       $display("[%0t] CHECK FAILED: %s", $realtime, message);
     if (first_error == "")
       first_error = message;

@@ -340,6 +340,12 @@
     job.sent_cycle = accepted;
   endtask
 
+  function automatic bit acknowledged_since(longint key, longint cycle);
+    if (!ack_cycle_of.exists(key))
+      return 0;
+    return ack_cycle_of[key] >= cycle;
+  endfunction
+
   // a head reset makes the slot ignore later acknowledgments from that head
   function automatic bit head_reset_between(int h, longint first, longint last);
     foreach (head_reset_cycles[h][i])
@@ -363,10 +369,11 @@
       if (revoke_tag_of.exists(job.id * 4 + h)) begin
         tag = revoke_tag_of[job.id * 4 + h];
         key = (longint'(h) << 24) + longint'(tag);
-        if (ack_cycle_of.exists(key) && ack_cycle_of[key] < cycle &&
-            ack_cycle_of[key] >= revoke_cycle_of[job.id * 4 + h] &&
-            !head_reset_between(h, revoke_cycle_of[job.id * 4 + h], ack_cycle_of[key]))
-          released = 1;
+        if (acknowledged_since(key, revoke_cycle_of[job.id * 4 + h])) begin
+          if (ack_cycle_of[key] < cycle &&
+              !head_reset_between(h, revoke_cycle_of[job.id * 4 + h], ack_cycle_of[key]))
+            released = 1;
+        end
       end
       time_high = model.time_high(cycle);
       limit = job.holder_saved[i][47:0] + 48'(model.guard);

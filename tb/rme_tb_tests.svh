@@ -20,7 +20,10 @@
 
   function automatic void inject_data_bits(longint beat, int word, int bits [$], bit fatal);
     logic [255:0] mask;
-    mask = memory.inject_data.exists(beat) ? memory.inject_data[beat] : 256'd0;
+    // a missing key is never read: its default may be anything at power-up
+    mask = 256'd0;
+    if (memory.inject_data.exists(beat))
+      mask = memory.inject_data[beat];
     foreach (bits[i])
       mask[64 * word + bits[i]] = ~mask[64 * word + bits[i]];
     memory.inject_data[beat] = mask;
@@ -30,7 +33,9 @@
 
   function automatic void inject_check_bit(longint beat, int word, int check_bit, bit fatal);
     logic [31:0] mask;
-    mask = memory.inject_user.exists(beat) ? memory.inject_user[beat] : 32'd0;
+    mask = 32'd0;
+    if (memory.inject_user.exists(beat))
+      mask = memory.inject_user[beat];
     mask[8 * word + check_bit] = ~mask[8 * word + check_bit];
     memory.inject_user[beat] = mask;
     if (fatal)
@@ -1157,7 +1162,7 @@
       revoke_send(h, 40 + k, job);
       acknowledge(job, h);
       key = (longint'(h) << 24) + longint'(revoke_tag_of[job.id * 4 + h]);
-      while (!ack_cycle_of.exists(key) || ack_cycle_of[key] < revoke_cycle_of[job.id * 4 + h])
+      while (!acknowledged_since(key, revoke_cycle_of[job.id * 4 + h]))
         @(posedge clk_h[h]);
       wait_head(h, k);
       #(real'(random_range(0, 1249)) / 1000.0);
