@@ -121,3 +121,13 @@ named by their plusargs, Murphi models by name, and flow runs by their record.
      - serious
      - The ready fan-out is part of the output budget (330 ps after the 30 ps clock offset and 5% derate, planned at about 260 ps). The output registers sit against their pins, and SLVT is allowed on the ready trees. The command and head channels have 611 and 712 ps for their smaller trees.
      - Placement timing at SS (runs/ record), skew script, and ``+test=axi_error``, ``+test=packets`` and ``+test=silent_host`` with random ready patterns
+   * - IV-1
+     - A slot has invalidated entry x of head h and will write it again at the end of its remap. A ``GRANT`` of (h, x) onto another extent passes every extent check, because ``L(x)`` now reads invalid, and the slot later overwrites the new lease.
+     - serious
+     - Still open in the RTL. The interface refuses such a ``GRANT`` or ``REVOKE`` with ``BUSY`` (Grant rule 2, Revoke), and the decoder must compare (h, x) with each busy slot's saved holders. The bench does not yet try it.
+     - none yet
+   * - IV-2
+     - ``m_axi_awready`` also selected the next value of the write-burst counters, so the counters far from the south edge sat behind a 765 ps input (-95 ps at placement).
+     - serious
+     - Each ready input loads only its channel's port registers and a taken flag, and the counters follow one cycle later from staged bursts.
+     - place-1 and place-2 (runs/), ``+test=workload`` (994 beats per 1,000 cycles)

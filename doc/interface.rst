@@ -530,8 +530,8 @@ given permissions and expiry E. With T the core time base and
 ``L(y) = core copy of entry y of head h``:
 
 1. ``BAD_ARG`` unless ``(E - T) mod 2^48`` lies in 1 to 2^46.
-2. ``BUSY`` if a busy slot holds e, or holds the device extent of a valid
-   ``L(x)``.
+2. ``BUSY`` if a busy slot holds e, holds the device extent of a valid
+   ``L(x)``, or has invalidated entry x and will restore or re-grant it.
 3. ``CONFLICT`` if ``L(x)`` is valid and live (T + ``GUARD`` short of its
    expiry) on a device extent other than e.
 4. ``CONFLICT`` if byte h of owner entry e is valid and names a host extent
@@ -548,9 +548,11 @@ given permissions and expiry E. With T the core time base and
 Revoke
 ------
 
-``REVOKE`` of head h, host extent x takes a free slot (``NO_SLOT`` when none
-is free) and answers ``NO_LEASE`` if ``L(x)`` is not valid and ``BUSY`` if a
-busy slot holds its device extent e. The slot invalidates entry x in both
+``REVOKE`` of head h, host extent x is refused, in this order, with
+``BUSY`` if a busy slot holds the device extent e of ``L(x)`` or is
+restoring or re-granting entry x, with ``NO_SLOT`` if every slot is busy,
+and with ``NO_LEASE`` if ``L(x)`` is not valid. Otherwise it takes a free
+slot. The slot invalidates entry x in both
 copies, offers a revoke notice to head h, and waits until the host
 acknowledges that notice or until T reaches the lease's expiry plus
 ``GUARD`` (``(T - (expiry + GUARD)) mod 2^48`` below 2^47). It then clears
