@@ -246,12 +246,14 @@ module rme_tb;
     $finish;
   endtask
 
-  // clocks
+  // clocks; the functional ones can be held low for the scan clock check
+  bit functional_clocks = 1;
+
   initial begin
     clk_core = 1'b0;
     #0.5;
     #(core_period);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = functional_clocks ? ~clk_core : 1'b0;
   end
 
   initial begin
@@ -264,7 +266,7 @@ module rme_tb;
       clk_h[n] = 1'b0;
       #0.5;
       #(head_phase[n] + 0.5);
-      forever #(head_period / 2.0) clk_h[n] = ~clk_h[n];
+      forever #(head_period / 2.0) clk_h[n] = functional_clocks ? ~clk_h[n] : 1'b0;
     end
   end
 
@@ -279,8 +281,15 @@ module rme_tb;
   longint core_release_cycle;
   bit core_released;
 
-  always @(posedge clk_core)
+  longint ready_rise_cycle;
+
+  always @(posedge clk_core) begin
     core_cycle++;
+    if (!rst_core_n)
+      ready_rise_cycle = -1;
+    else if (cmd_in_ready && ready_rise_cycle < 0)
+      ready_rise_cycle = core_cycle;
+  end
 
   //--------------------------------------------------------------------
   // Lease trackers for the lookup check
@@ -372,6 +381,7 @@ module rme_tb;
 
   int lookup_percent [4];
   int lookup_focus [4][$];
+  int lookup_fixed [4];
   int lookup_out_of_window_percent;
   int lookup_write_percent;
   int max_latency;
@@ -412,6 +422,8 @@ module rme_tb;
     int position;
     bit write;
     logic [31:0] tag;
+    if (lookup_fixed[n] >= 0)
+      return {15'(random32()), 1'(random32()), model.host_address(n, lookup_fixed[n], 48'(random64()))};
     if (lookup_focus[n].size() > 0 && random_range(0, 99) < 85)
       x = lookup_focus[n][random_range(0, lookup_focus[n].size() - 1)];
     else
@@ -1048,6 +1060,7 @@ module rme_tb;
       not_ready_deadline_head[n] = 0;
       core_assert_hcycle[n] = 0;
       lookup_percent[n] = 0;
+      lookup_fixed[n] = -1;
       rvk_mode[n] = RVK_READY;
       ack_auto[n] = 1;
       last_tag[n] = -1;

@@ -132,6 +132,104 @@
       fail("a head still answers NOT_READY long after its reset");
   endtask
 
+  // The time base starts from 0 at the core reset's release, so the first
+  // tick cannot be read before 4,096 cycles later. The table clear may delay
+  // the count, which the model allows up to 1,200 cycles.
+  task automatic check_tick_period();
+    logic [63:0] value;
+    longint previous;
+    longint gap;
+    longint first_one;
+    longint first_two;
+    previous = core_cycle;
+    gap = 0;
+    first_one = -1;
+    first_two = -1;
+    while (first_two < 0 && core_cycle - core_release_cycle < 12000) begin
+      cfg_read(REG_TIME, value, ST_OK);
+      if (core_cycle - previous > gap)
+        gap = core_cycle - previous;
+      previous = core_cycle;
+      if (value >= 1 && first_one < 0)
+        first_one = core_cycle;
+      if (value >= 2)
+        first_two = core_cycle;
+    end
+    note($sformatf("TIME read 1 at %0d and 2 at %0d core cycles after the core reset, cmd_in_ready rose after %0d, reads %0d cycles apart",
+                   first_one - core_release_cycle, first_two - core_release_cycle,
+                   ready_rise_cycle - core_release_cycle, gap));
+    if (first_one < 0 || first_two < 0 || first_two - first_one < 4096 - gap ||
+        first_two - first_one > 4096 + gap)
+      fail($sformatf("TIME ticks %0d core cycles apart, expected 4096 within %0d", first_two - first_one, gap));
+    if (first_one - core_release_cycle < 4096 - 16 || first_one - core_release_cycle > 4096 + 1200 + gap)
+      fail($sformatf("first tick read %0d core cycles after the core reset, expected 4096 to %0d",
+                     first_one - core_release_cycle, 4096 + 1200 + gap));
+  endtask
+
+  // In test mode every domain runs from clk_scan. With the functional clocks
+  // held low, a reset of every domain must clear the tables and bring each
+  // head from NOT_READY to NO_LEASE, with every lookup answered in five
+  // clk_scan cycles.
+  task automatic check_scan_clock();
+    localparam int CYCLES = 500;
+    localparam int SETTLED = 400;
+    logic [63:0] sent [4][$];
+    int first_served [4];
+    int status;
+    logic [63:0] request;
+    set_lookups(0);
+    wait_core(8);
+    functional_clocks = 0;
+    @(negedge clk_scan);
+    test_mode = 1'b1;
+    #1;
+    rst_core_n = 1'b0;
+    rst_h_n = 4'b0000;
+    repeat (4) @(negedge clk_scan);
+    rst_core_n = 1'b1;
+    rst_h_n = 4'b1111;
+    for (int n = 0; n < 4; n++)
+      first_served[n] = -1;
+
+    for (int cycle = 1; cycle <= CYCLES; cycle++) begin
+      @(posedge clk_scan);
+      for (int n = 0; n < 4; n++) begin
+        if (cycle > 5) begin
+          request = sent[n].pop_front();
+          if (!h_rsp_valid[n]) begin
+            if (cycle > 9)
+              fail($sformatf("head %0d in test mode: no response in clk_scan cycle %0d", n, cycle));
+          end else begin
+            status = int'(h_rsp_data[n][40:38]);
+            if (h_rsp_data[n][63:49] != request[63:49])
+              fail($sformatf("head %0d in test mode: tag 0x%04x came back as 0x%04x", n, request[63:49],
+                             h_rsp_data[n][63:49]));
+            else if (status == LK_NO_LEASE && first_served[n] < 0)
+              first_served[n] = cycle;
+            if (status != LK_NO_LEASE && status != LK_NOT_READY)
+              fail($sformatf("head %0d in test mode: lookup answered %s, expected NOT_READY or NO_LEASE", n,
+                             lookup_name(status)));
+            if (status == LK_NOT_READY && first_served[n] >= 0)
+              fail($sformatf("head %0d in test mode: NOT_READY in clk_scan cycle %0d after serving", n, cycle));
+          end
+        end else if (h_rsp_valid[n]) begin
+          fail($sformatf("head %0d in test mode: response in clk_scan cycle %0d without a request", n, cycle));
+        end
+        request = {15'(random32()), 1'b0, 48'h0000_0000_1000};
+        sent[n].push_back(request);
+        h_req_valid[n] <= 1'b1;
+        h_req_data[n] <= request;
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      note($sformatf("head %0d in test mode: NO_LEASE from clk_scan cycle %0d", n, first_served[n]));
+      if (first_served[n] < 0 || first_served[n] > SETTLED)
+        fail($sformatf("head %0d in test mode: still NOT_READY %0d clk_scan cycles after the resets", n,
+                       SETTLED));
+      h_req_valid[n] <= 1'b0;
+    end
+  endtask
+
   //--------------------------------------------------------------------
   // lookup: traffic on every head, windows, permissions, expiry over the
   // wrap of the time base
@@ -212,8 +310,25 @@
       end
     end
     wait_core(2500);
+
+    // a lookup of the granted entry in every head cycle meets its fence;
+    // the two extents together set and clear every index bit
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 2; i++) begin
+        x = i == 0 ? 85 : 42;
+        lookup_fixed[n] = x;
+        wait_head(n, 8);
+        seen_status[n * 128 + x] = 0;
+        grant_ok(n, x, 900 + n * 2 + i, 1, 1, far_expiry());
+        wait_head(n, 8);
+        lookup_fixed[n] = -1;
+        if ((seen_status[n * 128 + x] & (1 << LK_RETRY)) == 0)
+          fail($sformatf("head %0d host extent %0d never answered RETRY during its grant", n, x));
+      end
+    end
     notices_drained();
     check_no_responses("lookup");
+    check_scan_clock();
   endtask
 
   //--------------------------------------------------------------------
@@ -583,6 +698,20 @@
       endcase
       singles++;
     end
+    // every codeword position of every word, one error per word: position 0
+    // is the overall parity, the powers of two are check bits 0 to 6
+    for (int position = 0; position < 72; position++) begin
+      beat = extent_beat(200, 200 + position);
+      for (int word = 0; word < 4; word++) begin
+        if (position == 0)
+          inject_check_bit(beat, word, 7, 0);
+        else if ((position & (position - 1)) == 0)
+          inject_check_bit(beat, word, $clog2(position), 0);
+        else
+          inject_data_bits(beat, word, '{data_bit_at(position)}, 0);
+        singles++;
+      end
+    end
     inject_data_bits(extent_beat(200, 1999), 0, '{0}, 0);
     inject_data_bits(extent_beat(200, 1999), 3, '{63}, 0);
     inject_data_bits(extent_beat(200, 2047), 2, '{31}, 0);
@@ -840,6 +969,7 @@
     set_lookups(40);
     memory.read_latency = 12;
     start_up();
+    check_tick_period();
     set_time(48'd1000);
     cfg_write(REG_GUARD, 1, ST_OK);
     grant_ok(0, 4, 50, 1, 1, far_expiry());
