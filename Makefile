@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 STAGE := scripts/flow_stage.sh
 OPENROAD := openroad -no_splash -threads 8 -exit
 
-CONSTRAINTS := flow/rme.sdc $(wildcard constraints/*.sdc)
+CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
 .PHONY: synth floorplan global-place place place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
@@ -47,10 +47,12 @@ place-report: place
 	  $(ORFS) run RUN_SCRIPT=scripts/placed_report.tcl OR_ARGS=-gui
 	cat $(REPORTS)/placed.txt
 
-# CI: synthesis through global placement, the early sign-off and the floorplan check
-ci-flow: global-place
-	signoff run signoff/rme.toml --early $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
+# CI: synthesis through placement, the early sign-off and the floorplan check.
+# Detailed placement is included, because keep-outs, taps and the supply pins'
+# reach to the rails are judged only on cells that stand on rows.
+ci-flow: place
+	signoff run signoff/rme.toml --early $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_place.odb
 
 ODB ?= $(RESULTS)/3_place.odb
 FLOW_SETTINGS = MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \

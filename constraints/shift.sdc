@@ -68,8 +68,10 @@ foreach head {0 1 2 3} {
 
 # Resets
 set resets [get_ports {rst_core_n rst_h*_n}]
+set scan_period [get_property [get_clocks clk_scan] period]
 
-# The reset pins keep their functional bound. In test mode they reach the
-# registers directly, and the tester holds them still through every shift.
-set_max_delay $core_period -ignore_clock_latency -from $resets
+# In test mode the reset pins reach the registers and the ready outputs
+# directly, as tester inputs that stand still through every shift. Their
+# delay is bounded by one scan cycle, and their hold is not checked.
+set_max_delay $scan_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

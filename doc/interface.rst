@@ -162,7 +162,7 @@ Lookup status codes, in priority order (the first that applies is given):
      - Served; ``device_address`` is valid
 
 A lookup and a write of the same lease entry never meet. The core fences an
-entry before it writes it (see Lease fences), so a lookup of that entry is
+entry before it writes it (Remap engine specification, section Lease fences), so a lookup of that entry is
 answered either from the entry as it was before the write, or ``RETRY``, or
 from the entry as written. A lookup whose fence comparison happens after the
 fence is set answers ``RETRY``; one that comes after the fence is cleared sees

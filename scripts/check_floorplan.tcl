@@ -132,14 +132,15 @@ report keepout [expr {![llength $bare] && ![llength $crowded]}] \
   "[llength $bare] macros without a blockage, [llength $crowded] cells inside a keep-out[expr {[llength $crowded] ? " ([join [lrange $crowded 0 4] {, }])" : ""}]"
 
 # Pin sides by interface: heads 0 and 1 west, 2 and 3 east (even heads in the
-# upper half), AXI4 and clk_core south, command, test and core scan pins north
+# upper half), AXI4 and the core clock and reset south, command, test and core
+# scan pins north
 set rules {
   {h0_* left upper} {clk_h0 left upper} {rst_h0_n left upper}
   {h1_* left lower} {clk_h1 left lower} {rst_h1_n left lower}
   {h2_* right upper} {clk_h2 right upper} {rst_h2_n right upper}
   {h3_* right lower} {clk_h3 right lower} {rst_h3_n right lower}
-  {m_axi_* bottom any} {clk_core bottom any}
-  {cmd_* top any} {rst_core_n top any} {test_mode top any} {scan_en top any} {clk_scan top any}
+  {m_axi_* bottom any} {clk_core bottom any} {rst_core_n bottom any}
+  {cmd_* top any} {test_mode top any} {scan_en top any} {clk_scan top any}
 }
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set wrong {}

@@ -26,6 +26,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set slvt 0
 set cells 0
+set count {}
+set cell_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
@@ -35,13 +37,16 @@ foreach inst [$block getInsts] {
   }
   dict incr count $unit
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  dict set cell_area $unit [expr {[dict exists $cell_area $unit] ? [dict get $cell_area $unit] + $area : $area}]
+  if {![dict exists $cell_area $unit]} {
+    dict set cell_area $unit 0.0
+  }
+  dict set cell_area $unit [expr {[dict get $cell_area $unit] + $area}]
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
 }
-puts $report "\nCells by unit"
+puts $report "\nCells by unit: registers keep their unit's name, synthesized gates and\nplacement buffers have none"
 foreach unit [lsort [dict keys $count]] {
   puts $report [format "%-12s %7d %10.1f um2" $unit [dict get $count $unit] [dict get $cell_area $unit]]
 }
@@ -51,6 +56,25 @@ puts $report "\nWorst setup path at the slow corner"
 close $report
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $::env(REPORT)
 
+# Picture: registers and macros coloured by unit (the gates have no unit's name)
 if {[info exists ::env(IMAGE)]} {
-  save_image -resolution 0.25 $::env(IMAGE)
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  set colours {u_head0 0 u_head1 1 u_head2 2 u_head3 3 u_seq 4 u_copy 5 u_leases 6}
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {[dict exists $colours $unit]} {
+      gui::highlight_inst [$inst getName] [dict get $colours $unit]
+    } elseif {[string match u_* $unit] && [string first . [$inst getName]] > 0} {
+      gui::highlight_inst [$inst getName] 7
+    }
+  }
+  set die [$block getDieArea]
+  set area [list 0 0 [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+  save_image -area $area -width 640 $::env(IMAGE)
+  set report [open $::env(REPORT) a]
+  puts $report "\nPicture $::env(IMAGE): head 0 green, head 1 yellow, head 2 cyan, head 3 magenta,"
+  puts $report "sequencer red, copy engine dark green, lease store purple, other core units blue"
+  close $report
 }
