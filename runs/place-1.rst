@@ -58,5 +58,47 @@ ready outputs (-41.7 ps to ``m_axi_rready``). That path exists only with
 constraints. Both are inside the bar of -59 ps on ``clk_core`` and -62 ps on
 the heads. Hold at FF is -12 ps before any hold repair.
 
+place-3
+-------
+
+The RTL with the tag counter fix was placed again, with ``rst_core_n`` moved
+from the north edge to the south edge beside ``clk_core``, because the core
+reset gates the AXI4 valid and ready outputs through one AND gate each and its
+pin on the north edge cost the -41.7 ps above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, setup at SS (ps)
+     - place-2
+     - place-3
+   * - ``clk_core``
+     - -41.7 (reset path), -22.6 (registers)
+     - +16.2
+   * - ``clk_h0``
+     - +37.4
+     - +0.2
+   * - ``clk_h1``
+     - +3.4
+     - +40.0
+   * - ``clk_h2``
+     - +17.3
+     - +102.0
+   * - ``clk_h3``
+     - +37.9
+     - +74.6
+
+The worst path is now the static configuration crossing from
+``u_config.extent_shift_r`` in the core to head 0's lease-copy read enable,
+bounded by ``set_max_delay`` at 1,176 ps (+0.2 ps). The heads' own lookup
+paths keep about 246 ps. A register copy of the static configuration inside
+each head would take the long wire off that path. The worst core register
+path is a slot's expiry compare (+16.2 ps). Hold at FF is -12.4 ps before the
+clock tree. The core is 219.1 x 156.6 um (52.99% at the start), global
+placement overflow 0.0997 with 1.64% of tiles over, and the chains hold
+2,226 to 2,227 core registers and 815 per head. The flow's synthesis counts
+54,797 cells at 8 slots. By that count 6 slots (about 50,400 cells) would be
+nearer 50,000 than 8. The slot count is settled at RTL freeze.
+
 Not run yet: clock tree synthesis, global and detailed routing, the
 sign-off timing with extracted parasitics.

@@ -42,3 +42,11 @@ routing yet.
      - 67.1 (1.57% of tiles)
      - not run
      - 57,277 cells placed, 56.2% utilization
+   * - `place-3 <place-1.rst>`_
+     - detailed placement
+     - +16 (``clk_core``), +0.2 (``clk_h0``)
+     - 0
+     - -12
+     - 1.64% of tiles
+     - not run
+     - 54,797 cells, 52.99% at the start, 56.7% placed

@@ -7,18 +7,28 @@ estimate_parasitics -placement
 
 set report [open $::env(REPORT) w]
 puts $report "Placed timing of $stage, estimated wires, slow corner setup and fast corner hold (ps)"
-puts $report [format "%-10s %10s %12s %10s" clock setup_wns setup_tns hold_wns]
+puts $report "Worst slack of paths captured by each clock, crossings' max-delay paths included,"
+puts $report "and the worst of the clock's own path group"
+puts $report [format "%-10s %10s %10s %12s %10s" clock setup own_group setup_tns hold]
+proc worst {paths} {
+  set slack ""
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+}
 foreach clock {clk_core clk_h0 clk_h1 clk_h2 clk_h3} {
   set total 0.0
   foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [get_property $path slack]}]
   }
-  set path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow]
-  set setup [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-  set path [find_timing_paths -path_delay min -to [get_clocks $clock] -corner fast]
-  set hold [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-  puts $report [format "%-10s %10s %12.1f %10s" $clock $setup $total $hold]
+  set setup [worst [find_timing_paths -path_delay max -to [get_clocks $clock] -corner slow]]
+  set own [worst [find_timing_paths -path_delay max -path_group $clock -corner slow]]
+  set hold [worst [find_timing_paths -path_delay min -to [get_clocks $clock] -corner fast]]
+  puts $report [format "%-10s %10s %10s %12.1f %10s" $clock $setup $own $total $hold]
 }
 
 # Cells by unit, by the top-level instance in their names
