@@ -784,26 +784,8 @@ carry the largest share.
 Protocol models
 ---------------
 
-Two Murphi models check the lease protocol before its RTL. Each runs at the
-smallest size at which requests collide and is cut down if it runs past five
-minutes.
+Two Murphi models, ``messages`` and ``lookup``, check the lease protocol and
+the lookup pipeline against core writes. Their sizes, results, the rules
+their counterexamples led to and what each leaves out are in the Protocol
+models document. Those rules are not yet folded into this specification.
 
-* ``messages`` models the heads, hosts, notices, acknowledgments, fences,
-  slots, the decoder, the owner table and the resets at message level, with
-  two heads, three device extents, one slot, a two-entry queue, four tags and
-  time in guard bands. A message that a state does not expect is an error.
-  It checks that a host never reads data other than it last wrote, that owner
-  entries match the live leases, that notices stay in order and are never
-  replayed, and that every command completes. It leaves out data widths,
-  windows, permissions, configuration and AXI4 errors.
-* ``lookup_pipeline`` models one head's five-stage pipeline cycle by cycle,
-  with the head copy, every fence channel, the core's writes and the
-  synchronizer delays, and both clocks free to run at any ratio within the
-  stated periods. It checks that no read meets a write of the same entry
-  within one cycle of the faster clock, that every lookup is answered exactly
-  five cycles later, and that it answers from the old entry, ``RETRY`` or the
-  new entry. It leaves out the time base and the lease contents beyond one
-  version number.
-
-``make model`` runs both, and their results and the counterexamples turned
-into bench runs are kept in the run table.

@@ -26,6 +26,7 @@ model: tools $(MODELS:%=$(BUILD)/%)
 tools:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur is not installed (apt-get install rumur)"; exit 1; }
 	@command -v $(CC) > /dev/null || { echo "$(CC) is not installed"; exit 1; }
+	@test -x /usr/bin/time || { echo "/usr/bin/time is not installed (apt-get install time)"; exit 1; }
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)

@@ -10,6 +10,10 @@ const
   HEAD_RESET_STAGES: 2;
   CORE_RESET_STAGES: 2;
 
+  -- head edges from a write until its notice can reach the host: write pointer
+  -- synchronizer, queue read and output register
+  NOTICE_EDGES: 5;
+
   -- Rules found by this model. Each can be set false to replay its counterexample.
   READ_GATED_BY_RESET: true;
   CONFIRM_CLEARED_BY_CORE_RESET: true;
@@ -266,6 +270,13 @@ begin
     assert !read_now[write_entry] "core write meets a lookup read";
     assert !serving() | fenced(write_entry) "lease written while the head can read it unfenced";
     cover "write while the head is in reset" head_in_reset();
+    for i: 2..5 do
+      if stage[i].valid then
+        if stage[i].entry = write_entry then
+          assert 5 - i < NOTICE_EDGES "old entry answered after its revoke notice can arrive";
+        endif;
+      endif;
+    endfor;
     version[write_entry] := 1 - version[write_entry];
     written_now[write_entry] := true;
   endif;

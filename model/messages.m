@@ -28,7 +28,8 @@ type
   kind_t: enum { REVOKE_NOTICE, GRANT_NOTICE };
   core_state_t: enum { CORE_RESET, CORE_READY };
   slot_phase_t: enum { SLOT_IDLE, SLOT_REVOKE, SLOT_COPY, SLOT_GRANT };
-  step_t: enum { STEP_NONE, STEP_START, STEP_FENCE, STEP_WAIT, STEP_CLEAR,
+  -- STEP_WAIT ends by acknowledgment or expiry, STEP_EXPIRY by expiry alone
+  step_t: enum { STEP_NONE, STEP_START, STEP_FENCE, STEP_WAIT, STEP_EXPIRY, STEP_CLEAR,
                  STEP_WRITE, STEP_WRITE_FENCE, STEP_WRITTEN };
 
   -- left: expiry less the time base, in guard bands (-1: expiry plus guard has passed)
@@ -171,13 +172,14 @@ begin
   endif;
 end;
 
-procedure offer(h: head_t; kind: kind_t; awaited: boolean; var tag: tag_t);
+procedure offer(h: head_t; kind: kind_t; awaited: boolean; var tag: tag_t; var dropped: boolean);
 begin
+  dropped := !head[h].up | head[h].count = QUEUE_DEPTH;
   tag := head[h].tag;
   head[h].tag := (head[h].tag + 1) % TAG_COUNT;
   age_notices(h);
 
-  if !head[h].up | head[h].count = QUEUE_DEPTH then
+  if dropped then
     cover "notice dropped" true;
   else
     head[h].queue[head[h].count].active := true;
@@ -218,24 +220,30 @@ end;
 procedure invalidate(h: head_t);
 var
   tag: tag_t;
+  dropped: boolean;
 begin
   slot.holder[h].saved := head[h].lease.left;
   write_lease(h, false, slot.source, -1);
-  offer(h, REVOKE_NOTICE, true, tag);
-  slot.holder[h].tag := tag;
-  slot.holder[h].step := STEP_WAIT;
+  offer(h, REVOKE_NOTICE, true, tag, dropped);
+  if dropped then
+    slot.holder[h].step := STEP_EXPIRY;
+  else
+    slot.holder[h].tag := tag;
+    slot.holder[h].step := STEP_WAIT;
+  endif;
 end;
 
 procedure regrant(h: head_t);
 var
   tag: tag_t;
+  dropped: boolean;
 begin
   if slot.failed then
     write_lease(h, true, slot.source, slot.holder[h].saved);
   else
     write_lease(h, true, slot.target, LEASE_TERM);
   endif;
-  offer(h, GRANT_NOTICE, false, tag);
+  offer(h, GRANT_NOTICE, false, tag, dropped);
   undefine slot.holder[h].saved;
   undefine slot.holder[h].tag;
   slot.holder[h].step := STEP_WRITTEN;
@@ -267,6 +275,7 @@ end;
 procedure grant(h: head_t; e: extent_t);
 var
   tag: tag_t;
+  dropped: boolean;
 begin
   if head[h].lease.valid then
     if head[h].lease.device != e then
@@ -281,7 +290,7 @@ begin
   head[h].lease.device := e;
   head[h].lease.left := LEASE_TERM;
   owner[e][h] := true;
-  offer(h, GRANT_NOTICE, false, tag);
+  offer(h, GRANT_NOTICE, false, tag, dropped);
 end;
 
 procedure clear_slot();
@@ -369,7 +378,7 @@ ruleset a: extent_t; b: extent_t do
       cover "remap refused, destination held" true;
     else
       slot.phase := SLOT_REVOKE;
-        slot.source := a;
+      slot.source := a;
       slot.target := b;
       slot.failed := false;
       for h: head_t do
@@ -388,7 +397,6 @@ end;
 ruleset h: head_t do
   rule "slot starts invalidation"
     slot.phase = SLOT_REVOKE & slot.holder[h].step = STEP_START & channel_idle(h)
-   
   ==>
   begin
     if head[h].up then
@@ -411,16 +419,20 @@ ruleset h: head_t do
   end;
 
   rule "slot wait ends at expiry"
-    slot.phase = SLOT_REVOKE & slot.holder[h].step = STEP_WAIT & slot.holder[h].saved = -1
+    slot.phase = SLOT_REVOKE
+    & (slot.holder[h].step = STEP_WAIT | slot.holder[h].step = STEP_EXPIRY)
+    & slot.holder[h].saved = -1
   ==>
   begin
-    end_wait(h);
+    if slot.holder[h].step = STEP_WAIT then
+      end_wait(h);
+    endif;
+    undefine slot.holder[h].tag;
     slot.holder[h].step := STEP_CLEAR;
   end;
 
   rule "slot starts lease write"
     slot.phase = SLOT_GRANT & slot.holder[h].step = STEP_WRITE & channel_idle(h)
-   
   ==>
   begin
     if head[h].up then
@@ -542,14 +554,17 @@ ruleset h: head_t do
     head[h].up & core = CORE_READY & head[h].count > 0
   ==>
   begin
-    if head[h].old > 0 | head[h].queue[0].kind = GRANT_NOTICE then
-      undefine host[h].owed;
-      host[h].owed.active := false;
-    else
-      host[h].owed.active := true;
-      host[h].owed.tag := head[h].queue[0].tag;
-      host[h].owed.awaited := head[h].queue[0].awaited;
-      host[h].owed.age := (head[h].tag - head[h].queue[0].tag - 1 + TAG_COUNT) % TAG_COUNT;
+    -- A grant notice leaves the acknowledgment that the host owes as it is.
+    if head[h].queue[0].kind = REVOKE_NOTICE then
+      if head[h].old > 0 then
+        undefine host[h].owed;
+        host[h].owed.active := false;
+      else
+        host[h].owed.active := true;
+        host[h].owed.tag := head[h].queue[0].tag;
+        host[h].owed.awaited := head[h].queue[0].awaited;
+        host[h].owed.age := (head[h].tag - head[h].queue[0].tag - 1 + TAG_COUNT) % TAG_COUNT;
+      endif;
     endif;
     for i: 0..QUEUE_DEPTH-1 do
       if i + 1 < QUEUE_DEPTH then
@@ -574,6 +589,7 @@ ruleset h: head_t do
       assert host[h].owed.awaited "acknowledgment taken for another notice";
       cover "wait ends by acknowledgment" true;
       end_wait(h);
+      undefine slot.holder[h].tag;
       slot.holder[h].step := STEP_CLEAR;
     else
       cover "acknowledgment unmatched" true;
@@ -613,7 +629,7 @@ begin
   endif;
 end;
 
--- Synchronizers
+-- Fence handshake
 
 ruleset h: head_t do
   rule "head sets fence"
@@ -658,7 +674,6 @@ ruleset h: head_t do
       slot.phase = SLOT_REVOKE & slot.holder[h].step = STEP_WAIT;
     head[h].up := false;
     head[h].confirmed := false;
-    head[h].tag := 0;
     undefine head[h].queue;
     head[h].count := 0;
     head[h].old := 0;
@@ -666,6 +681,13 @@ ruleset h: head_t do
     if ACKS_END_AT_RESET then
       undefine host[h].owed;
       host[h].owed.active := false;
+    endif;
+
+    -- The awaited notice was lost with the queue, so the slot waits for the expiry.
+    if slot.phase = SLOT_REVOKE & slot.holder[h].step = STEP_WAIT then
+      end_wait(h);
+      undefine slot.holder[h].tag;
+      slot.holder[h].step := STEP_EXPIRY;
     endif;
   end;
 
