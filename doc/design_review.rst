@@ -172,3 +172,8 @@ caught).
      - minor
      - The cycle is settled by the design's behaviour (Remap engine specification, section Lease fences). The core acts on a release at the fourth core edge after the pin rises, a write that the port picks by that edge goes ahead without a fence, and the write of a ``REVOKE`` on head h is picked 16 + h cycles after its beat.
      - ``+test=reset_head`` (releases over 24 half cycles, ``RETRY`` required before that edge and refused from it), fault ``pick_cycle_fence``, mutant 93 caught by ``+test=reset_head``
+   * - VR-4
+     - Mutant 15 survived. It inverts the clock of slot 3's tag register for head 3 at its clock gate, so the register loads on the falling edge in the middle of the cycle in which the slot's notice is granted, rather than on the rising edge that ends it.
+     - minor
+     - No test can catch it, and the bench is unchanged. The gate's enable (the slot's notice grant) and the tag both come straight from lease store registers, so the register takes the same tag half a cycle early. Only the slot's acknowledgment compare reads the tag, and the compare is enabled only while the slot awaits that head, which starts at the edge that ends the grant cycle, because a slot offers one notice per head and waits after it. The two designs therefore differ only in a half cycle in which no acknowledgment can match. A ``scan_en`` pulse that is high at a falling edge of ``clk_core`` while slot 3 waits on head 3 does show it (the slot's own acknowledgment is counted in ``ACKS_UNMATCHED_3``), but ``scan_en`` is low in functional mode.
+     - All twelve bench runs pass on the mutant. Acknowledgments of head 3 swept over slot 3's grant cycle, simulated outside the bench, left every port of the block unchanged
