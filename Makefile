@@ -208,7 +208,7 @@ check-floorplan:
 # Passes when the floorplan check catches each planted fault in a copy of the database
 check-floorplan-fault:
 	mkdir -p build/flow/fault
-	for fault in macro_orientation pin_side; do \
+	for fault in macro_orientation pin_side scan_clock; do \
 	  ODB=$(ODB) FAULT=$$fault OUT=build/flow/fault/$$fault.odb $(OPENROAD) scripts/floorplan_fault.tcl || exit 1; \
 	  if $(FLOW_SETTINGS) ODB=build/flow/fault/$$fault.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow/fault/$$fault.log 2>&1; then \

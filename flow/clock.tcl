@@ -100,10 +100,16 @@ place_near $buffer {*}[pin_centre [$block findBTerm clk_core]]
 
 # Scan clock distribution
 #
-# Placement repair left the scan clock a chain of small buffers from its north
-# pin to the five multiplexers (220 ps at SS). That chain goes, and a BUFx12 at
-# the pin drives one BUFx12 beside the core multiplexer and one between each
-# edge's two head multiplexers.
+# Placement repair leaves the scan clock a chain of small buffers from its pin
+# to the five multiplexers. The scan clock enters beside clk_core and, like
+# it, drives one BUFx12 at its pin, which feeds the core multiplexer over the
+# same route as the functional clock's, so both arrive together. Two more
+# loads on the pin would slow it by 10 ps at SS. Each edge's line starts from
+# that buffer's net, with a buffer at the pin and one every 120 um at most
+# along the south edge and up the side, and the last drives both of the
+# edge's head multiplexers. A buffer stage costs about 30 ps at SS and 100 um
+# of M5 about 15 ps, so the lines have as few stages as the slew allows, and
+# their BUFx12f drive the long wires 14 ps faster than BUFx12.
 proc source_port {net} {
   for {set step 0} {$step < 20} {incr step} {
     if {[llength [$net getBTerms]]} {
@@ -118,40 +124,75 @@ proc source_port {net} {
   return ""
 }
 
+proc scan_input {domain} {
+  set mux [[ord::get_db_block] findInst u_clk_mux_$domain.u_cell]
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_port [$iterm getNet]] eq "clk_scan"} {
+      return $iterm
+    }
+  }
+  error "clock: no input of [$mux getName] comes from clk_scan"
+}
+
 set scan_bterm [$block findBTerm clk_scan]
-set scan_root [odb::dbInst_create $block $root_master clock_scan_root]
-set scan_trunk [odb::dbNet_create $block clock_scan_trunk]
-$scan_trunk setSigType CLOCK
-[$scan_root findITerm Y] connect $scan_trunk
-place_near $scan_root {*}[pin_centre $scan_bterm]
+lassign [pin_centre $scan_bterm] pin_x pin_y
+set scan_buffers {}
 set old_nets {}
+set scan_loads {}
+set spacing [expr {120 * $dbu}]
+set line_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach {branch domains} {core {core} west {h0 h1} east {h2 h3}} {
-  set buffer [odb::dbInst_create $block $root_master clock_scan_$branch]
-  set net [odb::dbNet_create $block clock_scan_branch_$branch]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $scan_trunk
-  [$buffer findITerm Y] connect $net
-  set x 0
-  set y 0
+  set inputs {}
+  set end_x 0
+  set far 0
   foreach domain $domains {
-    set mux [$block findInst u_clk_mux_$domain.u_cell]
-    set input ""
-    foreach iterm [$mux getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_port [$iterm getNet]] eq "clk_scan"} {
-        set input $iterm
-      }
+    set input [scan_input $domain]
+    lappend inputs $input
+    lassign [[$input getInst] getLocation] mux_x mux_y
+    incr end_x $mux_x
+    set far [expr {max($far, abs($mux_y - $pin_y))}]
+  }
+  set end_x [expr {$end_x / [llength $domains]}]
+
+  # Stops along the south edge, then up the side
+  set across [expr {abs($end_x - $pin_x)}]
+  set length [expr {$across + $far}]
+  set count [expr {$branch eq "core" ? 1 : max(1, int(ceil(double($length) / $spacing)))}]
+  set step_x [expr {$end_x > $pin_x ? 1 : -1}]
+  set step_y [expr {$mux_y > $pin_y ? 1 : -1}]
+  set stops {}
+  for {set stop 0} {$stop < $count} {incr stop} {
+    set along [expr {$length * $stop / $count}]
+    if {$along <= $across} {
+      lappend stops [list [expr {$pin_x + $step_x * $along}] $pin_y]
+    } else {
+      lappend stops [list $end_x [expr {$pin_y + $step_y * ($along - $across)}]]
     }
-    if {$input eq ""} {
-      error "clock: no input of [$mux getName] comes from clk_scan"
+  }
+
+  set index 0
+  set driven [expr {$branch eq "core" ? "" : [dict get $scan_lines core]}]
+  foreach stop $stops {
+    set buffer [odb::dbInst_create $block [expr {$branch eq "core" ? $root_master : $line_master}] clock_scan_${branch}_$index]
+    set net [odb::dbNet_create $block clock_scan_line_${branch}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    if {$driven eq ""} {
+      lappend scan_loads [$buffer findITerm A]
+    } else {
+      [$buffer findITerm A] connect $driven
     }
+    place_near $buffer {*}$stop
+    lappend scan_buffers [$buffer getName]
+    set driven $net
+    incr index
+  }
+  dict set scan_lines $branch $driven
+  foreach input $inputs {
     lappend old_nets [$input getNet]
     $input disconnect
-    $input connect $net
-    lassign [$mux getLocation] mux_x mux_y
-    incr x $mux_x
-    incr y $mux_y
+    $input connect $driven
   }
-  place_near $buffer [expr {$x / [llength $domains]}] [expr {$y / [llength $domains] + 2 * $dbu}]
 }
 
 # The old chain, from its loose ends back to the pin
@@ -174,10 +215,12 @@ while {[llength $old_nets]} {
   incr removed
 }
 set scan_net [$scan_bterm getNet]
-[$scan_root findITerm A] connect $scan_net
-set loads [expr {[llength [$scan_net getITerms]] - 1}]
+foreach load $scan_loads {
+  $load connect $scan_net
+}
+set loads [expr {[llength [$scan_net getITerms]] - [llength $scan_loads]}]
 if {$loads != 0} {
-  error "clock: clk_scan keeps $loads loads besides the scan root buffer"
+  error "clock: clk_scan keeps $loads loads besides the scan line buffers"
 }
 foreach domain {core h0 h1 h2 h3} {
   set mux [$block findInst u_clk_mux_$domain.u_cell]
@@ -191,7 +234,7 @@ foreach domain {core h0 h1 h2 h3} {
     error "clock: [$mux getName] is not reached from both clk_$domain and clk_scan"
   }
 }
-puts "clock: scan clock chain of $removed buffers replaced by 4 BUFx12"
+puts "clock: scan clock chain of $removed buffers replaced by [llength $scan_buffers] buffers ([join $scan_buffers])"
 
 # Clock gates cloned by location
 #
@@ -373,7 +416,7 @@ detailed_placement
 # The tree builder moves a clock driver to the centre of its sinks, so the
 # multiplexers and the buffers ahead of the trees stay fixed until the trees
 # are built.
-set ::clock_fixed {u_clk_mux_core.u_cell clock_port_core clock_scan_root clock_scan_core clock_scan_west clock_scan_east}
+set ::clock_fixed [concat {u_clk_mux_core.u_cell clock_port_core} $scan_buffers]
 foreach domain {h0 h1 h2 h3} {
   lappend ::clock_fixed u_clk_mux_$domain.u_cell clock_root_$domain
 }

@@ -79,15 +79,18 @@ foreach half {lo hi} from {0 128} {
 # AXI4 control, south: the write side left of the copy buffers, the read side
 # right of them, and clk_core with rst_core_n between the pairs, where the AXI4
 # registers sit. The core reset gates the AXI4 ready and valid outputs directly.
-set write [ports {m_axi_aw* m_axi_wvalid m_axi_wready m_axi_wlast m_axi_b*}]
+# The scan clock enters beside clk_core, so that both reach the core
+# multiplexer over the same route. m_axi_wready loads the write data registers
+# of both lanes, so it enters between the pairs too.
+set write [ports {m_axi_aw* m_axi_wvalid m_axi_wlast m_axi_b*}]
 set read [ports {m_axi_ar* m_axi_rvalid m_axi_rready m_axi_rresp* m_axi_rlast}]
 pins $write bottom [expr {max($pair_left(lo) - 30, $corner)}] $pair_left(lo)
 pins $read bottom $pair_right(hi) [expr {min($pair_right(hi) + 30, $die_width - $corner)}]
 set between [expr {($pair_right(lo) + $pair_left(hi)) / 2}]
-pins [list clk_core rst_core_n] bottom [expr {$between - 1.08}] [expr {$between + 1.08}]
+pins [list clk_core clk_scan rst_core_n m_axi_wready] bottom [expr {$between - 1.08}] [expr {$between + 1.08}]
 
-# Command port, north centre above the owner table, with the test pins and
-# the core scan chain ends on its east side
+# Command port, north centre above the owner table, with the test controls
+# and the core scan chain ends on its east side
 pins [ports cmd_*] top [expr {$middle_x - 40}] [expr {$middle_x + 40}]
-pins [concat [list test_mode scan_en clk_scan] [bus scan_in 4] [bus scan_out 4]] top \
+pins [concat [list test_mode scan_en] [bus scan_in 4] [bus scan_out 4]] top \
   [expr {$middle_x + 42}] [expr {$middle_x + 54}]

@@ -134,15 +134,15 @@ report keepout [expr {![llength $bare] && ![llength $crowded]}] \
   "[llength $bare] macros without a blockage, [llength $crowded] cells inside a keep-out[expr {[llength $crowded] ? " ([join [lrange $crowded 0 4] {, }])" : ""}]"
 
 # Pin sides by interface: heads 0 and 1 west, 2 and 3 east (even heads in the
-# upper half), AXI4 and the core clock and reset south, command, test and core
-# scan pins north
+# upper half), AXI4, the core and scan clocks and the core reset south,
+# command, test controls and core scan pins north
 set rules {
   {h0_* left upper} {clk_h0 left upper} {rst_h0_n left upper}
   {h1_* left lower} {clk_h1 left lower} {rst_h1_n left lower}
   {h2_* right upper} {clk_h2 right upper} {rst_h2_n right upper}
   {h3_* right lower} {clk_h3 right lower} {rst_h3_n right lower}
-  {m_axi_* bottom any} {clk_core bottom any} {rst_core_n bottom any}
-  {cmd_* top any} {test_mode top any} {scan_en top any} {clk_scan top any}
+  {m_axi_* bottom any} {clk_core bottom any} {clk_scan bottom any} {rst_core_n bottom any}
+  {cmd_* top any} {test_mode top any} {scan_en top any}
 }
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set wrong {}
@@ -184,6 +184,18 @@ foreach bterm [$block getBTerms] {
 }
 report pin_side [expr {![llength $wrong]}] \
   "$pin_count pins[expr {[llength $wrong] ? ": [join [lrange $wrong 0 9] {, }]" : " on their interface's edge"}]"
+
+# The scan clock beside clk_core, so that both reach the core multiplexer over
+# one route
+proc pin_point {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [pin_point $block clk_core] core_x core_y
+lassign [pin_point $block clk_scan] scan_x scan_y
+set apart [expr {abs($core_x - $scan_x) + abs($core_y - $scan_y)}]
+report scan_clock [expr {$apart <= [$block getDbUnitsPerMicron] * 5}] \
+  "clk_scan [format %.2f [um $apart]] um from clk_core (at most 5 um)"
 
 # Scan chains: scan_in[k] to scan_out[k] through SDFH flops, tracing through
 # buffers, inverters and the scan output gates, all in one clock domain, without synchronizer stages

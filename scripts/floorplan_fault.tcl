@@ -22,6 +22,13 @@ switch $::env(FAULT) {
       -location [list [expr {double([$die xMax]) / $units}] [expr {0.75 * [$die yMax] / $units}]]
     puts "Fault: h0_req_valid moved to the east edge"
   }
+  scan_clock {
+    set die [$block getDieArea]
+    set units [$block getDbUnitsPerMicron]
+    place_pin -pin_name clk_scan -layer M5 -pin_size {0.024 0.072} -force_to_die_boundary \
+      -location [list [expr {0.3 * [$die xMax] / $units}] [expr {double([$die yMin]) / $units}]]
+    puts "Fault: clk_scan moved 30% along the south edge"
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
