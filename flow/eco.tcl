@@ -518,7 +518,13 @@ proc route_changes {block round} {
     foreach point [$block getAccessPoints] {
       odb::dbAccessPoint_destroy $point
     }
-    puts "eco: [expr {[llength $held] / 2}] nets held"
+    set loose {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loose [$net getName]
+      }
+    }
+    puts "eco: [expr {[llength $held] / 2}] nets held, [llength $loose] to route ([join [lrange $loose 0 9]])"
 
     set drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt
     set log $::env(OBJECTS_DIR)/eco_route.txt
@@ -544,6 +550,7 @@ proc route_changes {block round} {
       set in [open $log]
       set text [read $in]
       close $in
+
       if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> name term]} {
         error "eco: detailed routing failed ($message)"
       }
@@ -669,6 +676,7 @@ hold_setup $block
 set added {}
 set resized {}
 set eco_cells {}
+set drive_buffers {}
 for {set round 1} {1} {incr round} {
   set found [check {FF TT SS} round$round]
   set need {}
@@ -707,6 +715,7 @@ for {set round 1} {1} {incr round} {
   # cell of its family, by area and then Vt, that keeps every pin of its net
   # clear of the limits.
   set drivers {}
+  set buffered {}
   dict for {session sides} $found {
     foreach word {slew load} {
       if {[lindex $session 1] ne "SS" || ![dict exists $sides $word]} {
@@ -727,7 +736,8 @@ for {set round 1} {1} {incr round} {
         set master [get_property $inst ref_name]
         set choices [stronger $master]
         if {![llength $choices]} {
-          puts "eco: $word near its limit at $pin, and $master has no stronger variant"
+          puts "eco: $word near its limit at $pin, and $master has no stronger variant, so its net gets a buffer"
+          dict set buffered [get_full_name $net] [get_full_name $driver]
           continue
         }
         dict set drivers [get_full_name $inst] [list [get_full_name $net] $choices]
@@ -735,22 +745,25 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  if {![dict size $need] && ![dict size $drivers]} {
+  if {![dict size $need] && ![dict size $drivers] && ![dict size $buffered]} {
     break
   }
   if {$round > 3} {
     error "eco: after three rounds, [dict size $need] endpoints under the hold margin and\
-           [dict size $drivers] drivers near their slew or load limit"
+           [dict size $drivers] drivers near their slew or load limit, [dict size $buffered] nets to buffer"
   }
   puts "eco: round $round, [dict size $need] endpoints under the hold margin,\
-        [dict size $drivers] drivers near their slew or load limit"
+        [dict size $drivers] drivers near their slew or load limit, [dict size $buffered] nets to buffer"
   elapsed "check $round"
 
-  # A flavour of the same size keeps the routed wires. A larger cell is placed
-  # again and its nets are routed again. Where no cell clears the limits, the
-  # strongest stays and the next round judges it.
-  global_route -start_incremental
+  # A flavour of the same size keeps the routed wires, as long as the global
+  # router is not tracking changes: a swap inside its incremental run has the
+  # cell's nets routed again (route-7's first ECO rerouted a 24-load net that
+  # way and turned 5 ps of slew margin into a 31 ps miss). A larger cell is
+  # placed again and its nets are routed again. Where no cell clears the
+  # limits, the strongest stays and the next round judges it.
   set cells {}
+  set grown {}
   dict for {name entry} $drivers {
     lassign $entry net choices
     set inst [get_cells $name]
@@ -764,16 +777,45 @@ for {set round 1} {1} {incr round} {
     dict set resized $name $chosen
     puts "eco: $name from $master to $chosen"
     if {[regsub {_(R|L|SL)$} $chosen {}] ne [regsub {_(R|L|SL)$} $master {}]} {
-      set db_inst [sta::sta_to_db_inst $inst]
-      dict set cells $db_inst 1
-      lappend eco_cells $db_inst
-      foreach term [$db_inst getITerms] {
-        set term_net [$term getNet]
-        if {$term_net ne "NULL" && ![$term_net isSpecial] && [$term_net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$term_net getWire]
-        }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      lappend grown $inst $chosen
+    }
+  }
+
+  global_route -start_incremental
+  foreach {inst chosen} $grown {
+    replace_cell $inst [lindex [get_lib_cells */$chosen] 0]
+    set db_inst [sta::sta_to_db_inst $inst]
+    dict set cells $db_inst 1
+    lappend eco_cells $db_inst
+    foreach term [$db_inst getITerms] {
+      set term_net [$term getNet]
+      if {$term_net ne "NULL" && ![$term_net isSpecial] && [$term_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$term_net getWire]
       }
     }
+  }
+
+  # A buffer beside a driver that has no stronger variant (a scan flop)
+  # takes over all of its net's loads.
+  dict for {net_name driver_name} $buffered {
+    set driver_pin [get_pins $driver_name]
+    set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"]
+    set term [sta::sta_to_db_pin $driver_pin]
+    set net [$term getNet]
+    lassign [$term getAvgXY] found_xy x y
+    set name eco_drive_[llength $eco_cells]
+    set micron [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_SL] 0] -load_pins $loads \
+                  -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                  -buffer_name $name -net_name ${name}_net]
+    lappend eco_cells [sta::sta_to_db_inst $buffer]
+    lappend drive_buffers $name
+    dict set cells [sta::sta_to_db_inst $buffer] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $name drives the [llength $loads] loads of $driver_name"
   }
 
   # Delay cells
@@ -876,5 +918,5 @@ if {[llength $misses]} {
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: [dict size $swapped] cells to SLVT, [dict size $resized] drivers resized, [llength $added] delay cells added"
+puts "eco: [dict size $swapped] cells to SLVT, [dict size $resized] drivers resized, [llength $drive_buffers] drive buffers and [llength $added] delay cells added"
 elapsed "ECO"
