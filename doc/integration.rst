@@ -12,20 +12,24 @@ straps that the chip's bumps feed from above.
 These notes give what the chip team must provide and what it can rely on.
 What each port carries, and what each reset does at the ports, is defined
 in the Remap engine interface. The budgets are derived in the Remap engine
-specification. Figures come from run route-6, whose database passes every
+specification. Figures come from run route-7, whose database passes every
 check of sign-off (see Known limits and open items for what remains).
 
 Pins
 ----
 
 Every signal pin sits on the die's edge, on M4 on the west and east edges
-and on M5 on the south and north edges. The table gives each bus, or each
-group of its bits, with the span of its pins along the edge, measured from
-the die's south-west corner (y on the west and east edges, x on the south
-and north edges). It is generated from the final database by
-``scripts/pin_map.tcl`` and was last written from route-3, whose pins
-route-6 keeps. Exact pin shapes
-are in the LEF abstract.
+and on M5 on the south and north edges. ``clk_core``, ``clk_scan``,
+``rst_core_n`` and ``m_axi_wready`` enter on the south edge, within 1.08 um
+either side of the point midway between the two copy-buffer pairs (about
+x = 107.7 to 109.7 um). ``test_mode``, ``scan_en`` and the scan ports of
+chains 0 to 3 are on the north edge, east of the command port.
+
+The table gives each bus, or each group of its bits, with the span of its
+pins along the edge, measured from the die's south-west corner (y on the
+west and east edges, x on the south and north edges). It is generated from
+the final database by ``scripts/pin_map.tcl`` and was last written from
+route-7. Exact pin shapes are in the LEF abstract.
 
 .. include:: pin_map.rst
 
@@ -63,7 +67,7 @@ scan clocks. The hold uncertainty is 8 ps on every clock.
 
 Every port budget counts from the mean clock arrival at the domain's own
 registers, so the chip must deliver the clock of each neighbouring register
-with that same latency. The mean arrivals of route-6 are:
+with that same latency. The mean arrivals of route-7 are:
 
 .. list-table::
    :header-rows: 1
@@ -73,25 +77,25 @@ with that same latency. The mean arrivals of route-6 are:
      - TT
      - FF
    * - ``clk_core``
-     - 278.2 ps
-     - 216.6 ps
-     - 182.7 ps
+     - 277.4 ps
+     - 215.5 ps
+     - 181.3 ps
    * - ``clk_h0``
-     - 163.2 ps
-     - 125.8 ps
-     - 105.1 ps
+     - 162.3 ps
+     - 125.2 ps
+     - 104.6 ps
    * - ``clk_h1``
-     - 159.4 ps
-     - 122.5 ps
-     - 102.1 ps
+     - 159.2 ps
+     - 122.4 ps
+     - 102.0 ps
    * - ``clk_h2``
-     - 161.4 ps
-     - 124.5 ps
+     - 161.6 ps
+     - 124.6 ps
      - 104.0 ps
    * - ``clk_h3``
      - 158.0 ps
-     - 121.5 ps
-     - 101.2 ps
+     - 121.6 ps
+     - 101.3 ps
 
 They are printed by ``make views`` for each corner. Inside each domain the
 registers arrive within the spread of the table below (the specification's
@@ -106,15 +110,15 @@ targets are 80 ps of skew and 350 ps of insertion).
      - Head insertion
      - Head skew
    * - SS
-     - 276 to 322 ps
-     - 46 ps
-     - 155 to 185 ps
-     - 17 to 27 ps
+     - 271 to 323 ps
+     - 52 ps
+     - 156 to 185 ps
+     - 21 to 26 ps
    * - FF
-     - 180 to 210 ps
-     - 30 ps
-     - 99 to 119 ps
-     - 11 to 18 ps
+     - 175 to 209 ps
+     - 34 ps
+     - 100 to 120 ps
+     - 12 to 17 ps
 
 Resets
 ------
@@ -247,12 +251,12 @@ sit halfway between the ``VDD`` rows:
      - 6.48, 49.68, 92.88, 136.08, 179.28
      - 33.47, 76.67, 119.87
 
-With these bumps the drop inside the block was at most 2.32% in route-6,
+With these bumps the drop inside the block was at most 2.32% in route-7,
 against the specification's 3% per rail. The chip's own
 drop to the bumps comes on top of that. The analysis assumes 3 mW for each
 ``fakeram_256x128`` and 1 mW for each other macro, 28 mW for the 20 macros.
 Sign-off's power figure for the whole block in the sustained workload of
-route-6 is 126.6 mW.
+route-7 is 126.6 mW.
 
 Scan
 ----
@@ -299,18 +303,21 @@ clock at its domain's registers:
    * - Domain
      - Mean arrival at SS
    * - Core
-     - 383.9 ps
+     - 282.3 ps
    * - Heads 0 and 1
-     - 335.6 and 331.9 ps
+     - 258.9 and 248.9 ps
    * - Heads 2 and 3
-     - 263.7 and 260.3 ps
+     - 252.0 and 243.9 ps
 
-The scan clock leaves its north pin through a ``BUFx12`` and a trunk to three
-branch buffers, one beside the core multiplexer and one between each edge's
-pair of head multiplexers. The trunk adds about 110 ps at SS, so the core
-tree and heads 0 and 1 reach up to 433, 368 and 360 ps at SS in shift,
-over the specification's 350 ps. Hold inside each domain is met in shift at
-every corner.
+The scan clock enters beside ``clk_core`` and reaches the core multiplexer
+over the same route. From the buffer at its pin, a line of two ``BUFx12f``
+runs along the south edge and up each side to that edge's head multiplexers.
+The Remap engine specification, section Clock trees and scan, gives the
+structure and its estimated insertion.
+
+In route-7 the core tree reached 277 to 328 ps at SS in shift and the heads
+up to 288 ps, under the specification's 350 ps, and every tree stayed under
+213 ps at FF. Hold inside each domain is met in shift at every corner.
 
 Hand-off views
 --------------
@@ -369,11 +376,9 @@ Known limits and open items
    :header-rows: 1
 
    * - Item
-     - Figure (route-6)
-   * - Shift trees' insertion at SS
-     - core 433 ps, heads 0 and 1 368 and 360 ps, against 350 ps
+     - Figure (route-7)
    * - Setup slack at SS, functional mode
-     - +0.06 ps after the ECO, on the ``m_axi_wready`` paths
+     - +6.1 ps after the ECO, on the ``u_cmd.head`` to ``u_owner.bank_wdata`` paths
    * - Memories
      - Typical-only timing views, so every path through a macro is an estimate
    * - Memory layout

@@ -756,18 +756,24 @@ owner macros and the sequencer. The main regions fit as follows:
      - 404
      - 0.38 um over 152 um
    * - South
-     - AXI4 (683) and ``clk_core``
-     - 684
+     - AXI4 (684), ``clk_core``, ``clk_scan``, ``rst_core_n``
+     - 687
      - 0.22 um over the middle 150 um
    * - North
-     - Command (134), ``rst_core_n``, ``clk_scan``, ``test_mode``, ``scan_en``, scan ports of chains 0 to 3
-     - 146
-     - 1.46 um over 213 um
+     - Command (134), ``test_mode``, ``scan_en``, scan ports of chains 0 to 3
+     - 144
+     - 1.48 um over 213 um
 
 The AXI4 data pins lie under the copy-buffer block, bits 127:0 under the
-``lo`` pair and bits 255:128 under the ``hi`` pair, and the address and
-response channels lie at the ends of the block. The ``clk_core`` pin and its
-multiplexer sit at the south edge among the AXI4 registers.
+``lo`` pair and bits 255:128 under the ``hi`` pair. The control pins of the
+write address, write and response channels lie at the west end of the block,
+and those of the read channels at the east end. ``clk_core``, ``clk_scan``, ``rst_core_n`` and
+``m_axi_wready`` enter between the two pairs, all within 1.08 um either side
+of the point midway between them (about x = 107.7 to 109.7 um).
+``m_axi_wready`` enables the write-data registers of both copy lanes (288
+registers), and from the middle it reaches both halves over half the
+distance. The test controls and the scan ports of chains 0 to 3 sit on the
+north edge, east of the command port.
 
 Clock trees and scan
 --------------------
@@ -791,11 +797,62 @@ clock pin, so the core tree uses M5 and above with strong buffers. The
 project's skew script measures both targets, counting macro clock pins.
 
 The trees are built by the flow's tree builder between two hooks of our own.
-Before it runs, each clock multiplexer is moved to the core edge at its
-functional clock pin and held there, because placement pulls all five toward
-the scan clock pin in the north and the tree builder would otherwise move a
-driver to the middle of its sinks. A ``BUFx12`` beside each multiplexer drives
-the trunk, since the AO22 alone gave the core trunk a 120 ps edge at SS.
+Before it runs, the clock multiplexers and the buffers ahead of the trees are
+placed and held, because placement pulls the multiplexers toward the scan
+clock pin and the tree builder would otherwise move a driver to the middle of
+its sinks. A head's registers lie along its own edge, so each head
+multiplexer stands at its clock pin, with a ``BUFx12`` at its output to drive
+the trunk (the AO22 alone gave a 120 ps edge at SS). The core multiplexer
+stands at the centre of its sinks, where the tree starts, and a ``BUFx12`` at
+the ``clk_core`` pin (``clock_port_core``) drives the functional clock to it.
+
+The scan clock enters beside ``clk_core`` and is distributed the same way. It
+drives a single ``BUFx12`` at its pin (``clock_scan_core_0``), whose net runs
+to the scan input of the core multiplexer. Both clocks therefore reach the
+core multiplexer over the same route, and they arrive within about 2 ps of
+each other at SS. The same net feeds the first buffer of each edge's line,
+because two more loads on the pin itself would have slowed it by about 10 ps
+at SS. Each line has two ``BUFx12f``. The first stands at the pin
+(``clock_scan_west_0``, ``clock_scan_east_0``) and drives about 107 um along
+the south edge to the second at the south-west or south-east corner
+(``clock_scan_west_1``, ``clock_scan_east_1``). That buffer drives both head
+multiplexers of its edge over about 110 um up the side. A buffer stage costs
+about 30 ps at SS and 100 um of M5 about 15 ps, so the lines have as few
+stages as slew allows, and a ``BUFx12f`` drives these long wires 14 ps faster
+than a ``BUFx12``. We first ran a single trunk to all five multiplexers, but
+it loaded each branch with the wire of the others.
+
+The estimated insertion at SS is given below, first from the database after
+the tree with M5 wire resistance, then at global route with the clock nets
+routed alone, as the flow routes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Tree
+     - After the tree
+     - At global route
+   * - ``func``
+     - ``clk_core``
+     - 282.6 to 333.9 ps
+     - 284.4 to 332.9 ps
+   * - ``func``
+     - Heads
+     - up to 195.5 ps
+     - up to 192.7 ps
+   * - ``shift``
+     - Core
+     - 283.8 to 335.2 ps
+     - 281.3 to 329.7 ps
+   * - ``shift``
+     - Heads 0 to 3
+     - up to 319.9, 302.1, 316.7 and 300.6 ps
+     - up to 308.7 ps
+
+At FF every tree is under 218 ps after the tree. The skew is at most 51.4 ps
+in every tree at both stages. The routed figures, which decide the 350 ps
+target in ``shift``, are in the Remap engine integration notes, section Scan.
 
 The tree builder gives every clock pin that is not a register's (clock gates
 and macro clock pins) a macro tree of its own and delays the register tree to

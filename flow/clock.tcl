@@ -41,11 +41,11 @@ proc mux_input {mux net} {
 
 # Head multiplexers beside their clock pins
 #
-# Global placement pulls each multiplexer toward the scan clock pin on the
-# north edge, which leaves the functional clock a long wire from its weak
-# external driver. A head's registers lie along its own edge, so its
-# multiplexer stands at its pin, and a BUFx12 at its output drives the trunk
-# (the AO22 alone gave 120 ps of slew at SS).
+# Global placement pulls each multiplexer toward the scan clock pin, which
+# leaves the functional clock a long wire from its weak external driver. A
+# head's registers lie along its own edge, so its multiplexer stands at its
+# pin, and a BUFx12 at its output drives the trunk (the AO22 alone gave
+# 120 ps of slew at SS).
 set root_master [$db findMaster BUFx12_ASAP7_75t_SL]
 foreach domain {h0 h1 h2 h3} {
   set mux [$block findInst u_clk_mux_$domain.u_cell]
@@ -67,10 +67,9 @@ foreach domain {h0 h1 h2 h3} {
 
 # Core multiplexer at the root of its tree
 #
-# The functional and the scan clock both have to reach the middle of the core
-# registers, from the south and the north edge. The multiplexer stands at that
-# root, where the tree builder starts, so that neither path carries the other's
-# trunk. A BUFx12 at the clk_core pin drives the functional trunk.
+# The multiplexer stands at the middle of the core registers, where the tree
+# builder starts, and a BUFx12 at the clk_core pin drives the functional
+# trunk to it. The scan clock comes the same way from its pin beside clk_core.
 set mux [$block findInst u_clk_mux_core.u_cell]
 set trunk [[$mux findITerm Y] getNet]
 set xs {}

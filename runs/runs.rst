@@ -169,3 +169,12 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 0 (26% of resources)
      - 0 router violations, DRC passes
      - 57,921 cells, 8,969 um2 of cells, 58.0% utilization
+   * - `route-7 <route-7.rst>`_
+     - GDS and whole sign-off, ECO included; scan clock beside ``clk_core``,
+       ``m_axi_wready`` between the copy-buffer pairs
+     - +6.1 (+49.4 shift)
+     - 0
+     - +4.6 (+5.5 shift)
+     - 0 (25.3% of resources)
+     - 0 router violations, DRC passes
+     - 57,760 cells, 8,952 um2 of cells, 57.9% utilization
