@@ -178,3 +178,12 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 0 (25.3% of resources)
      - 0 router violations, DRC passes
      - 57,760 cells, 8,952 um2 of cells, 57.9% utilization
+   * - `route-8 <route-8.rst>`_
+     - release 1.1: ``make signoff`` on a fresh clone of 7419b10, empty
+       build folder, 93 minutes at 8 threads; ``--release`` passes
+     - +6.1 (+49.4 shift)
+     - 0
+     - +4.6 (+5.5 shift)
+     - 0 (25.3% of resources)
+     - 0 router violations, DRC passes
+     - identical to route-7

@@ -156,3 +156,19 @@ Timed from the netlist, SPEF and SDC in OpenSTA:
 
 TT agreed as well (func +72.60 and +14.49 ps, shift +419.46 and
 +14.49 ps).
+
+Release 1.1
+-----------
+
+On the database of route-8, the release run, ``make views`` took 852 s at
+4 threads and ``make views-check`` passed. The LEF abstract and the three
+timing models agree on all 1,639 signal pins, and each mode and corner gives
+sign-off's worst slack (route-8 sign-off in parentheses where it rounds
+differently)::
+
+   views_check: func  SS setup     6.14 ps hold    25.63 ps
+   views_check: func  TT setup   129.21 ps hold    12.49 ps
+   views_check: func  FF setup   173.58 ps hold     4.58 ps  (4.585)
+   views_check: shift SS setup    49.43 ps hold    25.63 ps
+   views_check: shift TT setup   390.24 ps hold    12.49 ps
+   views_check: shift FF setup   581.40 ps hold     5.54 ps
