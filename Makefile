@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-signoff error-log-checks error-log-faults error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -84,28 +84,67 @@ eco-run:
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
 
-# Hand-off views of the final database: GDS, netlist and LEF abstract, and at
-# each corner SPEF, Liberty and the SDC of each mode, every corner and mode in
-# a session of its own. views-check then reads them back as the chip team would.
+# Release 1.2: the ECC error address register as a functional ECO on 1.1's
+# final database. The patches of eco/ are applied to a copy of the RTL, bench,
+# model and scripts (build/error_log), the copy is synthesized with the
+# project's synthesis settings, and the ECO stage inserts into 1.1's routed
+# database only the logic that 1.1's netlist has no equivalent for, then
+# repairs timing with the timing ECO's script and writes its own final
+# database and GDS (build/flow/results/asap7/rme/error_log).
+ERROR_LOG := build/error_log
+ERROR_LOG_SYNTH := build/flow/results/asap7/rme/error_log_synth
+ERROR_LOG_RESULTS := build/flow/results/asap7/rme/error_log
+ERROR_LOG_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
+
+error-log-tree:
+	scripts/error_log_tree.sh $(ERROR_LOG)
+
+error-log-synth: error-log-tree
+	$(STAGE) error-log-synth $(sort $(wildcard rtl/*.v)) eco/rtl.patch config:Design config:Synthesis \
+	  "text:$(DONT_USE_SYNTH)" -- \
+	  $(ORFS_SYNTH) FLOW_VARIANT=error_log_synth VERILOG_FILES="$$(ls $(ERROR_LOG)/rtl/*.v | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+error-log: eco error-log-synth
+	$(STAGE) error-log stage:eco stage:error-log-synth flow/error_log.tcl scripts/error_log_cones.py flow/eco.tcl \
+	  flow/final.tcl config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc -- \
+	  $(MAKE) --no-print-directory error-log-run
+
+error-log-run:
+	mkdir -p $(ERROR_LOG_RESULTS)
+	rm -f $(ERROR_LOG_RESULTS)/*
+	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ERROR_LOG_RESULTS)/cones.txt \
+	  $(ERROR_LOG_LIBERTY)
+	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt \
+	  $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/error_log.tcl RUN_LOG_NAME_STEM=5_3_error_log
+	$(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=error_log do-6_final.sdc do-6_report do-gds
+	test -f $(ERROR_LOG_RESULTS)/6_final.gds
+
+# Hand-off views of the final database, release 1.2's: GDS, netlist and LEF
+# abstract, and at each corner SPEF, Liberty and the SDC of each mode, every
+# corner and mode in a session of its own. views-check then reads them back as
+# the chip team would.
 VIEWS ?= build/views
+VIEWS_FINAL ?= $(ERROR_LOG_RESULTS)
 VIEWS_OPENROAD := openroad -no_splash -threads 4 -exit
 VIEWS_STA := sta -no_splash -threads 4 -exit
-views: eco
+views: error-log
 	rm -rf $(VIEWS)/rme* $(VIEWS)/logs $(VIEWS)/liberty $(VIEWS)/check
 	mkdir -p $(VIEWS)/logs
 	for corner in SS TT FF; do \
-	  VIEWS=$(VIEWS) VIEWS_CORNER=$$corner ODB=$(FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
+	  VIEWS=$(VIEWS) VIEWS_CORNER=$$corner ODB=$(VIEWS_FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
 	    > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
 	  for corner in SS TT FF; do \
 	    log=$(VIEWS)/logs/$${mode}_$$corner.log; \
-	    VIEWS=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode ODB=$(FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
+	    VIEWS=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode ODB=$(VIEWS_FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
 	      > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep '^views:' $$log; \
 	  done; \
 	done
-	cp $(FINAL)/6_final.gds $(VIEWS)/rme.gds
+	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS)/rme.gds
 	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS)
 
 # A session's warning or error fails the check as well as its own verdict.
@@ -127,17 +166,18 @@ views-check:
 
 # Hold slack by mode, corner and path class, with the hold-buffer share, timed on
 # the parasitics that sign-off extracted. HOLD_MARGIN_PS and HOLD_BUDGET_PCT
-# tighten the bars.
+# tighten the bars. The own checks of a configuration write to CHECKS.
+CHECKS ?= build/checks
 HOLD_DB ?= $(FINAL)/6_final.odb
 HOLD_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 .PHONY: hold-report
 hold-report:
-	mkdir -p build/checks
-	rm -f build/checks/hold_report.txt
-	HOLD_DB=$(HOLD_DB) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_WORK=build/checks/hold_report HOLD_REPORT=build/checks/hold_report.txt \
-	  openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > build/checks/hold_report.log 2>&1; \
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/hold_report.txt
+	HOLD_DB=$(HOLD_DB) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_WORK=$(CHECKS)/hold_report HOLD_REPORT=$(CHECKS)/hold_report.txt \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > $(CHECKS)/hold_report.log 2>&1; \
 	status=$$?; \
-	cat build/checks/hold_report.txt 2>/dev/null || tail -20 build/checks/hold_report.log; \
+	cat $(CHECKS)/hold_report.txt 2>/dev/null || tail -20 $(CHECKS)/hold_report.log; \
 	exit $$status
 
 # Standard-cell area by class and stage, from the stage databases
@@ -151,25 +191,28 @@ exceptions-report:
 	  openroad -no_splash -no_init -threads 4 -exit scripts/exceptions_report.tcl
 
 # The project's own checks on the final database, each one reported even when
-# another fails
-SIGNOFF_OUT := build/signoff/rme
+# another fails. FINAL, SIGNOFF_OUT, SYNTH_ODB and CHECKS name the database,
+# the sign-off output with its parasitics, the synthesized netlist and the
+# report folder of a configuration.
+SIGNOFF_OUT ?= build/signoff/rme
 own-checks:
-	mkdir -p build/checks
+	mkdir -p $(CHECKS)
 	status=0; \
-	scripts/scan_shift.sh $(FINAL)/6_final.odb build/checks/scan_shift > build/checks/scan_shift.log 2>&1 || status=1; \
-	tail -3 build/checks/scan_shift.log; \
-	scripts/reset_x_check.sh $(FINAL)/6_final.v build/checks/reset_x > build/checks/reset_x.log 2>&1 || status=1; \
-	tail -3 build/checks/reset_x.log; \
-	CHECK_DB=$(FINAL)/6_final.odb CHECK_WORK=build/checks/clock_report $(OPENROAD) scripts/clock_report.tcl \
-	  > build/checks/clock_report.log 2>&1 || status=1; \
-	grep -v '^\[' build/checks/clock_report.log | tail -25; \
-	CHECK_DB=$(FINAL)/6_final.odb CHECK_WORK=build/checks/area_report CHECK_LOGS="$(wildcard build/flow/logs/asap7/rme/base/*.log)" \
-	  $(OPENROAD) scripts/area_report.tcl > build/checks/area_report.log 2>&1 || status=1; \
-	grep -v '^\[' build/checks/area_report.log | tail -25; \
-	$(MAKE) --no-print-directory hold-report > build/checks/hold.log 2>&1 || status=1; \
-	sed -n '1,12p;/^miss/p;/^HOLD REPORT/p' build/checks/hold_report.txt || tail -5 build/checks/hold.log; \
-	$(MAKE) --no-print-directory check-floorplan ODB=$(FINAL)/6_final.odb > build/checks/floorplan.log 2>&1 || status=1; \
-	tail -15 build/checks/floorplan.log; \
+	scripts/scan_shift.sh $(FINAL)/6_final.odb $(CHECKS)/scan_shift > $(CHECKS)/scan_shift.log 2>&1 || status=1; \
+	tail -3 $(CHECKS)/scan_shift.log; \
+	scripts/reset_x_check.sh $(FINAL)/6_final.v $(CHECKS)/reset_x > $(CHECKS)/reset_x.log 2>&1 || status=1; \
+	tail -3 $(CHECKS)/reset_x.log; \
+	CHECK_DB=$(FINAL)/6_final.odb CHECK_WORK=$(CHECKS)/clock_report $(OPENROAD) scripts/clock_report.tcl \
+	  > $(CHECKS)/clock_report.log 2>&1 || status=1; \
+	grep -v '^\[' $(CHECKS)/clock_report.log | tail -25; \
+	CHECK_DB=$(FINAL)/6_final.odb CHECK_WORK=$(CHECKS)/area_report CHECK_LOGS="$(wildcard build/flow/logs/asap7/rme/base/*.log)" \
+	  $(OPENROAD) scripts/area_report.tcl > $(CHECKS)/area_report.log 2>&1 || status=1; \
+	grep -v '^\[' $(CHECKS)/area_report.log | tail -25; \
+	$(MAKE) --no-print-directory hold-report CHECKS=$(CHECKS) HOLD_DB=$(FINAL)/6_final.odb HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  > $(CHECKS)/hold.log 2>&1 || status=1; \
+	sed -n '1,12p;/^miss/p;/^HOLD REPORT/p' $(CHECKS)/hold_report.txt || tail -5 $(CHECKS)/hold.log; \
+	$(MAKE) --no-print-directory check-floorplan ODB=$(FINAL)/6_final.odb SYNTH_ODB=$(SYNTH_ODB) > $(CHECKS)/floorplan.log 2>&1 || status=1; \
+	tail -15 $(CHECKS)/floorplan.log; \
 	exit $$status
 
 # Bump sources follow the floorplan: the file is generated and committed
@@ -178,11 +221,29 @@ bumps: floorplan
 
 # The whole sign-off: every check of signoff in both modes at every corner, then
 # the project's own checks
-signoff: eco bumps
+signoff: error-log bumps
 	status=0; \
 	signoff run signoff/rme.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/rme_error_log.toml || status=1; \
+	$(MAKE) --no-print-directory error-log-checks || status=1; \
 	exit $$status
+
+# The own checks on the release 1.2 database, and the copy's bench against
+# its planted faults
+error-log-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks FINAL=$(ERROR_LOG_RESULTS) SIGNOFF_OUT=build/signoff/rme_error_log \
+	  SYNTH_ODB=$(ERROR_LOG_SYNTH)/1_synth.odb CHECKS=build/checks/error_log || status=1; \
+	$(MAKE) --no-print-directory error-log-faults || status=1; \
+	exit $$status
+
+error-log-faults: error-log-tree
+	mkdir -p build/checks/error_log
+	test -n "$$(ls eco/faults/*.patch)"
+	cd $(ERROR_LOG) && scripts/bench_faults.sh $(abspath build/checks/error_log/bench_faults) \
+	  > $(abspath build/checks/error_log/bench_faults.log) 2>&1; \
+	  status=$$?; tail -12 $(abspath build/checks/error_log/bench_faults.log); exit $$status
 
 # Placed timing by clock at both corners, cell counts by unit and a picture
 place-report: place
@@ -202,8 +263,9 @@ ODB ?= $(RESULTS)/3_place.odb
 FLOW_SETTINGS = MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: //p') \
   MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')
 
+SYNTH_ODB ?= $(RESULTS)/1_synth.odb
 check-floorplan:
-	$(FLOW_SETTINGS) ODB=$(ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(FLOW_SETTINGS) ODB=$(ODB) SYNTH_ODB=$(SYNTH_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Passes when the floorplan check catches each planted fault in a copy of the database
 check-floorplan-fault:
@@ -224,7 +286,11 @@ model:
 bench:
 	signoff run signoff/rme.toml --only lock,design,bench
 
-# Continuous integration: the bench with its mutants, then the flow through global placement
+# Continuous integration: the bench with its mutants, the release 1.2 copy's
+# bench, then the flow through global placement. The copy's coverage and
+# mutants run in make signoff, to keep CI near 20 minutes.
 ci:
 	signoff run signoff/rme.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory error-log-tree
+	signoff run signoff/rme_error_log.toml --only lock,design,bench
 	$(MAKE) --no-print-directory ci-flow

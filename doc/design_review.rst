@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. The interface and the port rules got a
-second review of the same kind. Each row is a case that failed on the plan as
-written, with what was done and the test or run that covers it. Bench runs are
+second review of the same kind, and so did the plan of the release 1.2 ECO
+(rows EC-1 to EC-9, Remap engine specification, Release 1.2 ECO). Each row is
+a case that failed on the plan as written, with what was done and the test or
+run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.
 
 .. list-table::
@@ -177,3 +179,48 @@ caught).
      - minor
      - No test can catch it, and the bench is unchanged. The gate's enable (the slot's notice grant) and the tag both come straight from lease store registers, so the register takes the same tag half a cycle early. Only the slot's acknowledgment compare reads the tag, and the compare is enabled only while the slot awaits that head, which starts at the edge that ends the grant cycle, because a slot offers one notice per head and waits after it. The two designs therefore differ only in a half cycle in which no acknowledgment can match. A ``scan_en`` pulse that is high at a falling edge of ``clk_core`` while slot 3 waits on head 3 does show it (the slot's own acknowledgment is counted in ``ACKS_UNMATCHED_3``), but ``scan_en`` is low in functional mode.
      - All twelve bench runs pass on the mutant. Acknowledgments of head 3 swept over slot 3's grant cycle, simulated outside the bench, left every port of the block unchanged
+   * - EC-1
+     - A ``CFG_READ`` of 0x0021 changes from ``BAD_ARG`` to ``OK`` with data, so ``u_cmd.status``, ``has_data`` and part of ``data`` change their next state. Copying their whole fan-in cones rebuilds the status checks, loads ``u_cmd.head`` (start of 1.1's worst setup path, +6.14 ps at SS) and re-places several hundred cells.
+     - serious
+     - Only logic with no equivalent in 1.1 is inserted. The read multiplexer's output has no net in 1.1, so one gate goes in front of each changed D pin (37 AO21, an OR2, two AND2) with a select decoded from the packet registers. ``u_cmd.head`` gets no load.
+     - ECO run error-log-1 (cells added, slack of the ``u_cmd.head`` paths before and after), goals of ``signoff/rme_error_log.toml``
+   * - EC-2
+     - The ``[frozen]`` exceptions named new and resized cells and new sinks, while placement fails on every removed start cell, which they omitted, and a name that matches no change fails too.
+     - serious
+     - The ECO writes the changes that the kept items compare (``error_log_changes.txt``), and the exceptions are built from it, each with its reason. Ceilings on cells removed and moved are goals.
+     - ``signoff run signoff/rme_error_log.toml``, checks frozen and goals
+   * - EC-3
+     - ``bench-faults`` copies the committed RTL and bench, so a fault patch of the new register does not apply, or runs against 1.1's bench, which never reads 0x0021.
+     - serious
+     - ``make error-log-tree`` lays out the patched copy as a whole tree, and the copy's own ``bench-faults`` runs with the ECO's fault patch beside 1.1's four. 1.1's list is unchanged.
+     - ``make error-log-faults`` (fault ``error_log_read_late`` caught by ``+test=config``)
+   * - EC-4
+     - Two bench cases were stated in internal terms: a read in the first cycle after a core reset (the first packet is answered ``RESET_DISCARD`` and ``cmd_in_ready`` stays low for about 300 cycles), and a read in the cycle in which an error is recorded, which the ports do not show.
+     - serious
+     - The reset case offers the first packet on ``cmd_in_ready`` after release, expects ``RESET_DISCARD`` and then reads zero. The read meets a recording at N = 8 cycles from the beat's handshake to the read's last beat, tested at 7 and 8.
+     - ``+test=reset_core``, ``+test=config``
+   * - EC-5
+     - A new register left out of scan fails the floorplan check's chain item.
+     - minor
+     - All 50 new registers are scan flops, stitched into a core chain.
+     - Floorplan check and scan shift check on the ECO's database
+   * - EC-6
+     - The configuration block's clock gates open only on their own writes, which are refused while a slot is busy, so a register behind one never records during a copy.
+     - minor
+     - The new registers sit in the copy control on ungated core leaves.
+     - ``+test=ecc`` on the ECO's netlist (gatesim), clock report
+   * - EC-7
+     - An odd number of new flops on a chain inverts its ``scan_out``, against the integration notes.
+     - minor
+     - 50 flops, an even count, join one chain, and the ECO stops on an odd count.
+     - Scan shift check on the ECO's netlist
+   * - EC-8
+     - With a write-response error in the same cycle as a beat holding a corrected word 0 and an uncorrectable word 2, the word that ends the copy and the rule that an uncorrectable word wins disagree.
+     - minor
+     - The register records from exactly the beats that ``ECC_CORRECTED`` counts, uncorrectable first. The first interface text left "the same cycle" open, and the bench read it as the same port edge, which 1.1's counter does not count. The interface now states the meeting at the ports: a write-response error taken two or more cycles after the beat's handshake changes nothing, one taken earlier ends the copy before the beat is checked, and a double error found with an AXI4 error answers ``AXI_ABORT``.
+     - ``+test=ecc`` (write-response error swept against the beat's handshake)
+   * - EC-9
+     - The own checks read 1.1's sign-off folder, so the ECO's hold report would read 1.1's SPEF; ``runs/signoff.csv`` has no ECO rows, so ``record`` fails; the bench already has twelve runs; CI names patched files that exist only after ``make`` lays them out.
+     - minor
+     - The own checks take the database, sign-off folder, netlist and report folder as parameters (``make error-log-checks``), the ECO rows are recorded before the release run, the new cases go into existing runs, and CI makes the copy first.
+     - CI run, the release run

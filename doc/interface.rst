@@ -471,6 +471,11 @@ Configuration registers
      - 32
      - 0
      - read
+   * - 0x0021
+     - ``ECC_ERROR_ADDRESS`` (release 1.2)
+     - 48
+     - 0
+     - read
    * - 0x0030 + N
      - ``NOTICES_DROPPED_N``
      - 32
@@ -493,6 +498,56 @@ which leaves no margin for the expiry fallback nor for the copy wait after a
 core reset (Remap), so the fabric manager must write ``GUARD`` after every
 core reset before its first ``REMAP``. ``BURST_BEATS`` is
 the AXI4 burst length in 32-byte beats. The counters saturate at 2^32-1.
+
+``ECC_ERROR_ADDRESS`` (release 1.2) tells the fabric manager where in the
+pool the last checked error lies, so that it can retire the row or move the
+extent away from it. It is reset to zero by ``rst_core_n`` alone, and a
+``CFG_WRITE`` to it is refused with ``BAD_ARG`` like that of any read-only
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - zero
+   * - 37:3
+     - ``address``: bits 37:3 of the device byte address of the 64-bit word in error
+   * - 45:38
+     - zero
+   * - 46
+     - ``uncorrectable``: the word held a double error
+   * - 47
+     - ``recorded``: set by the first error recorded after a core reset
+
+The register records from exactly the read beats whose corrected words
+``ECC_CORRECTED`` counts, that is every beat with an OKAY ``rresp`` that is
+checked before its copy aborts, the beat whose double error ends the copy
+with ``ECC_ABORT`` included. Beats checked after an abort and beats with an
+error response are not recorded. A recorded beat gives one word: its
+lowest-numbered word with a double error if it has one, and otherwise its
+lowest-numbered corrected word. Word i of beat k of a copy from extent a
+lies at byte address ``(a << S) + 32k + 8i``. Each recorded word replaces
+the previous one, so the register reads as the last error seen, and
+``recorded`` stays set until the next core reset.
+
+An abort and a beat meet as follows. A read beat is checked three core cycles
+after its handshake, a double error or an error response found there aborts
+the copy for every later beat, and a write response with an error aborts it
+two cycles after its own handshake. A beat checked in the cycle in which a
+write-response error takes effect is still counted and recorded as it would
+be without that error, so a write-response error taken two or more cycles
+after a beat's handshake changes nothing in what that beat gives. One taken
+at most one cycle after the beat's handshake ends the copy before the beat
+is checked, and the beat is neither counted nor recorded. A copy that finds
+a double error and an AXI4 error in the same cycle answers ``AXI_ABORT``.
+
+A ``CFG_READ`` of ``ECC_ERROR_ADDRESS`` returns the new value when the last
+beat of its response is taken on the command port at least N = 8 core cycles
+after the handshake of the read data beat in error, with the decoder idle
+when the read arrives. A response whose last beat is taken 7 cycles after it
+returns the old value.
 
 Tables
 ------

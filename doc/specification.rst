@@ -955,6 +955,126 @@ from the bumps must stay under 18.9 mV / 60 mA = 0.31 ohm per rail. The copy
 buffers draw 19 mA in about 70 x 84 um, so the straps over the south centre
 carry the largest share.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``ECC_ERROR_ADDRESS`` (Remap engine interface,
+Configuration registers) as a functional ECO on release 1.1's final
+database. The RTL, bench, scripts and flow of 1.1 stay as they are, so
+``make`` still builds 1.1. The change is a set of patches in ``eco/``, which
+``make error-log-tree`` applies to a copy of the RTL, bench, reference model
+and scripts in ``build/error_log``. ``make error-log`` synthesizes that copy
+with 1.1's synthesis settings and runs the ECO stage on a copy of 1.1's final
+database, and ``signoff/rme_error_log.toml`` signs the result off with 1.1's
+limits and a ``[frozen]`` table of its own.
+
+The copy control gains 50 registers: the 35-bit word address, the
+``uncorrectable`` and ``recorded`` flags, and a 13-bit page count above the
+10-bit ring position, since a 256 MB extent has 2^23 beats and the ring
+counts only 1,024. They load in the cycle after a beat leaves the check
+pipeline, under the same condition as the corrected-word count (a checked
+beat with an OKAY response and no abort). The configuration read
+multiplexer gains address 0x0021.
+
+Where the new logic joins 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO inserts only logic that 1.1's netlist has no equivalent for. Register
+names survive synthesis, so the boundary is found by name where it runs
+through registers, and by a random simulation of the new netlist elsewhere,
+with the equivalence check of the final netlist as the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Taken from
+     - Joins 1.1 at
+   * - 50 registers and their input cones (154 cells)
+     - the synthesized release 1.2 netlist (``scripts/error_log_cones.py``)
+     - the outputs of ``src_base``, ``fill_count``, ``check2_valid``,
+       ``check2_error``, ``abort_q``, ``busy_q``, the sequencer's
+       ``copy_start_r`` and the single and double flags of the four check
+       stages, and two nets that the simulation matched to 1.1's core reset
+       and to the write enable of copy buffer 1
+   * - Read of 0x0021 (90 cells)
+     - the ECO script (``flow/error_log.tcl``)
+     - the D pins of decoder registers ``data`` 37:3, 46 and 47, ``has_data``
+       and ``status`` 1:0
+   * - Inverters for a parity that 1.1 lacks nearby (13 cells)
+     - the ECO script
+     - the net of the other parity
+
+ABC merged the configuration read multiplexer into the decoder's next-state
+logic, so 1.1 has no net that carries the read value or the read error. We
+therefore put the new term in front of the D pins of the decoder registers
+whose next state changes. For a ``CFG_READ`` of 0x0021, 1.1 loads ``data``
+with zero, ``has_data`` with 0 and ``status`` with ``BAD_ARG`` (0x03), so
+each D pin needs only one gate: ``data`` takes ``D | (select & value)``
+(AO21), ``has_data`` takes ``D | select`` (OR2), and ``status`` 1:0 take
+``D & !select`` (AND2). The select is decoded from the packet registers' QN
+(opcode 0x02, address 0x0021, the execute bit of the one-hot decoder state)
+and the core reset, in eight cells, and reaches its 38 loads through four
+BUFx4. An inverter beside each AO21 restores the register value from its QN.
+Copying the fan-in cones of ``status``, ``has_data`` and ``data`` instead
+would have rebuilt several hundred decoder cells and loaded ``u_cmd.head``,
+which starts 1.1's worst setup path.
+
+Floorplan, wires and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recording logic takes its inputs from the copy control and the check
+stages (x 88 to 182 um, y 17 to 94 um), and the read path ends at the
+decoder's data registers (x 78 to 137 um, y 100 to 150 um). Each new cell is
+placed at the mean of the pins that it connects to, with every 1.1 cell
+locked, so the registers settle between the two and the longest new wires
+(register to decoder) run about 100 um. The estimate at SS, made before the
+first run, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.1 slack
+     - Estimate
+   * - Check flags to the word select and the address registers
+     - new
+     - about 300 ps of 1,176 ps
+   * - Error registers through the inverter and AO21 to ``data``
+     - new
+     - about 150 ps
+   * - Packet registers through the select and buffers to ``data``
+     - new
+     - about 200 ps
+   * - 1.1 paths into ``data``, ``has_data`` and ``status`` (one gate more, about 25 ps)
+     - 119.0 ps (``status[0]``), 131.7 ps (``data[30]``)
+     - at least 90 ps
+   * - Paths through the packet registers (one more load each)
+     - 119.0 ps
+     - about 2 ps less
+   * - ``u_cmd.head`` to ``u_owner.bank_wdata``
+     - 6.14 ps
+     - unchanged, no load added
+
+The new registers hang on the nearest leaf of the core tree that no clock
+gate feeds, with no new tree level and no leaf over the sinks of 1.1's
+largest leaf. They are stitched into the core chain whose flop lies nearest
+to them, in a path that takes the nearest next. Their count is even, so that
+chain's ``scan_out`` keeps its polarity.
+
+The changed nets are routed with every other net held as it was. A held
+wire on M1 to M2 over a new cell, or within half a micron of a decoder
+register whose D pin moved, leaves a pin without access, and moving the
+cell then had the global router reroute several thousand nets, so each such
+net is routed again with the new ones. The timing ECO of 1.1
+(``flow/eco.tcl``) then repairs setup, hold and slew in both modes at every
+corner, fills the rows and the GDS is written.
+
+The ECO's own targets are set in its sign-off configuration as goals on the
+``[frozen]`` figures: at most 450 cells added, none removed, at most 60 moved
+(a driver that the timing repair grows is placed again) and at most 400 nets
+routed again.
+
 Protocol models
 ---------------
 

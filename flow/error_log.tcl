@@ -1,0 +1,710 @@
+# Release 1.2 functional ECO on release 1.1's final database: the error
+# address log of the copy engine and the read of ECC_ERROR_ADDRESS
+
+set root [pwd]
+set start [clock seconds]
+set block_start $::env(ERROR_LOG_START)
+set cones $::env(ERROR_LOG_CONES)
+
+# Procedures of the timing ECO (legalization with every other cell locked,
+# held nets and incremental detailed routing), taken from its script as they
+# stand there
+set script [file normalize flow/eco.tcl]
+set in [open $script]
+set command ""
+foreach line [split [read $in] \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^proc } $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+close $in
+
+read_db $block_start
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+remove_fillers
+
+source $::env(FASTROUTE_TCL)
+hold_setup $block
+
+# Names in the database escape the brackets of a bus bit
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "error_log: no instance $name in 1.1's database"
+  }
+  return $inst
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+# Nets that carry a signal of 1.1 at each parity: its own net and those behind
+# buffers and inverters, with the places of their pins
+proc tree {net} {
+  global trees
+  if {[info exists trees($net)]} {
+    return $trees($net)
+  }
+  set found {}
+  set work [list $net 0]
+  while {[llength $work]} {
+    set work [lassign $work current parity]
+    set points {}
+    foreach term [$current getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {$ok} {
+        lappend points [list $x $y]
+      }
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend work [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+    }
+    lappend found [list $current $parity $points]
+  }
+  set trees($net) $found
+  return $found
+}
+
+# Net of the tree at the parity, nearest to a point
+proc nearest {net parity x y} {
+  set best ""
+  set distance 1e30
+  foreach entry [tree $net] {
+    lassign $entry candidate candidate_parity points
+    if {$candidate_parity != $parity} {
+      continue
+    }
+    foreach point $points {
+      lassign $point px py
+      set d [expr {abs($px - $x) + abs($py - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best [list $candidate $px $py]
+      }
+    }
+  }
+  return $best
+}
+
+# New cells
+# Each entry: name, master, pins as {pin signal}. A signal is a new net by
+# name, or a boundary {net parity} of 1.1's netlist.
+set cells {}
+set signals {}
+proc new_cell {name master connections} {
+  global cells
+  dict set cells $name [list $master $connections]
+}
+
+# The recording logic: registers and cones of the new netlist
+set in [open $cones]
+set boundary {}
+set named_nets {}
+set registers {}
+set cone_cells {}
+foreach line [split [read $in] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  switch [lindex $line 0] {
+    register {
+      lappend registers [lindex $line 1]
+    }
+    cell {
+      lappend cone_cells [lrange $line 1 3]
+    }
+    register_output {
+      lassign $line kind net register pin parity
+      dict set boundary $net [list [[find_inst $register] findITerm $pin] $parity]
+    }
+    named {
+      lassign $line kind net name driver pin parity driver_parity
+      set term [[find_inst $driver] findITerm $pin]
+      dict set boundary $net [list $term $parity]
+      dict set named_nets $name [list [$term getNet] $driver_parity]
+    }
+    new {}
+    default {
+      error "error_log: unexpected boundary of the cones: $line"
+    }
+  }
+}
+close $in
+
+proc cone_net {net} {
+  if {[dict exists $::boundary $net]} {
+    lassign [dict get $::boundary $net] object parity
+    if {[string match *dbITerm* $object]} {
+      set object [$object getNet]
+    }
+    return [list boundary $object $parity]
+  }
+  regsub -all {[^0-9A-Za-z]+} $net _ tail
+  return [list net eco_log_net[string trimright $tail _]]
+}
+
+foreach entry $cone_cells {
+  lassign $entry name master pins
+  set connections {}
+  if {[lsearch -exact $registers $name] >= 0} {
+    # Scan twin of the plain flop; SI and SE join in the stitching below
+    regsub {^DFFHQN} $master SDFH master
+    set cell_name $name
+    dict unset pins CLK
+  } else {
+    regsub -all {[^0-9A-Za-z]+} $name _ tail
+    set cell_name eco_log[string trimright $tail _]
+  }
+  dict for {pin net} $pins {
+    lappend connections $pin [cone_net $net]
+  }
+  new_cell $cell_name $master $connections
+}
+
+# The read path
+# ABC merged the configuration read multiplexer into the decoder's next
+# state, so its output has no net in 1.1. The new term goes in front of the
+# D pins of the decoder registers whose next state changes for a CFG_READ of
+# 0x0021: 1.1 loads data 0, has_data 0 and status BAD_ARG there, the patch
+# loads the register, 1 and OK. The select is decoded from the packet
+# registers, whose QN carry the inverted bits.
+proc decoder_qn {name} {
+  return [list boundary [[[find_inst $name] findITerm QN] getNet] 0]
+}
+set address {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend address [decoder_qn "u_cmd.register_address\[$bit\]\$_DFFE_PP_"]
+}
+set opcode {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend opcode [decoder_qn "u_cmd.opcode\[$bit\]\$_DFFE_PP_"]
+}
+# One-hot bit 18 of the decoder state is STATE_EXECUTE (Yosys FSM recoding,
+# the same in both netlists); the equivalence check proves the choice.
+set execute [decoder_qn "u_cmd.state\[18\]\$_DFF_P_"]
+if {![dict exists $named_nets core_reset_n]} {
+  error "error_log: the cones name no core reset"
+}
+lassign [dict get $named_nets core_reset_n] net parity
+set reset_active [list boundary $net [expr {1 - $parity}]]
+
+new_cell eco_read_address_a AND5x1_ASAP7_75t_R [list A [lindex $address 1] B [lindex $address 2] \
+  C [lindex $address 3] D [lindex $address 4] E [lindex $address 6] Y {net eco_read_address_a}]
+new_cell eco_read_address_b AND5x1_ASAP7_75t_R [list A [lindex $address 7] B [lindex $address 8] \
+  C [lindex $address 9] D [lindex $address 10] E [lindex $address 11] Y {net eco_read_address_b}]
+new_cell eco_read_address_c AND4x1_ASAP7_75t_R [list A [lindex $address 12] B [lindex $address 13] \
+  C [lindex $address 14] D [lindex $address 15] Y {net eco_read_address_c}]
+new_cell eco_read_opcode AND5x1_ASAP7_75t_R [list A [lindex $opcode 0] B [lindex $opcode 2] \
+  C [lindex $opcode 3] D [lindex $opcode 4] E [lindex $opcode 5] Y {net eco_read_opcode}]
+new_cell eco_read_ones NOR3x1_ASAP7_75t_R [list A [lindex $address 0] B [lindex $address 5] \
+  C [lindex $opcode 1] Y {net eco_read_ones}]
+new_cell eco_read_execute NOR2x1_ASAP7_75t_R [list A $execute B $reset_active Y {net eco_read_execute}]
+new_cell eco_read_rest AND4x1_ASAP7_75t_R [list A [lindex $opcode 6] B [lindex $opcode 7] \
+  C {net eco_read_ones} D {net eco_read_execute} Y {net eco_read_rest}]
+new_cell eco_read_select AND5x2_ASAP7_75t_R [list A {net eco_read_address_a} B {net eco_read_address_b} \
+  C {net eco_read_address_c} D {net eco_read_opcode} E {net eco_read_rest} Y {net eco_read_select}]
+new_cell eco_read_select_n INVx1_ASAP7_75t_R [list A {net eco_read_select} Y {net eco_read_select_n}]
+
+# Data bits 37:3 take the address, 46 and 47 the flags. The register's QN
+# carries the inverted value, so an inverter beside each load restores it.
+set sources {}
+for {set bit 3} {$bit <= 37} {incr bit} {
+  dict set sources $bit "u_copy.u_control.error_address\[[expr {$bit - 3}]\]\$_SDFFE_PN0P_"
+}
+dict set sources 46 "u_copy.u_control.error_uncorrectable\$_SDFFE_PN0P_"
+dict set sources 47 "u_copy.u_control.error_recorded\$_SDFFE_PN0P_"
+set cut {}
+set select_loads {}
+dict for {bit register} $sources {
+  set qn [dict get [lindex [dict get $cells $register] 1] QN]
+  set flop [find_inst "u_cmd.data\[$bit\]\$_DFFE_PP_"]
+  new_cell eco_read_value_$bit INVx1_ASAP7_75t_R [list A $qn Y [list net eco_read_value_$bit]]
+  new_cell eco_read_data_$bit AO21x1_ASAP7_75t_R [list A1 [list net eco_read_select_$bit] A2 [list net eco_read_value_$bit] \
+    B [list boundary [[$flop findITerm D] getNet] 0] Y [list net eco_read_data_$bit]]
+  lappend cut [$flop findITerm D] eco_read_data_$bit
+  lappend select_loads eco_read_data_$bit A1 $bit
+}
+set flop [find_inst "u_cmd.has_data\$_SDFFE_PN0P_"]
+new_cell eco_read_has_data OR2x2_ASAP7_75t_R [list A [list boundary [[$flop findITerm D] getNet] 0] \
+  B {net eco_read_select_has_data} Y {net eco_read_has_data}]
+lappend cut [$flop findITerm D] eco_read_has_data
+lappend select_loads eco_read_has_data B has_data
+foreach bit {0 1} {
+  set flop [find_inst "u_cmd.status\[$bit\]\$_SDFFE_PN0P_"]
+  new_cell eco_read_status_$bit AND2x2_ASAP7_75t_R [list A [list boundary [[$flop findITerm D] getNet] 0] \
+    B {net eco_read_select_n} Y [list net eco_read_status_$bit]]
+  lappend cut [$flop findITerm D] eco_read_status_$bit
+}
+
+# The select reaches 38 loads across the decoder's data registers through
+# four buffers, each for the loads nearest it along x.
+set by_x {}
+foreach {name pin key} $select_loads {
+  set flop [[lindex $cut [expr {[lsearch -exact $cut $name] - 1}]] getInst]
+  lappend by_x [list [lindex [center $flop] 0] $name $pin]
+}
+set by_x [lsort -real -index 0 $by_x]
+set groups 4
+set size [expr {([llength $by_x] + $groups - 1) / $groups}]
+for {set group 0} {$group < $groups} {incr group} {
+  new_cell eco_read_select_buffer_$group BUFx4_ASAP7_75t_R [list A {net eco_read_select} Y [list net eco_read_select_group_$group]]
+  foreach entry [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+    lassign $entry x name pin
+    lassign [dict get $cells $name] master connections
+    dict set connections $pin [list net eco_read_select_group_$group]
+    dict set cells $name [list $master $connections]
+  }
+}
+
+# Places
+# Each new cell moves to the mean of the pins it connects to, 1.1's pins
+# fixed, with a boundary signal met at its nearest net of the right parity.
+# The cells start at the middle of their fixed pins.
+set fixed {}
+set members {}
+dict for {name entry} $cells {
+  lassign $entry master connections
+  foreach {pin signal} $connections {
+    dict lappend members $signal $name
+  }
+}
+foreach {term name} $cut {
+  dict lappend fixed [list net $name] [center [$term getInst]]
+}
+proc other_points {name signal x y} {
+  global members fixed place
+  set points {}
+  if {[lindex $signal 0] eq "boundary"} {
+    lassign $signal kind net parity
+    set found [nearest $net $parity $x $y]
+    if {$found eq ""} {
+      set found [nearest $net [expr {1 - $parity}] $x $y]
+    }
+    if {$found ne ""} {
+      lappend points [lrange $found 1 2]
+    }
+  }
+  if {[dict exists $fixed $signal]} {
+    lappend points {*}[dict get $fixed $signal]
+  }
+  foreach other [dict get $members $signal] {
+    if {$other ne $name && [info exists place($other)]} {
+      lappend points $place($other)
+    }
+  }
+  return $points
+}
+set die [$block getCoreArea]
+dict for {name entry} $cells {
+  set place($name) [list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]]
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  dict for {name entry} $cells {
+    lassign $entry master connections
+    lassign $place($name) x y
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach {pin signal} $connections {
+      foreach point [other_points $name $signal $x $y] {
+        lassign $point px py
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+        incr count
+      }
+    }
+    if {$count} {
+      set place($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+
+# Instances and nets
+set new_nets {}
+proc signal_net {name signal} {
+  global new_nets place block
+  if {[lindex $signal 0] eq "net"} {
+    set net_name [lindex $signal 1]
+    if {![dict exists $new_nets $net_name]} {
+      dict set new_nets $net_name [odb::dbNet_create $block $net_name]
+    }
+    return [dict get $new_nets $net_name]
+  }
+  lassign $signal kind net parity
+  lassign $place($name) x y
+  set found [nearest $net $parity $x $y]
+  if {$found ne ""} {
+    return [lindex $found 0]
+  }
+
+  # No net of that parity: an inverter beside the nearest net of the other
+  set key inverted_[$net getName]
+  if {![dict exists $new_nets $key]} {
+    set source [lindex [nearest $net [expr {1 - $parity}] $x $y] 0]
+    regsub -all {[^0-9A-Za-z]+} [$net getName] _ tail
+    set inverter [odb::dbInst_create $block [$::db findMaster INVx1_ASAP7_75t_R] eco_log_invert_$tail]
+    set output [odb::dbNet_create $block eco_log_invert_${tail}_net]
+    [$inverter findITerm A] connect $source
+    [$inverter findITerm Y] connect $output
+    $inverter setLocation [expr {int($x)}] [expr {int($y)}]
+    $inverter setPlacementStatus PLACED
+    lappend ::created $inverter
+    lappend ::touched $source
+    dict set new_nets $key $output
+  }
+  return [dict get $new_nets $key]
+}
+
+set created {}
+set touched {}
+dict for {name entry} $cells {
+  lassign $entry master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "error_log: no master $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "error_log: $name could not be created"
+  }
+  foreach {pin signal} $connections {
+    set net [signal_net $name $signal]
+    [$inst findITerm $pin] connect $net
+    if {[lindex $signal 0] eq "boundary"} {
+      lappend touched $net
+    }
+  }
+  lassign $place($name) x y
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  lappend created $inst
+}
+
+# The cut: each changed decoder register reads the new term
+foreach {term name} $cut {
+  lappend touched [$term getNet]
+  $term disconnect
+  $term connect [dict get $new_nets $name]
+}
+puts "error_log: [llength $created] cells added, [llength $registers] registers, [expr {[llength $cut] / 2}] decoder inputs cut over"
+
+# Clocks
+# Each new register hangs on the nearest leaf of the core tree that no clock
+# gate feeds, and no leaf takes more sinks than the largest leaf has now.
+proc clock_root {net} {
+  set seen 0
+  while {$net ne "NULL" && [incr seen] < 64} {
+    set term [driver $net]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set inst [$term getInst]
+    if {[string match u_clk_mux_core.* [$inst getName]]} {
+      return core
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return gated
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set leaves {}
+set largest 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clock_leaf_core_* [$net getName]]} {
+    continue
+  }
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$term getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {!$sinks || [clock_root $net] ne "core"} {
+    continue
+  }
+  set largest [expr {max($largest, $sinks)}]
+  dict set leaves $net [list [center [[driver $net] getInst]] $sinks]
+}
+foreach register $registers {
+  set inst [find_inst $register]
+  lassign [center $inst] x y
+  set best ""
+  set distance 1e30
+  dict for {net entry} $leaves {
+    lassign $entry point sinks
+    lassign $point px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$sinks < $largest && $d < $distance} {
+      set distance $d
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "error_log: no ungated core leaf with room for $register"
+  }
+  [$inst findITerm CLK] connect $best
+  dict set leaves $best [list [lindex [dict get $leaves $best] 0] [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+  lappend touched $best
+  dict lappend clocked [$best getName] $register
+}
+dict for {net names} $clocked {
+  puts "error_log: [llength $names] new registers on $net"
+}
+
+# Scan
+# The new registers join the core chain whose flop lies nearest to them, in
+# a path that visits each next the nearest one. They are 50, an even count,
+# so the chain's polarity at scan_out stays as the integration notes give it.
+if {[llength $registers] % 2} {
+  error "error_log: an odd number of new registers would invert a chain"
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chain_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers [string map {\\ {}} [$inst getName]]] >= 0} {
+    continue
+  }
+  set si [[$inst findITerm SI] getNet]
+  if {$si eq "NULL" || [clock_root [[$inst findITerm CLK] getNet]] ne "core"} {
+    continue
+  }
+  lappend chain_flops $inst
+}
+set remaining [lmap register $registers {find_inst $register}]
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $remaining {
+  lassign [center $inst] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set mean_x [expr {$sum_x / [llength $remaining]}]
+set mean_y [expr {$sum_y / [llength $remaining]}]
+set after ""
+set distance 1e30
+foreach inst $chain_flops {
+  lassign [center $inst] x y
+  set d [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+  if {$d < $distance} {
+    set distance $d
+    set after $inst
+  }
+}
+
+# The chain continues from the QN of the flop found to the flop that its net fed
+set link [[$after findITerm QN] getNet]
+set next {}
+foreach term [$link getITerms] {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    lappend next $term
+  }
+}
+if {[llength $next] != 1} {
+  error "error_log: [$after getName] feeds [llength $next] scan inputs"
+}
+set next [lindex $next 0]
+set order {}
+lassign [center $after] x y
+while {[llength $remaining]} {
+  set best 0
+  set distance 1e30
+  set index 0
+  foreach inst $remaining {
+    lassign [center $inst] px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $index
+    }
+    incr index
+  }
+  set inst [lindex $remaining $best]
+  set remaining [lreplace $remaining $best $best]
+  lappend order $inst
+  lassign [center $inst] x y
+}
+$next disconnect
+set net $link
+foreach inst $order {
+  [$inst findITerm SI] connect $net
+  lassign [center $inst] x y
+  [$inst findITerm SE] connect [lindex [nearest $scan_enable 0 $x $y] 0]
+  lappend touched [lindex [nearest $scan_enable 0 $x $y] 0]
+  set net [[$inst findITerm QN] getNet]
+}
+$next connect $net
+lappend touched $link
+puts "error_log: [llength $order] registers stitched after [$after getName], ahead of [[$next getInst] getName]"
+
+# Legalization, supplies and routing of the changed nets
+set new_cells {}
+foreach inst $created {
+  dict set new_cells $inst 1
+}
+legalize $block $new_cells
+global_connect
+
+# A new cell's pins are reached from M2 through V1, so a held wire on M1, V1
+# or M2 over a new cell leaves them without access, and moving the cell then
+# has the global router reroute thousands of nets. Each net with such a
+# wire is routed again instead, with the new ones. A decoder register whose
+# D pin moved to a new net counts too, with half a micron around it: held
+# wires there sent the new net up to M3 beside a supply via.
+set bin [expr {5 * $micron}]
+set boxes {}
+set areas {}
+foreach inst $created {
+  lappend areas $inst 0
+}
+foreach {term name} $cut {
+  lappend areas [$term getInst] [expr {$micron / 2}]
+}
+foreach {inst margin} $areas {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set low_layers {M1 V1 M2}
+set covering 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  # The wire read as boxes, the way the held nets are made
+  hold_net $net
+  set hit 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {$hit} {
+        break
+      }
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+          continue
+        }
+      } elseif {[[$sbox getTechLayer] getName] ni $low_layers} {
+        continue
+      }
+      set x0 [$sbox xMin]
+      set y0 [$sbox yMin]
+      set x1 [$sbox xMax]
+      set y1 [$sbox yMax]
+      for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
+          if {![dict exists $boxes $bx,$by]} {
+            continue
+          }
+          foreach box [dict get $boxes $bx,$by] {
+            lassign $box cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    odb::dbSWire_destroy $swire
+  }
+  if {$hit} {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      puts "error_log: clock net [$net getName] runs over a new cell on M1 to M2"
+    }
+    lappend touched $net
+    incr covering
+  }
+}
+puts "error_log: $covering nets run over new cells on M1 to M2 and are routed again"
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted [$net getName] 1
+}
+# A global route of the whole block routes only the nets without wires, so
+# the new and changed nets get guides and every other net keeps its wire.
+global_route -allow_congestion
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "error_log: [llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
+}
+set eco_cells $created
+route_changes $block error_log
+elapsed "routing"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force [file rootname $block_start].sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Changes that the frozen comparison sees, for its exceptions
+set out [open $::env(RESULTS_DIR)/error_log_changes.txt w]
+puts $out "# Generated by flow/error_log.tcl: the functional ECO's changes to 1.1's database"
+foreach register $registers {
+  puts $out "clock_sink [db_name $register]"
+}
+foreach inst $created {
+  puts $out "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach name [lsort [dict keys $rerouted]] {
+  puts $out "rerouted $name"
+}
+close $out
+puts "error_log: [llength $created] cells added, [dict size $rerouted] old nets routed again"
