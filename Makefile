@@ -95,6 +95,10 @@ ERROR_LOG := build/error_log
 ERROR_LOG_SYNTH := build/flow/results/asap7/rme/error_log_synth
 ERROR_LOG_RESULTS := build/flow/results/asap7/rme/error_log
 ERROR_LOG_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
+# Half of the simulation samples that match the two netlists hold the
+# decoder's packet registers at a CFG_READ of 0x0021, so that the new read
+# term shows.
+ERROR_LOG_HOLD := --hold "u_cmd.opcode[7:0]=0x02" --hold "u_cmd.register_address[15:0]=0x0021"
 
 error-log-tree:
 	scripts/error_log_tree.sh $(ERROR_LOG)
@@ -106,20 +110,23 @@ error-log-synth: error-log-tree
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 error-log: eco error-log-synth
-	$(STAGE) error-log stage:eco stage:error-log-synth flow/error_log.tcl scripts/error_log_cones.py flow/eco.tcl \
+	$(STAGE) error-log stage:eco stage:error-log-synth flow/error_log.tcl scripts/error_log_cones.py \
+	  scripts/error_log_changes.tcl flow/eco.tcl \
 	  flow/final.tcl config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc -- \
 	  $(MAKE) --no-print-directory error-log-run
 
 error-log-run:
 	mkdir -p $(ERROR_LOG_RESULTS)
 	rm -f $(ERROR_LOG_RESULTS)/*
-	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ERROR_LOG_RESULTS)/cones.txt \
-	  $(ERROR_LOG_LIBERTY)
+	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/6_final.v \
+	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) $(ERROR_LOG_LIBERTY)
 	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt \
 	  $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/error_log.tcl RUN_LOG_NAME_STEM=5_3_error_log
 	$(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=error_log do-6_final.sdc do-6_report do-gds
 	test -f $(ERROR_LOG_RESULTS)/6_final.gds
+	START=$(ECO_RESULTS)/6_final.odb FINAL=$(ERROR_LOG_RESULTS)/6_final.odb OUT=$(ERROR_LOG_RESULTS)/error_log_changes.txt \
+	  $(OPENROAD) scripts/error_log_changes.tcl
 
 # Hand-off views of the final database, release 1.2's: GDS, netlist and LEF
 # abstract, and at each corner SPEF, Liberty and the SDC of each mode, every

@@ -532,16 +532,18 @@ lies at byte address ``(a << S) + 32k + 8i``. Each recorded word replaces
 the previous one, so the register reads as the last error seen, and
 ``recorded`` stays set until the next core reset.
 
-An abort and a beat meet as follows. A read beat is checked three core cycles
-after its handshake, a double error or an error response found there aborts
-the copy for every later beat, and a write response with an error aborts it
-two cycles after its own handshake. A beat checked in the cycle in which a
-write-response error takes effect is still counted and recorded as it would
-be without that error, so a write-response error taken two or more cycles
-after a beat's handshake changes nothing in what that beat gives. One taken
-at most one cycle after the beat's handshake ends the copy before the beat
-is checked, and the beat is neither counted nor recorded. A copy that finds
-a double error and an AXI4 error in the same cycle answers ``AXI_ABORT``.
+An abort and a beat meet as follows. A read beat is checked at the third
+core edge after its handshake, and a double error or an error response found
+there aborts the copy for every beat checked later. A write response with an
+error is found at the first edge after its handshake and aborts the copy for
+every beat checked from the second edge after its handshake on. A beat
+checked at the edge at which a write-response error is found is still
+counted and recorded as it would be without that error. A write-response
+error taken two or more cycles after a beat's handshake therefore changes
+nothing in what that beat gives, and one taken at most one cycle after it
+ends the copy before the beat is checked, so the beat is neither counted nor
+recorded. A copy that finds a double error and an AXI4 error at the same
+edge answers ``AXI_ABORT``.
 
 A ``CFG_READ`` of ``ECC_ERROR_ADDRESS`` returns the new value when the last
 beat of its response is taken on the command port at least N = 8 core cycles

@@ -979,46 +979,50 @@ multiplexer gains address 0x0021.
 Where the new logic joins 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO inserts only logic that 1.1's netlist has no equivalent for. Register
-names survive synthesis, so the boundary is found by name where it runs
-through registers, and by a random simulation of the new netlist elsewhere,
-with the equivalence check of the final netlist as the proof.
+The ECO inserts only logic that 1.1's netlist has no equivalent for. Both
+synthesized netlists are simulated together on random register, port and
+macro values, shared by register name, and in half of the samples the
+decoder's packet registers hold a ``CFG_READ`` of 0x0021 so that the new
+read term shows (``scripts/error_log_cones.py``). A register is patched when
+1.1 lacks it (the 50 new ones) or when its next state differs from 1.1's.
+That leaves exactly the 40 decoder registers whose next state the read of
+0x0021 changes: ``data`` 37:3, 46 and 47, ``has_data`` and ``status`` 1:0.
+Their input cones are copied from the release 1.2 netlist back to the first
+net whose values equal those of a net of 1.1 or their complement. 1.1's net
+is found by the cell that drives it, because 1.1's flow keeps cell names and
+renames nets. The equivalence check of the final netlist proves every match.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Taken from
+     - Cells
      - Joins 1.1 at
-   * - 50 registers and their input cones (154 cells)
-     - the synthesized release 1.2 netlist (``scripts/error_log_cones.py``)
-     - the outputs of ``src_base``, ``fill_count``, ``check2_valid``,
-       ``check2_error``, ``abort_q``, ``busy_q``, the sequencer's
-       ``copy_start_r`` and the single and double flags of the four check
-       stages, and two nets that the simulation matched to 1.1's core reset
-       and to the write enable of copy buffer 1
-   * - Read of 0x0021 (90 cells)
-     - the ECO script (``flow/error_log.tcl``)
-     - the D pins of decoder registers ``data`` 37:3, 46 and 47, ``has_data``
-       and ``status`` 1:0
-   * - Inverters for a parity that 1.1 lacks nearby (13 cells)
-     - the ECO script
+   * - 50 new registers and their input cones
+     - about 150
+     - ``src_base``, ``fill_count``, ``check2_valid``, ``check2_error``,
+       ``abort_q``, ``busy_q``, the sequencer's ``copy_start_r``, the
+       single and double flags of the four check stages, and the core reset
+   * - Next state of the 40 decoder registers
+     - about 460
+     - the packet registers, the configuration registers and counters and
+       the time base, through 571 nets in all
+   * - Inverters where 1.1 has no net of the needed parity
+     - 102
      - the net of the other parity
 
-ABC merged the configuration read multiplexer into the decoder's next-state
-logic, so 1.1 has no net that carries the read value or the read error. We
-therefore put the new term in front of the D pins of the decoder registers
-whose next state changes. For a ``CFG_READ`` of 0x0021, 1.1 loads ``data``
-with zero, ``has_data`` with 0 and ``status`` with ``BAD_ARG`` (0x03), so
-each D pin needs only one gate: ``data`` takes ``D | (select & value)``
-(AO21), ``has_data`` takes ``D | select`` (OR2), and ``status`` 1:0 take
-``D & !select`` (AND2). The select is decoded from the packet registers' QN
-(opcode 0x02, address 0x0021, the execute bit of the one-hot decoder state)
-and the core reset, in eight cells, and reaches its 38 loads through four
-BUFx4. An inverter beside each AO21 restores the register value from its QN.
-Copying the fan-in cones of ``status``, ``has_data`` and ``data`` instead
-would have rebuilt several hundred decoder cells and loaded ``u_cmd.head``,
-which starts 1.1's worst setup path.
+A one-gate term in front of each changed D pin (``D | (select & value)``,
+with the select decoded from the packet registers) was tried first, with 90
+cells. It is right in every state the decoder can reach, but the
+equivalence check compares next states from any matching register values,
+and in states with more than one bit of the one-hot decoder state set the
+synthesized release 1.2 logic gives other values than the term, for all 40
+registers. No net of either netlist carries a select that would make the
+term exact, because ABC maps each bit of the read multiplexer into the
+decoder's next state on its own. The copied cones rebuild the read
+multiplexer for those bits. They load ``u_cmd.register_address`` and the
+configuration registers, and never ``u_cmd.head``, which starts 1.1's worst
+setup path.
 
 Floorplan, wires and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1071,8 +1075,11 @@ net is routed again with the new ones. The timing ECO of 1.1
 corner, fills the rows and the GDS is written.
 
 The ECO's own targets are set in its sign-off configuration as goals on the
-``[frozen]`` figures: at most 450 cells added, none removed, at most 60 moved
-(a driver that the timing repair grows is placed again) and at most 400 nets
+``[frozen]`` figures. The first plan, with the one-gate read term, allowed
+450 cells added and 400 nets routed again. The copied cones need about 710
+cells, and every net with a wire over a new cell is routed again, so the
+targets are at most 800 cells added, none removed, at most 60 moved (a
+driver that the timing repair grows is placed again) and at most 1,800 nets
 routed again.
 
 Protocol models

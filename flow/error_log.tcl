@@ -133,7 +133,7 @@ proc new_cell {name master connections} {
 # The recording logic: registers and cones of the new netlist
 set in [open $cones]
 set boundary {}
-set named_nets {}
+set rewired {}
 set registers {}
 set cone_cells {}
 foreach line [split [read $in] \n] {
@@ -147,15 +147,13 @@ foreach line [split [read $in] \n] {
     cell {
       lappend cone_cells [lrange $line 1 3]
     }
-    register_output {
-      lassign $line kind net register pin parity
-      dict set boundary $net [list [[find_inst $register] findITerm $pin] $parity]
+    rewire {
+      lassign $line kind register net
+      lappend rewired $register $net
     }
-    named {
-      lassign $line kind net name driver pin parity driver_parity
-      set term [[find_inst $driver] findITerm $pin]
-      dict set boundary $net [list $term $parity]
-      dict set named_nets $name [list [$term getNet] $driver_parity]
+    old {
+      lassign $line kind net driver pin parity
+      dict set boundary $net [list [[find_inst $driver] findITerm $pin] $parity]
     }
     new {}
     default {
@@ -195,99 +193,10 @@ foreach entry $cone_cells {
   new_cell $cell_name $master $connections
 }
 
-# The read path
-# ABC merged the configuration read multiplexer into the decoder's next
-# state, so its output has no net in 1.1. The new term goes in front of the
-# D pins of the decoder registers whose next state changes for a CFG_READ of
-# 0x0021: 1.1 loads data 0, has_data 0 and status BAD_ARG there, the patch
-# loads the register, 1 and OK. The select is decoded from the packet
-# registers, whose QN carry the inverted bits.
-proc decoder_qn {name} {
-  return [list boundary [[[find_inst $name] findITerm QN] getNet] 0]
-}
-set address {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend address [decoder_qn "u_cmd.register_address\[$bit\]\$_DFFE_PP_"]
-}
-set opcode {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  lappend opcode [decoder_qn "u_cmd.opcode\[$bit\]\$_DFFE_PP_"]
-}
-# One-hot bit 18 of the decoder state is STATE_EXECUTE (Yosys FSM recoding,
-# the same in both netlists); the equivalence check proves the choice.
-set execute [decoder_qn "u_cmd.state\[18\]\$_DFF_P_"]
-if {![dict exists $named_nets core_reset_n]} {
-  error "error_log: the cones name no core reset"
-}
-lassign [dict get $named_nets core_reset_n] net parity
-set reset_active [list boundary $net [expr {1 - $parity}]]
-
-new_cell eco_read_address_a AND5x1_ASAP7_75t_R [list A [lindex $address 1] B [lindex $address 2] \
-  C [lindex $address 3] D [lindex $address 4] E [lindex $address 6] Y {net eco_read_address_a}]
-new_cell eco_read_address_b AND5x1_ASAP7_75t_R [list A [lindex $address 7] B [lindex $address 8] \
-  C [lindex $address 9] D [lindex $address 10] E [lindex $address 11] Y {net eco_read_address_b}]
-new_cell eco_read_address_c AND4x1_ASAP7_75t_R [list A [lindex $address 12] B [lindex $address 13] \
-  C [lindex $address 14] D [lindex $address 15] Y {net eco_read_address_c}]
-new_cell eco_read_opcode AND5x1_ASAP7_75t_R [list A [lindex $opcode 0] B [lindex $opcode 2] \
-  C [lindex $opcode 3] D [lindex $opcode 4] E [lindex $opcode 5] Y {net eco_read_opcode}]
-new_cell eco_read_ones NOR3x1_ASAP7_75t_R [list A [lindex $address 0] B [lindex $address 5] \
-  C [lindex $opcode 1] Y {net eco_read_ones}]
-new_cell eco_read_execute NOR2x1_ASAP7_75t_R [list A $execute B $reset_active Y {net eco_read_execute}]
-new_cell eco_read_rest AND4x1_ASAP7_75t_R [list A [lindex $opcode 6] B [lindex $opcode 7] \
-  C {net eco_read_ones} D {net eco_read_execute} Y {net eco_read_rest}]
-new_cell eco_read_select AND5x2_ASAP7_75t_R [list A {net eco_read_address_a} B {net eco_read_address_b} \
-  C {net eco_read_address_c} D {net eco_read_opcode} E {net eco_read_rest} Y {net eco_read_select}]
-new_cell eco_read_select_n INVx1_ASAP7_75t_R [list A {net eco_read_select} Y {net eco_read_select_n}]
-
-# Data bits 37:3 take the address, 46 and 47 the flags. The register's QN
-# carries the inverted value, so an inverter beside each load restores it.
-set sources {}
-for {set bit 3} {$bit <= 37} {incr bit} {
-  dict set sources $bit "u_copy.u_control.error_address\[[expr {$bit - 3}]\]\$_SDFFE_PN0P_"
-}
-dict set sources 46 "u_copy.u_control.error_uncorrectable\$_SDFFE_PN0P_"
-dict set sources 47 "u_copy.u_control.error_recorded\$_SDFFE_PN0P_"
+# Registers of 1.1 with a new next state read the new cone at their D pin
 set cut {}
-set select_loads {}
-dict for {bit register} $sources {
-  set qn [dict get [lindex [dict get $cells $register] 1] QN]
-  set flop [find_inst "u_cmd.data\[$bit\]\$_DFFE_PP_"]
-  new_cell eco_read_value_$bit INVx1_ASAP7_75t_R [list A $qn Y [list net eco_read_value_$bit]]
-  new_cell eco_read_data_$bit AO21x1_ASAP7_75t_R [list A1 [list net eco_read_select_$bit] A2 [list net eco_read_value_$bit] \
-    B [list boundary [[$flop findITerm D] getNet] 0] Y [list net eco_read_data_$bit]]
-  lappend cut [$flop findITerm D] eco_read_data_$bit
-  lappend select_loads eco_read_data_$bit A1 $bit
-}
-set flop [find_inst "u_cmd.has_data\$_SDFFE_PN0P_"]
-new_cell eco_read_has_data OR2x2_ASAP7_75t_R [list A [list boundary [[$flop findITerm D] getNet] 0] \
-  B {net eco_read_select_has_data} Y {net eco_read_has_data}]
-lappend cut [$flop findITerm D] eco_read_has_data
-lappend select_loads eco_read_has_data B has_data
-foreach bit {0 1} {
-  set flop [find_inst "u_cmd.status\[$bit\]\$_SDFFE_PN0P_"]
-  new_cell eco_read_status_$bit AND2x2_ASAP7_75t_R [list A [list boundary [[$flop findITerm D] getNet] 0] \
-    B {net eco_read_select_n} Y [list net eco_read_status_$bit]]
-  lappend cut [$flop findITerm D] eco_read_status_$bit
-}
-
-# The select reaches 38 loads across the decoder's data registers through
-# four buffers, each for the loads nearest it along x.
-set by_x {}
-foreach {name pin key} $select_loads {
-  set flop [[lindex $cut [expr {[lsearch -exact $cut $name] - 1}]] getInst]
-  lappend by_x [list [lindex [center $flop] 0] $name $pin]
-}
-set by_x [lsort -real -index 0 $by_x]
-set groups 4
-set size [expr {([llength $by_x] + $groups - 1) / $groups}]
-for {set group 0} {$group < $groups} {incr group} {
-  new_cell eco_read_select_buffer_$group BUFx4_ASAP7_75t_R [list A {net eco_read_select} Y [list net eco_read_select_group_$group]]
-  foreach entry [lrange $by_x [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-    lassign $entry x name pin
-    lassign [dict get $cells $name] master connections
-    dict set connections $pin [list net eco_read_select_group_$group]
-    dict set cells $name [list $master $connections]
-  }
+foreach {register net} $rewired {
+  lappend cut [[find_inst $register] findITerm D] [lindex [cone_net $net] 1]
 }
 
 # Places
@@ -360,7 +269,12 @@ proc signal_net {name signal} {
   if {[lindex $signal 0] eq "net"} {
     set net_name [lindex $signal 1]
     if {![dict exists $new_nets $net_name]} {
-      dict set new_nets $net_name [odb::dbNet_create $block $net_name]
+      # A net named like an instance reads as a clash in the written netlist
+      set db_net_name $net_name
+      if {[string match eco_read_* $net_name]} {
+        append db_net_name _net
+      }
+      dict set new_nets $net_name [odb::dbNet_create $block $db_net_name]
     }
     return [dict get $new_nets $net_name]
   }
@@ -414,13 +328,30 @@ dict for {name entry} $cells {
   lappend created $inst
 }
 
-# The cut: each changed decoder register reads the new term
+# Netlist writers give a net and an instance of one name the same
+# identifier, which stops every reader of the written netlist.
+set clashes {}
+dict for {name net} $new_nets {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+foreach inst $created {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    lappend clashes [$inst getName]
+  }
+}
+if {[llength $clashes]} {
+  error "error_log: [llength $clashes] new names are both a net and an instance, among them [lrange $clashes 0 4]"
+}
+
+# The cut: each register with a new next state reads its new cone
 foreach {term name} $cut {
   lappend touched [$term getNet]
   $term disconnect
   $term connect [dict get $new_nets $name]
 }
-puts "error_log: [llength $created] cells added, [llength $registers] registers, [expr {[llength $cut] / 2}] decoder inputs cut over"
+puts "error_log: [llength $created] cells added, [llength $registers] registers, [expr {[llength $cut] / 2}] registers of 1.1 on a new next state"
 
 # Clocks
 # Each new register hangs on the nearest leaf of the core tree that no clock
@@ -521,29 +452,33 @@ foreach inst $remaining {
 }
 set mean_x [expr {$sum_x / [llength $remaining]}]
 set mean_y [expr {$sum_y / [llength $remaining]}]
-set after ""
-set distance 1e30
+# The chain is opened after the nearest core flop whose QN net feeds the
+# next flop's SI directly (a QN behind a drive buffer or ahead of scan_out
+# does not).
+set candidates {}
 foreach inst $chain_flops {
   lassign [center $inst] x y
-  set d [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-  if {$d < $distance} {
-    set distance $d
+  lappend candidates [list [expr {abs($x - $mean_x) + abs($y - $mean_y)}] $inst]
+}
+set after ""
+foreach candidate [lsort -real -index 0 $candidates] {
+  set inst [lindex $candidate 1]
+  set link [[$inst findITerm QN] getNet]
+  set next {}
+  foreach term [$link getITerms] {
+    if {[[$term getMTerm] getName] eq "SI"} {
+      lappend next $term
+    }
+  }
+  if {[llength $next] == 1} {
     set after $inst
+    set next [lindex $next 0]
+    break
   }
 }
-
-# The chain continues from the QN of the flop found to the flop that its net fed
-set link [[$after findITerm QN] getNet]
-set next {}
-foreach term [$link getITerms] {
-  if {[[$term getMTerm] getName] eq "SI"} {
-    lappend next $term
-  }
+if {$after eq ""} {
+  error "error_log: no core flop feeds a scan input directly"
 }
-if {[llength $next] != 1} {
-  error "error_log: [$after getName] feeds [llength $next] scan inputs"
-}
-set next [lindex $next 0]
 set order {}
 lassign [center $after] x y
 while {[llength $remaining]} {
@@ -694,12 +629,10 @@ elapsed "routing"
 write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force [file rootname $block_start].sdc $::env(RESULTS_DIR)/5_route.sdc
 
-# Changes that the frozen comparison sees, for its exceptions
-set out [open $::env(RESULTS_DIR)/error_log_changes.txt w]
-puts $out "# Generated by flow/error_log.tcl: the functional ECO's changes to 1.1's database"
-foreach register $registers {
-  puts $out "clock_sink [db_name $register]"
-}
+# What the insertion changed, beside the frozen comparison's list that
+# scripts/error_log_changes.tcl writes from the final database
+set out [open $::env(RESULTS_DIR)/error_log_insertion.txt w]
+puts $out "# Generated by flow/error_log.tcl: cells that the insertion added and nets of 1.1 that it routed again"
 foreach inst $created {
   puts $out "added [$inst getName] [[$inst getMaster] getName]"
 }
