@@ -980,17 +980,21 @@ Where the new logic joins 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO inserts only logic that 1.1's netlist has no equivalent for. Both
-synthesized netlists are simulated together on random register, port and
-macro values, shared by register name, and in half of the samples the
-decoder's packet registers hold a ``CFG_READ`` of 0x0021 so that the new
-read term shows (``scripts/error_log_cones.py``). A register is patched when
-1.1 lacks it (the 50 new ones) or when its next state differs from 1.1's.
-That leaves exactly the 40 decoder registers whose next state the read of
-0x0021 changes: ``data`` 37:3, 46 and 47, ``has_data`` and ``status`` 1:0.
-Their input cones are copied from the release 1.2 netlist back to the first
-net whose values equal those of a net of 1.1 or their complement. 1.1's net
-is found by the cell that drives it, because 1.1's flow keeps cell names and
-renames nets. The equivalence check of the final netlist proves every match.
+synthesized netlists are simulated together on 16,384 random samples of
+their register, port and macro values, shared by register name. A third of
+the samples draw each bit at 1/2, a third at 7/8 and a third at 1/8, so that
+wide ANDs such as a full ring count show, and in their own halves the
+decoder's opcode and address registers hold a ``CFG_READ`` of 0x0021
+(``scripts/error_log_cones.py``). A register is patched when 1.1 lacks it
+(the 50 new ones) or when its next state differs from 1.1's. That leaves
+exactly the 40 decoder registers whose next state the read of 0x0021
+changes: ``data`` 37:3, 46 and 47, ``has_data`` and ``status`` 1:0. Their
+input cones are copied from the release 1.2 netlist back to the first net
+whose values equal those of a net of 1.1 or their complement. 1.1's net is
+found by the cell that drives it, because 1.1's flow keeps cell names and
+renames nets. The cut is simulated again on fresh samples before it is
+used, and with a cut taken from only 64 samples that check fails
+(``make -f tests/cases/checks.mk cases-cones``).
 
 .. list-table::
    :header-rows: 1
@@ -998,17 +1002,15 @@ renames nets. The equivalence check of the final netlist proves every match.
    * - Part
      - Cells
      - Joins 1.1 at
-   * - 50 new registers and their input cones
-     - about 150
-     - ``src_base``, ``fill_count``, ``check2_valid``, ``check2_error``,
-       ``abort_q``, ``busy_q``, the sequencer's ``copy_start_r``, the
-       single and double flags of the four check stages, and the core reset
-   * - Next state of the 40 decoder registers
-     - about 460
-     - the packet registers, the configuration registers and counters and
-       the time base, through 571 nets in all
+   * - 50 new registers, their input cones and the next state of the 40
+       decoder registers
+     - 512
+     - 548 nets: the packet registers, the configuration registers and
+       counters, the time base, ``src_base``, ``fill_count``, the check
+       pipeline's valid, error and abort registers, the single and double
+       flags of the four check stages and the core reset
    * - Inverters where 1.1 has no net of the needed parity
-     - 102
+     - 92
      - the net of the other parity
 
 A one-gate term in front of each changed D pin (``D | (select & value)``,
@@ -1020,9 +1022,17 @@ synthesized release 1.2 logic gives other values than the term, for all 40
 registers. No net of either netlist carries a select that would make the
 term exact, because ABC maps each bit of the read multiplexer into the
 decoder's next state on its own. The copied cones rebuild the read
-multiplexer for those bits. They load ``u_cmd.register_address`` and the
-configuration registers, and never ``u_cmd.head``, which starts 1.1's worst
-setup path.
+multiplexer for those bits. They load the packet and configuration
+registers, and never ``u_cmd.head``, which starts 1.1's worst setup path.
+The 40 registers' old next-state cells now drive nothing and stay in place,
+so that no cell of 1.1 moves or goes.
+
+The patched copy's own synthesis restructures logic that the change does not
+touch, and the equivalence check left the XOR trees of the SEC-DED check and
+encoder undecided against it. The ECO therefore also writes its synthesized
+netlist, 1.1's synthesized netlist with the same cells added and the same D
+pins moved (``1_eco_synth.v``), and sign-off's ``equiv`` compares the layout
+with that, while ``rtl`` compares the layout with the patched RTL.
 
 Floorplan, wires and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1076,7 +1086,7 @@ corner, fills the rows and the GDS is written.
 
 The ECO's own targets are set in its sign-off configuration as goals on the
 ``[frozen]`` figures. The first plan, with the one-gate read term, allowed
-450 cells added and 400 nets routed again. The copied cones need about 710
+450 cells added and 400 nets routed again. The copied cones and their inverters need about 600
 cells, and every net with a wire over a new cell is routed again, so the
 targets are at most 800 cells added, none removed, at most 60 moved (a
 driver that the timing repair grows is placed again) and at most 1,800 nets

@@ -17,7 +17,10 @@ patched registers, the copied cells and the boundary as Tcl lists, one a
 line (CONES), and 1.1's netlist with the same patch as Verilog (NETLIST),
 which is the ECO's synthesized netlist.
 
-    error_log_cones.py OLD.v NEW.v FINAL.v CONES NETLIST [--hold REGISTER=VALUE]... LIBERTY...
+    error_log_cones.py OLD.v NEW.v FINAL.v CONES NETLIST [--hold REGISTER=VALUE]... [--samples N] LIBERTY...
+
+The check of the cut always runs on 16,384 fresh samples; fewer samples for
+the cut itself (--samples) only serve to see that check fail.
 """
 import gzip
 import random
@@ -27,8 +30,7 @@ import sys
 CELL = re.compile(r'^[ \t]*(\w+)[ \t]+(\\?[^\s;]+)[ \t]*\((.*?)\);', re.M | re.S)
 PIN = re.compile(r'\.(\w+)\(\s*([^()]*?)\s*\)')
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
-WIDTH = 16384
-MASK = (1 << WIDTH) - 1
+SAMPLES = 16384
 
 
 def read(path):
@@ -66,13 +68,15 @@ class Netlist:
             for pin, net in pins.items():
                 if pin in OUTPUTS:
                     self.driver[net] = (name, pin)
-        self.value = {"1'b0": 0, "1'b1": MASK}
 
 
 class Simulation:
     """Random values shared by name: register outputs, ports and macro outputs"""
 
-    def __init__(self, library, hold, seed=1):
+    def __init__(self, library, hold, seed=1, samples=SAMPLES):
+        self.width = samples
+        self.mask = (1 << samples) - 1
+        self.values = {}
         self.library = library
         self.hold = hold
         self.free = {}
@@ -83,10 +87,10 @@ class Simulation:
         # A third of the samples draw each bit at 1/2, a third at 7/8 and a
         # third at 1/8, so that wide ANDs and ORs (a full ring count) show.
         if not hasattr(self, "thirds"):
-            first = self.generator.getrandbits(WIDTH)
-            second = self.generator.getrandbits(WIDTH) & ~first & MASK
-            self.thirds = (first, second, ~(first | second) & MASK)
-        words = [self.generator.getrandbits(WIDTH) for _ in range(3)]
+            first = self.generator.getrandbits(self.width)
+            second = self.generator.getrandbits(self.width) & ~first & self.mask
+            self.thirds = (first, second, ~(first | second) & self.mask)
+        words = [self.generator.getrandbits(self.width) for _ in range(3)]
         even, dense, sparse = self.thirds
         return (words[0] & even) | ((words[0] | words[1] | words[2]) & dense) | ((words[0] & words[1] & words[2]) & sparse)
 
@@ -96,14 +100,14 @@ class Simulation:
             if register_name in self.hold:
                 group, value = self.hold[register_name]
                 if group not in self.halves:
-                    self.halves[group] = self.generator.getrandbits(WIDTH)
+                    self.halves[group] = self.generator.getrandbits(self.width)
                 half = self.halves[group]
                 bits = (bits & ~half) | (half if value else 0)
             self.free[key] = bits
         return self.free[key]
 
     def evaluate(self, netlist, net):
-        value = netlist.value
+        value = self.values.setdefault(id(netlist), {"1'b0": 0, "1'b1": self.mask})
         stack = [net]
         while stack:
             top = stack[-1]
@@ -119,7 +123,7 @@ class Simulation:
             if register(master):
                 base = name.split("$")[0]
                 stored = self.source(("register", base), base)
-                value[top] = stored ^ MASK if pin == "QN" else stored
+                value[top] = stored ^ self.mask if pin == "QN" else stored
                 stack.pop()
                 continue
             if master not in self.library or pin not in self.library[master]:
@@ -132,7 +136,7 @@ class Simulation:
                 continue
             inputs = {other_pin: value[other] for other_pin, other in pins.items() if other_pin not in OUTPUTS}
             expression = self.library[master][pin]
-            value[top] = MASK if expression == "1" else eval(expression, {}, inputs) & MASK
+            value[top] = self.mask if expression == "1" else eval(expression, {}, inputs) & self.mask
             stack.pop()
         return value[net]
 
@@ -199,8 +203,12 @@ def main(arguments):
     # samples; registers given together, separated by commas, share a half
     # in the cut and take halves of their own in its check.
     check_hold = {}
+    samples = SAMPLES
     while rest:
-        if rest[0] == "--hold":
+        if rest[0] == "--samples":
+            samples = int(rest[1])
+            rest = rest[2:]
+        elif rest[0] == "--hold":
             group = len(set(entry[0] for entry in hold.values()))
             for part in rest[1].split(","):
                 name, value = part.rsplit("=", 1)
@@ -224,7 +232,7 @@ def main(arguments):
     old = Netlist(old_path)
     new = Netlist(new_path)
     surviving = set(read(final_path))
-    simulation = Simulation(functions(liberty), hold)
+    simulation = Simulation(functions(liberty), hold, samples=samples)
 
     # Values of every net of 1.1 that its final netlist still drives from
     # the same cell, and of their complements
@@ -234,10 +242,10 @@ def main(arguments):
         if name not in surviving:
             continue
         bits = simulation.evaluate(old, net)
-        if bits in (0, MASK):
+        if bits in (0, simulation.mask):
             continue
         signatures.setdefault(bits, (name, pin, 0))
-        signatures.setdefault(bits ^ MASK, (name, pin, 1))
+        signatures.setdefault(bits ^ simulation.mask, (name, pin, 1))
 
     old_registers = {name: pins for name, (master, pins) in old.cells.items() if register(master)}
     added = []
@@ -307,7 +315,7 @@ def main(arguments):
             entry = nets.get(top, ("new",))
             if entry[0] == "old":
                 cell, pin, parity = entry[1:]
-                patched[top] = check.evaluate(old, old.cells[cell][1][pin]) ^ (MASK if parity else 0)
+                patched[top] = check.evaluate(old, old.cells[cell][1][pin]) ^ (check.mask if parity else 0)
                 stack.pop()
                 continue
             if entry[0] != "new" or top not in new.driver or new.driver[top][0] not in cells:
@@ -326,7 +334,7 @@ def main(arguments):
                 continue
             inputs = {other_pin: patched[other] for other_pin, other in pins.items() if other_pin not in OUTPUTS}
             expression = check.library[master][pin]
-            patched[top] = MASK if expression == "1" else eval(expression, {}, inputs) & MASK
+            patched[top] = check.mask if expression == "1" else eval(expression, {}, inputs) & check.mask
             stack.pop()
         return patched[net]
 

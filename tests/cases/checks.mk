@@ -6,7 +6,7 @@ CASE_BUILD := build/checks/cases
 OPENROAD := openroad -exit -no_init -threads 2
 LAYOUT_SDC := CHECK_SDC_FUNC=$(CASES)/layout/func.sdc CHECK_SDC_SHIFT=$(CASES)/layout/shift.sdc CHECK_CLOCKS_SHIFT=clk_scan
 
-.PHONY: checks-cases cases-scan cases-reset-x cases-clock cases-area bench-faults
+.PHONY: checks-cases cases-scan cases-reset-x cases-clock cases-area cases-cones bench-faults
 
 checks-cases: cases-scan cases-reset-x cases-clock cases-area
 
@@ -57,3 +57,16 @@ cases-area: $(CASE_BUILD)/layout/good.odb $(CASE_BUILD)/layout/hold.odb $(CASE_B
 # passes on the unchanged RTL
 bench-faults:
 	scripts/bench_faults.sh $(CASE_BUILD)/bench_faults
+
+# Release 1.2 cone matcher: a cut taken from 64 samples matches nets of 1.1
+# that are not equivalent, and the check on fresh samples must refuse it.
+# Needs 1.1's synthesis and final netlist and the patched copy's synthesis.
+FLOW_HOME ?= /opt/orfs/flow
+CONES_HOLD := --hold "u_cmd.opcode[7:0]=0x02" --hold "u_cmd.register_address[15:0]=0x0021"
+CONES_INPUTS := build/flow/results/asap7/rme/base/1_2_yosys.v build/flow/results/asap7/rme/error_log_synth/1_2_yosys.v \
+  build/flow/results/asap7/rme/eco/6_final.v
+cases-cones:
+	mkdir -p $(CASE_BUILD)
+	! python3 scripts/error_log_cones.py $(CONES_INPUTS) $(CASE_BUILD)/cones_few.txt $(CASE_BUILD)/cones_few.v \
+	  $(CONES_HOLD) --samples 64 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib* > $(CASE_BUILD)/cones_few.log 2>&1
+	grep -q 'on fresh values the cut gives' $(CASE_BUILD)/cones_few.log
