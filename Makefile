@@ -120,7 +120,7 @@ error-log-run:
 	rm -f $(ERROR_LOG_RESULTS)/*
 	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/6_final.v \
 	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) $(ERROR_LOG_LIBERTY)
-	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt \
+	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt ERROR_LOG_GUIDES=$(RESULTS)/route.guide \
 	  $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/error_log.tcl RUN_LOG_NAME_STEM=5_3_error_log
 	$(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=error_log do-6_final.sdc do-6_report do-gds
@@ -128,15 +128,16 @@ error-log-run:
 	START=$(ECO_RESULTS)/6_final.odb FINAL=$(ERROR_LOG_RESULTS)/6_final.odb OUT=$(ERROR_LOG_RESULTS)/error_log_changes.txt \
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
-# Hand-off views of the final database, release 1.2's: GDS, netlist and LEF
-# abstract, and at each corner SPEF, Liberty and the SDC of each mode, every
-# corner and mode in a session of its own. views-check then reads them back as
-# the chip team would.
+# Hand-off views of the final database: GDS, netlist and LEF abstract, and at
+# each corner SPEF, Liberty and the SDC of each mode, every corner and mode in
+# a session of its own. views-check then reads them back as the chip team
+# would. They come from release 1.1's database until release 1.2's ECO
+# database is signed off (VIEWS_FINAL=$(ERROR_LOG_RESULTS) for that one).
 VIEWS ?= build/views
-VIEWS_FINAL ?= $(ERROR_LOG_RESULTS)
+VIEWS_FINAL ?= $(ECO_RESULTS)
 VIEWS_OPENROAD := openroad -no_splash -threads 4 -exit
 VIEWS_STA := sta -no_splash -threads 4 -exit
-views: error-log
+views: eco
 	rm -rf $(VIEWS)/rme* $(VIEWS)/logs $(VIEWS)/liberty $(VIEWS)/check
 	mkdir -p $(VIEWS)/logs
 	for corner in SS TT FF; do \
@@ -227,13 +228,19 @@ bumps: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/rme.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # The whole sign-off: every check of signoff in both modes at every corner, then
-# the project's own checks
-signoff: error-log bumps
+# the project's own checks, for release 1.1's database, and then
+# the same for release 1.2's ECO database. 1.1 is signed off even when the
+# ECO stage fails.
+signoff: eco bumps
 	status=0; \
 	signoff run signoff/rme.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/rme_error_log.toml || status=1; \
-	$(MAKE) --no-print-directory error-log-checks || status=1; \
+	if $(MAKE) --no-print-directory error-log; then \
+	  signoff run signoff/rme_error_log.toml || status=1; \
+	  $(MAKE) --no-print-directory error-log-checks || status=1; \
+	else \
+	  echo "signoff: the release 1.2 ECO stage failed, so its sign-off and own checks did not run"; status=1; \
+	fi; \
 	exit $$status
 
 # The own checks on the release 1.2 database, and the copy's bench against

@@ -182,8 +182,8 @@ caught).
    * - EC-1
      - A ``CFG_READ`` of 0x0021 changes from ``BAD_ARG`` to ``OK`` with data, so ``u_cmd.status``, ``has_data`` and part of ``data`` change their next state. Copying their whole fan-in cones rebuilds the status checks, loads ``u_cmd.head`` (start of 1.1's worst setup path, +6.14 ps at SS) and re-places several hundred cells.
      - serious
-     - Only logic with no equivalent in 1.1 is inserted. The read multiplexer's output has no net in 1.1, so one gate goes in front of each changed D pin (37 AO21, an OR2, two AND2) with a select decoded from the packet registers. ``u_cmd.head`` gets no load.
-     - ECO run error-log-1 (cells added, slack of the ``u_cmd.head`` paths before and after), goals of ``signoff/rme_error_log.toml``
+     - Only logic with no equivalent in 1.1 is inserted. The read multiplexer's output has no net in 1.1, so a one-gate term in front of each changed D pin (90 cells) was tried first. The equivalence check found it exact only in reachable decoder states, so the cones of the 40 changed registers are copied from the patched netlist up to every net that a joint simulation matches to 1.1 (548 nets), which leaves the status checks and ``u_cmd.head`` untouched but rebuilds the read multiplexer for those bits.
+     - ECO run error-log-1 (cells added, setup slack before and after), goals of ``signoff/rme_error_log.toml``, ``make -f tests/cases/checks.mk cases-cones``
    * - EC-2
      - The ``[frozen]`` exceptions named new and resized cells and new sinks, while placement fails on every removed start cell, which they omitted, and a name that matches no change fails too.
      - serious

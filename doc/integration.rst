@@ -385,6 +385,8 @@ Known limits and open items
      - The kit ships none, so the GDS holds the four macro types as empty cells
    * - Scan capture
      - Not timed, because sign-off times the functional and shift modes only
+   * - Release 1.2 (``ECC_ERROR_ADDRESS``)
+     - Not signed off: its ECO database is not complete (run error-log-1), so these notes, the pin map and the views describe release 1.1, whose pins, outline and pin order the ECO keeps
 
 Two mutants survive (15, a slot's tag-register clock inverted at its gate,
 and 102 of the lease store, which no reachable state shows).

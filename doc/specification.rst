@@ -1070,6 +1070,11 @@ first run, is:
      - 6.14 ps
      - unchanged, no load added
 
+Run error-log-1 measured -321.6 ps at SS in the functional mode on the
+inserted database before the timing repair, and +4.6 ps after its first
+round (85 cells to SLVT), so the estimate above was far too kind to the
+copied cones, which are placed and routed without timing.
+
 The new registers hang on the nearest leaf of the core tree that no clock
 gate feeds, with no new tree level and no leaf over the sinks of 1.1's
 largest leaf. They are stitched into the core chain whose flop lies nearest

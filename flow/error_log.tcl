@@ -32,6 +32,10 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 hold_setup $block
 
+# 1.1's final database keeps no global-route guides, and the timing ECO's
+# incremental routes need them for every net, so 1.1's guides are read back.
+read_guides $::env(ERROR_LOG_GUIDES)
+
 # Names in the database escape the brackets of a bus bit
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -607,6 +611,7 @@ foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  $net clearGuides
   dict set rerouted [$net getName] 1
 }
 # A global route of the whole block routes only the nets without wires, so

@@ -187,3 +187,12 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 0 (25.3% of resources)
      - 0 router violations, DRC passes
      - identical to route-7
+   * - `error-log-1 <error-log-1.rst>`_
+     - release 1.2 ECO on route-8's database: insertion routed clean, timing
+       repair stopped in its second round (DRT-0218), no final database
+     - +4.6 after repair round 1 (-321.6 before it)
+     - not measured
+     - +3.8 after round 1
+     - not measured
+     - insertion 0 router violations
+     - 604 cells added, 2,029 nets of 1.1 routed again
