@@ -88,9 +88,11 @@ eco-run:
 # final database. The patches of eco/ are applied to a copy of the RTL, bench,
 # model and scripts (build/error_log), the copy is synthesized with the
 # project's synthesis settings, and the ECO stage inserts into 1.1's routed
-# database only the logic that 1.1's netlist has no equivalent for, then
-# repairs timing with the timing ECO's script and writes its own final
-# database and GDS (build/flow/results/asap7/rme/error_log).
+# database the new registers' cones, cut at registers, and a select in front
+# of each decoder register that the read changes, sizes them before routing,
+# then repairs timing with the timing ECO's script (changes routed from a
+# global route of the nets without wires) and writes its own final database
+# and GDS (build/flow/results/asap7/rme/error_log).
 ERROR_LOG := build/error_log
 ERROR_LOG_SYNTH := build/flow/results/asap7/rme/error_log_synth
 ERROR_LOG_RESULTS := build/flow/results/asap7/rme/error_log
@@ -111,7 +113,7 @@ error-log-synth: error-log-tree
 
 error-log: eco error-log-synth
 	$(STAGE) error-log stage:eco stage:error-log-synth flow/error_log.tcl scripts/error_log_cones.py \
-	  scripts/error_log_changes.tcl flow/eco.tcl \
+	  scripts/error_log_changes.tcl flow/eco.tcl flow/free_sites.tcl \
 	  flow/final.tcl config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc -- \
 	  $(MAKE) --no-print-directory error-log-run
 
@@ -119,10 +121,11 @@ error-log-run:
 	mkdir -p $(ERROR_LOG_RESULTS)
 	rm -f $(ERROR_LOG_RESULTS)/*
 	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/6_final.v \
-	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) $(ERROR_LOG_LIBERTY)
+	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) --state u_cmd.state --reset core_reset_n \
+	  --dont-use '$(DONT_USE) $(DONT_USE_SYNTH)' $(ERROR_LOG_LIBERTY)
 	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt ERROR_LOG_GUIDES=$(RESULTS)/route.guide \
 	  $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/error_log.tcl RUN_LOG_NAME_STEM=5_3_error_log
-	$(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUTE_UNWIRED=1 $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=error_log do-6_final.sdc do-6_report do-gds
 	test -f $(ERROR_LOG_RESULTS)/6_final.gds
 	START=$(ECO_RESULTS)/6_final.odb FINAL=$(ERROR_LOG_RESULTS)/6_final.odb OUT=$(ERROR_LOG_RESULTS)/error_log_changes.txt \

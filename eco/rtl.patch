@@ -9,14 +9,14 @@ diff -ru a/rtl/rme.v b/rtl/rme.v
    wire [7:0]  notices_dropped;
    wire [3:0]  acks_unmatched;
    wire [9:0]  valid_count;
-@@ -495,6 +496,7 @@
-     .burst_beats(burst_beats),
-     .window_base(window_base),
-     .ecc_corrected(ecc_corrected),
-+    .ecc_error_log(ecc_error_log),
-     .notices_dropped(notices_dropped),
-     .acks_unmatched(acks_unmatched)
-   );
+@@ -435,6 +436,7 @@
+     .cfg_write_needs_idle(cfg_write_needs_idle),
+     .cfg_read_value(cfg_read_value),
+     .cfg_read_bad(cfg_read_bad),
++    .error_log(ecc_error_log),
+     .time_now(time_now),
+     .time_minus_guard(time_minus_guard),
+     .lease_head(client_head[2*SLOTS +: 2]),
 @@ -639,6 +641,7 @@
      .done(copy_done),
      .result(copy_result),
@@ -25,58 +25,48 @@ diff -ru a/rtl/rme.v b/rtl/rme.v
      .awvalid(m_axi_awvalid),
      .awready(m_axi_awready),
      .awaddr(m_axi_awaddr),
-diff -ru a/rtl/rme_config.v b/rtl/rme_config.v
---- a/rtl/rme_config.v
-+++ b/rtl/rme_config.v
-@@ -32,6 +32,7 @@
+diff -ru a/rtl/rme_cmd_decoder.v b/rtl/rme_cmd_decoder.v
+--- a/rtl/rme_cmd_decoder.v
++++ b/rtl/rme_cmd_decoder.v
+@@ -31,6 +31,7 @@
+   input                  cfg_write_needs_idle,
+   input  [47:0]          cfg_read_value,
+   input                  cfg_read_bad,
++  input  [36:0]          error_log,
+   input  [47:0]          time_now,
+   input  [47:0]          time_minus_guard,
  
-   // events
-   input  [2:0]   ecc_corrected,
-+  input  [36:0]  ecc_error_log,
-   input  [7:0]   notices_dropped,
-   input  [3:0]   acks_unmatched
- );
-@@ -42,6 +43,7 @@
-   localparam [15:0] ADDRESS_BURST_BEATS = 16'h0003;
-   localparam [15:0] ADDRESS_TIME = 16'h0004;
-   localparam [15:0] ADDRESS_ECC_CORRECTED = 16'h0020;
+@@ -288,6 +289,12 @@
+ 
+   wire decoder_taken;
+ 
++  // ECC_ERROR_ADDRESS read
 +  localparam [15:0] ADDRESS_ECC_ERROR_ADDRESS = 16'h0021;
++
++  wire error_log_read = (state == STATE_EXECUTE) && (opcode == OPCODE_CFG_READ)
++                        && (register_address == ADDRESS_ECC_ERROR_ADDRESS);
++
+   always @(posedge clk) begin
+     if (!rst_n) begin
+       state <= STATE_HEADER;
+@@ -575,6 +582,17 @@
+             state <= STATE_HEADER;
+         end
+       endcase
++
++      // ECC_ERROR_ADDRESS is answered here, over the configuration read,
++      // so that the change to this register's next state is one select in
++      // front of each bit that the read sets. The configuration block still
++      // reports the address as unknown, and a write to it stays BAD_ARG.
++      if (error_log_read) begin
++        data[47:46] <= error_log[36:35];
++        data[37:3] <= error_log[34:0];
++        has_data <= 1'b1;
++        status[1:0] <= 2'b00;
++      end
+     end
+   end
  
-   localparam integer SLOT_COUNT_VALUE = SLOTS;
-   localparam [7:0] SLOT_COUNT = SLOT_COUNT_VALUE[7:0];
-@@ -55,6 +57,7 @@
-   wire is_time;
-   wire is_window;
-   wire is_ecc;
-+  wire is_ecc_address;
-   wire is_dropped;
-   wire is_unmatched;
- 
-@@ -65,6 +68,7 @@
-   assign is_time = (address == ADDRESS_TIME);
-   assign is_window = (address[15:2] == 14'h0004);
-   assign is_ecc = (address == ADDRESS_ECC_CORRECTED);
-+  assign is_ecc_address = (address == ADDRESS_ECC_ERROR_ADDRESS);
-   assign is_dropped = (address[15:2] == 14'h000C);
-   assign is_unmatched = (address[15:2] == 14'h000D);
- 
-@@ -238,6 +242,8 @@
-       read_mux = window_base[48*address[1:0] +: 48];
-     if (is_ecc)
-       read_mux = {16'd0, ecc_count};
-+    if (is_ecc_address)
-+      read_mux = {ecc_error_log[36:35], 8'd0, ecc_error_log[34:0], 3'd0};
-     if (is_dropped)
-       read_mux = {16'd0, dropped_count[32*address[1:0] +: 32]};
-     if (is_unmatched)
-@@ -246,6 +252,6 @@
- 
-   assign read_value = read_mux;
-   assign read_bad = !(is_id || is_extent_shift || is_guard || is_burst_beats || is_time
--                      || is_window || is_ecc || is_dropped || is_unmatched);
-+                      || is_window || is_ecc || is_ecc_address || is_dropped || is_unmatched);
- 
- endmodule
 diff -ru a/rtl/rme_copy_control.v b/rtl/rme_copy_control.v
 --- a/rtl/rme_copy_control.v
 +++ b/rtl/rme_copy_control.v

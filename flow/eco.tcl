@@ -488,6 +488,47 @@ proc open_guides {net} {
   }
 }
 
+# Retry without the incremental global route (its guides stopped the
+# detailed router with DRT-0218 on a database that an ECO had changed): each
+# cell moves to other free sites, and its nets, the given nets and held nets
+# over its new place lose their wires and get guides from a global route of
+# the nets without wires.
+proc route_unwired {block cells nets {move 1}} {
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set old [expr {$move ? [fs_sites [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : {}}]
+    fs_release_inst $inst
+    set saved {}
+    foreach {id s0 s1} $old {
+      lappend saved $id $s0 [string range $::fs_row_string($id) $s0 $s1]
+      fs_mark $id $s0 $s1 x
+    }
+    lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    fs_place $inst $x $y
+    foreach {id s0 text} $saved {
+      set ::fs_row_string($id) [string replace $::fs_row_string($id) $s0 [expr {$s0 + [string length $text] - 1}] $text]
+    }
+    set box [$inst getBBox]
+    foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      lappend nets [$block findNet $name]
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  global_connect
+  global_route -allow_congestion
+}
+
 # Routes the nets without wires, with every routed net held. A violation
 # that the router cannot clear within ten passes is a new cell whose pins lie
 # under held wires (a filler's gap was free of them only above M1), so that
@@ -584,6 +625,11 @@ proc route_changes {block round} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
         continue
       }
+      # Without the incremental route, a held net in a violation is routed
+      # again too.
+      if {[info exists ::eco_unwired] && $::eco_unwired} {
+        dict set again $net 1
+      }
       foreach term [$net getITerms] {
         if {[$term getInst] in $::eco_cells} {
           dict set again $net 1
@@ -593,6 +639,13 @@ proc route_changes {block round} {
     }
     if {![dict size $again]} {
       error "eco: $violations routing violations left away from the new nets, see $drc"
+    }
+
+    if {[info exists ::eco_unwired] && $::eco_unwired} {
+      route_unwired $block [dict keys $moved] [dict keys $again]
+      puts "eco: $violations routing violations, [dict size $moved] new cells moved"
+      elapsed "routing attempt $attempt"
+      continue
     }
 
     # A blockage over each of those cells sends it to another gap.
@@ -673,6 +726,15 @@ proc stronger {master} {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 hold_setup $block
+# A functional ECO's database is repaired without the incremental global
+# route: changed cells go to free sites and their nets are routed from a
+# global route of the nets without wires (route_unwired). Release 1.1's own
+# run keeps the incremental route.
+set eco_unwired [expr {[info exists ::env(ECO_ROUTE_UNWIRED)] && $::env(ECO_ROUTE_UNWIRED)}]
+if {$eco_unwired} {
+  source [file join [file dirname $script] free_sites.tcl]
+  fs_init $block
+}
 set added {}
 set resized {}
 set eco_cells {}
@@ -782,7 +844,9 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  global_route -start_incremental
+  if {!$eco_unwired} {
+    global_route -start_incremental
+  }
   foreach {inst chosen} $grown {
     replace_cell $inst [lindex [get_lib_cells */$chosen] 0]
     set db_inst [sta::sta_to_db_inst $inst]
@@ -875,7 +939,12 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  if {[dict size $cells]} {
+  if {$eco_unwired} {
+    if {[dict size $cells]} {
+      route_unwired $block [dict keys $cells] {} 0
+      route_changes $block $round
+    }
+  } elseif {[dict size $cells]} {
     legalize $block $cells
     global_connect
     global_route -end_incremental -allow_congestion

@@ -6,27 +6,33 @@ set start [clock seconds]
 set block_start $::env(ERROR_LOG_START)
 set cones $::env(ERROR_LOG_CONES)
 
-# Procedures of the timing ECO (legalization with every other cell locked,
-# held nets and incremental detailed routing), taken from its script as they
-# stand there
+# Procedures and settings of the timing ECO (corners, modes, held nets and
+# the routing of changes), taken from its script as they stand there
 set script [file normalize flow/eco.tcl]
 set in [open $script]
 set command ""
 foreach line [split [read $in] \n] {
   append command $line \n
   if {[info complete $command]} {
-    if {[regexp {^proc } $command]} {
+    if {[regexp {^(proc |set (libraries|modes|limit_share) )} $command]} {
       eval $command
     }
     set command ""
   }
 }
 close $in
+source [file join $root flow/free_sites.tcl]
 
+# Changes are routed from a global route of the nets without wires, never
+# by the incremental global route (see route_changes)
+set eco_unwired 1
+
+read_corner SS
 read_db $block_start
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
+source $::env(PLATFORM_DIR)/setRC.tcl
 remove_fillers
 
 source $::env(FASTROUTE_TCL)
@@ -35,6 +41,13 @@ hold_setup $block
 # 1.1's final database keeps no global-route guides, and the timing ECO's
 # incremental routes need them for every net, so 1.1's guides are read back.
 read_guides $::env(ERROR_LOG_GUIDES)
+
+# Sites and the held wires over them, before any new cell
+fs_init $block
+set old_net_names {}
+foreach net [$block getNets] {
+  dict set old_net_names [$net getName] 1
+}
 
 # Names in the database escape the brackets of a bus bit
 proc db_name {name} {
@@ -334,20 +347,28 @@ dict for {name entry} $cells {
 
 # Netlist writers give a net and an instance of one name the same
 # identifier, which stops every reader of the written netlist.
-set clashes {}
-dict for {name net} $new_nets {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    lappend clashes [$net getName]
+proc check_clashes {block} {
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "error_log: [llength $clashes] names are both a net and an instance, among them [lrange $clashes 0 4]"
   }
 }
-foreach inst $created {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    lappend clashes [$inst getName]
-  }
+check_clashes $block
+
+# Each new cell goes to the free sites nearest its place, registers first
+set placed_cost 0.0
+foreach inst [lsort -command {apply {{a b} {
+  expr {[[$b getMaster] isSequential] - [[$a getMaster] isSequential]}}}} $created] {
+  lassign [center $inst] x y
+  set placed_cost [expr {$placed_cost + [fs_place $inst $x $y]}]
 }
-if {[llength $clashes]} {
-  error "error_log: [llength $clashes] new names are both a net and an instance, among them [lrange $clashes 0 4]"
-}
+puts [format "error_log: %d new cells on free sites, %.1f um of displacement and cover penalty" \
+        [llength $created] $placed_cost]
 
 # The cut: each register with a new next state reads its new cone
 foreach {term name} $cut {
@@ -516,104 +537,186 @@ $next connect $net
 lappend touched $link
 puts "error_log: [llength $order] registers stitched after [$after getName], ahead of [[$next getInst] getName]"
 
-# Legalization, supplies and routing of the changed nets
-set new_cells {}
-foreach inst $created {
-  dict set new_cells $inst 1
-}
-legalize $block $new_cells
+# Supplies, and the held nets that the new cells need routed again
 global_connect
 
 # A new cell's pins are reached from M2 through V1, so a held wire on M1, V1
-# or M2 over a new cell leaves them without access, and moving the cell then
-# has the global router reroute thousands of nets. Each net with such a
-# wire is routed again instead, with the new ones. A decoder register whose
-# D pin moved to a new net counts too, with half a micron around it: held
-# wires there sent the new net up to M3 beside a supply via.
-set bin [expr {5 * $micron}]
-set boxes {}
-set areas {}
-foreach inst $created {
-  lappend areas $inst 0
+# or M2 over a new cell leaves them without access: such nets are routed
+# again with the new ones, as are those over a decoder register's D pin that
+# moved to a new net. A wider margin round those registers (half a micron,
+# after an M3 spacing miss beside a supply via at data[21]'s D pin) took 647
+# held nets; the router's retry now routes again the held nets that a
+# violation names instead (route_changes).
+proc covering_nets {cells pins} {
+  set found {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      dict set found $name 1
+    }
+  }
+  foreach term $pins {
+    set box [$term getBBox]
+    foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      dict set found $name 1
+    }
+  }
+  return [lmap name [dict keys $found] {$::block findNet $name}]
 }
+set cut_registers {}
 foreach {term name} $cut {
-  lappend areas [$term getInst] [expr {$micron / 2}]
+  lappend cut_registers $term
 }
-foreach {inst margin} $areas {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-set low_layers {M1 V1 M2}
-set covering 0
+set covering [covering_nets $created $cut_registers]
+puts "error_log: [llength $covering] held nets run over new cells or beside a rewired D pin on M1 to M2"
+
+# The plan's figures, counted as the frozen comparison counts them: every new
+# net, every net of 1.1 whose pins change, and the held nets that the new
+# cells need routed again
+set pinned [lsort -unique $touched]
+set over [lmap net $covering {expr {$net in $pinned ? [continue] : $net}}]
+set fresh 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  # The wire read as boxes, the way the held nets are made
-  hold_net $net
-  set hit 0
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {$hit} {
-        break
-      }
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        if {[[$via getBottomLayer] getName] ni {M1 M2}} {
-          continue
-        }
-      } elseif {[[$sbox getTechLayer] getName] ni $low_layers} {
-        continue
-      }
-      set x0 [$sbox xMin]
-      set y0 [$sbox yMin]
-      set x1 [$sbox xMax]
-      set y1 [$sbox yMax]
-      for {set bx [expr {$x0 / $bin}]} {!$hit && $bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {!$hit && $by <= $y1 / $bin} {incr by} {
-          if {![dict exists $boxes $bx,$by]} {
-            continue
-          }
-          foreach box [dict get $boxes $bx,$by] {
-            lassign $box cx0 cy0 cx1 cy1
-            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-    }
-    odb::dbSWire_destroy $swire
-  }
-  if {$hit} {
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-      puts "error_log: clock net [$net getName] runs over a new cell on M1 to M2"
-    }
-    lappend touched $net
-    incr covering
+  if {![dict exists $old_net_names [$net getName]]} {
+    incr fresh
   }
 }
-puts "error_log: $covering nets run over new cells on M1 to M2 and are routed again"
+set out [open $::env(RESULTS_DIR)/error_log_plan.txt w]
+puts $out "# Generated by flow/error_log.tcl: the insertion's plan on 1.1's database, before sizing and routing"
+puts $out "cells_added [llength $created]"
+puts $out "new_nets $fresh"
+puts $out "nets_pins_changed [llength $pinned]"
+puts $out "nets_over_new_cells [llength $over]"
+set beside [covering_nets {} $cut_registers]
+puts $out "nets_beside_d_pins [llength [lmap net $beside {expr {$net in $pinned ? [continue] : $net}}]]"
+puts $out "clock_leaves [dict size $clocked]"
+close $out
+if {[info exists ::env(ERROR_LOG_PLAN)]} {
+  exit
+}
+lappend touched {*}$covering
+
+proc unwire {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    dict set ::rerouted [$net getName] 1
+  }
+}
 set rerouted {}
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+unwire [lsort -unique $touched]
+
+# Timing before routing
+# The new logic is sized and buffered at SS in the functional mode on
+# global-route parasitics of its nets, with every cell and net of 1.1 kept
+# as it is. The other modes and corners are judged once routed.
+global_route -allow_congestion
+set ::clock_tree_built 1
+cd $root
+source constraints/func.sdc
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
   }
-  $net clearGuides
-  dict set rerouted [$net getName] 1
 }
+sta::set_analysis_type_cmd on_chip_variation
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+set before [ps [sta::worst_slack_cmd max]]
+set old_insts {}
+foreach inst [$block getInsts] {
+  dict set old_insts $inst 1
+}
+foreach inst $created {
+  dict unset old_insts $inst
+}
+set new_net_names {}
+foreach inst $created {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [driver $net] eq "NULL"} {
+      continue
+    }
+    if {[[driver $net] getInst] in $created} {
+      dict set new_net_names [$net getName] 1
+    }
+  }
+}
+# Cells of 1.1 that load a new net stay free, since a buffer in front of
+# them reconnects their pin; any size that the repair gives them is undone.
+set free_loads {}
+foreach name [dict keys $new_net_names] {
+  foreach term [[$block findNet $name] getITerms] {
+    if {[$term isInputSignal] && [dict exists $old_insts [$term getInst]]} {
+      dict set free_loads [$term getInst] [[$term getInst] getMaster]
+    }
+  }
+}
+foreach inst [dict keys $old_insts] {
+  if {![dict exists $free_loads $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_net_names [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+# Buffering by the timing repair reconnects nets of 1.1 whatever their
+# dont-touch, so it only sizes and swaps here; repair_design buffers.
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+estimate_parasitics -global_routing
+set after [ps [sta::worst_slack_cmd max]]
+foreach inst [dict keys $old_insts] {
+  $inst setDoNotTouch 0
+}
+dict for {inst master} $free_loads {
+  if {[$inst getMaster] ne $master} {
+    puts "error_log: [$inst getName] back from [[$inst getMaster] getName] to [$master getName]"
+    $inst swapMaster $master
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_insts $inst] && $inst ni $created} {
+    lappend repair_cells $inst
+  }
+}
+puts "error_log: func SS setup $before ps before sizing, $after ps after, [llength $repair_cells] buffers added"
+report_checks -path_delay max -through [get_pins -of_objects [get_cells [lmap inst $created {$inst getName}]]] \
+  -format full_clock_expanded -digits 1
+
+# The repair's buffers, and cells it resized, go to free sites too
+foreach inst [concat $created $repair_cells] {
+  fs_release_inst $inst
+}
+set created [concat $created $repair_cells]
+foreach inst [lsort -command {apply {{a b} {
+  expr {[[$b getMaster] isSequential] - [[$a getMaster] isSequential]}}}} $created] {
+  lassign [center $inst] x y
+  fs_place $inst $x $y
+}
+global_connect
+check_placement -verbose
+check_clashes $block
+set more [covering_nets $created $cut_registers]
+set touched {}
+foreach inst $created {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+unwire [lsort -unique [concat $more $touched]]
+
 # A global route of the whole block routes only the nets without wires, so
 # the new and changed nets get guides and every other net keeps its wire.
 global_route -allow_congestion
@@ -641,8 +744,12 @@ puts $out "# Generated by flow/error_log.tcl: cells that the insertion added and
 foreach inst $created {
   puts $out "added [$inst getName] [[$inst getMaster] getName]"
 }
+set old_rerouted 0
 foreach name [lsort [dict keys $rerouted]] {
-  puts $out "rerouted $name"
+  if {[dict exists $old_net_names $name]} {
+    puts $out "rerouted $name"
+    incr old_rerouted
+  }
 }
 close $out
-puts "error_log: [llength $created] cells added, [dict size $rerouted] old nets routed again"
+puts "error_log: [llength $created] cells added, $old_rerouted old nets routed again"

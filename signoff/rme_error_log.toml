@@ -4,28 +4,34 @@ patience = 8
 
 # Release 1.2: the ECC error address register, added by a functional ECO on
 # release 1.1's final database. The patched copy is laid out by make
-# (build/error_log) and synthesized on its own, and the ECO's synthesized
-# netlist is 1.1's with the cones that it takes from that synthesis. The
-# patched copy's own netlist restructures the SEC-DED XOR trees, which the
-# equivalence check then leaves undecided although their RTL is unchanged, so
-# equiv compares the layout with the ECO's netlist and rtl compares it with
-# the patched RTL.
+# (build/error_log) and synthesized on its own. The ECO's synthesized netlist
+# is 1.1's with the patch that the ECO inserts (the new registers' cones from
+# the patched synthesis, cut at registers and ports, and a select in front of
+# 40 decoder registers), proven equal to the patched synthesis register by
+# register before the stage runs. equiv compares the layout with the ECO's
+# netlist and rtl compares it with the patched RTL.
 [files]
 synth = "build/flow/results/asap7/rme/error_log/1_eco_synth.v"
 odb = "build/flow/results/asap7/rme/error_log/6_final.odb"
 gds = "build/flow/results/asap7/rme/error_log/6_final.gds"
 
 # The ECO starts from 1.1's final database and keeps its ports, pins,
-# outline, placement and clock tree
+# outline, placement and clock tree. The clock tree's only planned change is
+# the 50 new registers, each a new sink on a leaf of the core tree.
 [frozen]
 start = "build/flow/results/asap7/rme/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_copy.u_control.error_address*", "u_copy.u_control.error_uncorrectable*",
+          "u_copy.u_control.error_recorded*", "u_copy.u_control.fill_page*"]
+reason = "the 50 registers of the error log (35 address bits, the uncorrectable and recorded flags, 13 page bits) are new clock sinks on existing leaves of the core tree; no clock-tree cell is added, moved or resized"
 
-# The ECO's own targets, from its plan (Remap engine specification, Release
-# 1.2 ECO)
+# The ECO's own targets, from its plan on 1.1's database (Remap engine
+# specification, Release 1.2 ECO): 290 cells inserted and up to 160 from the
+# repairs; no cell of 1.1 removed, a few grown in place at most; the nets
+# counted as the frozen comparison counts them, new ones included.
 [[goal]]
 figure = "cells_added"
-max = 800
+max = 450
 
 [[goal]]
 figure = "cells_removed"
@@ -33,11 +39,11 @@ max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 60
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1800
+max = 900
 
 # Scan chains are stitched into the placed design
 [[inserted]]

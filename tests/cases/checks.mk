@@ -58,15 +58,18 @@ cases-area: $(CASE_BUILD)/layout/good.odb $(CASE_BUILD)/layout/hold.odb $(CASE_B
 bench-faults:
 	scripts/bench_faults.sh $(CASE_BUILD)/bench_faults
 
-# Release 1.2 cone matcher: a cut taken from 64 samples matches nets of 1.1
-# that are not equivalent, and the check on fresh samples must refuse it.
-# Needs 1.1's synthesis and final netlist and the patched copy's synthesis.
+# Release 1.2 patch builder: the new register r takes a & b, and 1.1's net
+# (a & b) | (x == 40'hA5C3960FE1) agrees with it on every sample. Forced as
+# the cut, it must fail the proof, which passes on the copied cone.
 FLOW_HOME ?= /opt/orfs/flow
-CONES_HOLD := --hold "u_cmd.opcode[7:0]=0x02" --hold "u_cmd.register_address[15:0]=0x0021"
-CONES_INPUTS := build/flow/results/asap7/rme/base/1_2_yosys.v build/flow/results/asap7/rme/error_log_synth/1_2_yosys.v \
-  build/flow/results/asap7/rme/eco/6_final.v
+CONES_CASE := $(CASES)/cones/old.v $(CASES)/cones/new.v $(CASES)/cones/final.v
+CONES_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
 cases-cones:
 	mkdir -p $(CASE_BUILD)
-	! python3 scripts/error_log_cones.py $(CONES_INPUTS) $(CASE_BUILD)/cones_few.txt $(CASE_BUILD)/cones_few.v \
-	  $(CONES_HOLD) --samples 64 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib* > $(CASE_BUILD)/cones_few.log 2>&1
-	grep -q 'on fresh values the cut gives' $(CASE_BUILD)/cones_few.log
+	python3 scripts/error_log_cones.py $(CONES_CASE) $(CASE_BUILD)/cones_good.txt $(CASE_BUILD)/cones_good.v \
+	  $(CONES_LIBERTY) > $(CASE_BUILD)/cones_good.log 2>&1
+	grep -q 'against the new netlist .*: equivalent' $(CASE_BUILD)/cones_good.log
+	! python3 scripts/error_log_cones.py $(CONES_CASE) $(CASE_BUILD)/cones_joined.txt $(CASE_BUILD)/cones_joined.v \
+	  --join a_and_b=joined $(CONES_LIBERTY) > $(CASE_BUILD)/cones_joined.log 2>&1
+	grep -q 'joined nets a_and_b and joined agree on' $(CASE_BUILD)/cones_joined.log
+	grep -q 'not proven equal to the new one at r_q$$' $(CASE_BUILD)/cones_joined.log
