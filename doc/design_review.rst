@@ -193,7 +193,7 @@ caught).
      - ``bench-faults`` copies the committed RTL and bench, so a fault patch of the new register does not apply, or runs against 1.1's bench, which never reads 0x0021.
      - serious
      - ``make error-log-tree`` lays out the patched copy as a whole tree, and the copy's own ``bench-faults`` runs with the ECO's fault patch beside 1.1's four. 1.1's list is unchanged.
-     - ``make error-log-faults`` (fault ``error_log_read_late`` caught by ``+test=config``)
+     - ``make error-log-faults`` (fault ``error_log_read_late``, an extra register on the error log ahead of the decoder's read override, caught by ``+test=config``, where a read gives the new record from 9 cycles after the beat instead of 8)
    * - EC-4
      - Two bench cases were stated in internal terms: a read in the first cycle after a core reset (the first packet is answered ``RESET_DISCARD`` and ``cmd_in_ready`` stays low for about 300 cycles), and a read in the cycle in which an error is recorded, which the ports do not show.
      - serious

@@ -1,29 +1,31 @@
-ECC_ERROR_ADDRESS reaches the read multiplexer through an added register, so a read gives a new record one cycle late.
+ECC_ERROR_ADDRESS reaches the decoder's read override through an added register, so a read gives a new record one cycle late.
 Run: +test=config
 Expect: CFG_READ of ECC_ERROR_ADDRESS gave
 
---- a/rtl/rme_config.v
-+++ b/rtl/rme_config.v
-@@ -223,6 +223,13 @@
-     end
-   endgenerate
+--- a/rtl/rme_cmd_decoder.v
++++ b/rtl/rme_cmd_decoder.v
+@@ -295,6 +295,13 @@
+   wire error_log_read = (state == STATE_EXECUTE) && (opcode == OPCODE_CFG_READ)
+                         && (register_address == ADDRESS_ECC_ERROR_ADDRESS);
  
 +  // error log, registered on its way from the copy engine
-+  reg [36:0] ecc_error_log_q;
++  reg [36:0] error_log_q;
 +
 +  always @(posedge clk) begin
-+    ecc_error_log_q <= ecc_error_log;
++    error_log_q <= error_log;
 +  end
 +
-   // read multiplexer
-   reg [47:0] read_mux;
- 
-@@ -243,7 +250,7 @@
-     if (is_ecc)
-       read_mux = {16'd0, ecc_count};
-     if (is_ecc_address)
--      read_mux = {ecc_error_log[36:35], 8'd0, ecc_error_log[34:0], 3'd0};
-+      read_mux = {ecc_error_log_q[36:35], 8'd0, ecc_error_log_q[34:0], 3'd0};
-     if (is_dropped)
-       read_mux = {16'd0, dropped_count[32*address[1:0] +: 32]};
-     if (is_unmatched)
+   always @(posedge clk) begin
+     if (!rst_n) begin
+       state <= STATE_HEADER;
+@@ -588,8 +595,8 @@
+       // front of each bit that the read sets. The configuration block still
+       // reports the address as unknown, and a write to it stays BAD_ARG.
+       if (error_log_read) begin
+-        data[47:46] <= error_log[36:35];
+-        data[37:3] <= error_log[34:0];
++        data[47:46] <= error_log_q[36:35];
++        data[37:3] <= error_log_q[34:0];
+         has_data <= 1'b1;
+         status[1:0] <= 2'b00;
+       end
