@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-signoff error-log-checks error-log-faults error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-signoff error-log-checks error-log-faults error-log-paths error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -123,7 +123,8 @@ error-log-run:
 	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/6_final.v \
 	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) --state u_cmd.state --reset core_reset_n \
 	  --dont-use '$(DONT_USE) $(DONT_USE_SYNTH)' $(ERROR_LOG_LIBERTY)
-	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt ERROR_LOG_GUIDES=$(RESULTS)/route.guide \
+	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt ERROR_LOG_GUIDES=$(RESULTS)/route.guide \
 	  $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/error_log.tcl RUN_LOG_NAME_STEM=5_3_error_log
 	ECO_ROUTE_UNWIRED=1 $(ORFS) FLOW_VARIANT=error_log run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=error_log do-6_final.sdc do-6_report do-gds
@@ -261,6 +262,25 @@ error-log-faults: error-log-tree
 	cd $(ERROR_LOG) && scripts/bench_faults.sh $(abspath build/checks/error_log/bench_faults) \
 	  > $(abspath build/checks/error_log/bench_faults.log) 2>&1; \
 	  status=$$?; tail -12 $(abspath build/checks/error_log/bench_faults.log); exit $$status
+
+# Worst slack by path class of the release 1.2 insertion, in one mode at one
+# corner. ODB, SPEF (placement estimates without it), MODE and CORNER choose
+# the run. The kit's settings are read from the flow, whose sub-make must not
+# see this run's CORNER.
+ERROR_LOG_PATHS ?= build/checks/error_log/paths
+error-log-paths: ODB = $(ERROR_LOG_RESULTS)/6_final.odb
+error-log-paths: MODE ?= func
+error-log-paths: CORNER ?= SS
+error-log-paths:
+	mkdir -p $(ERROR_LOG_PATHS)
+	$(foreach name,WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS PLATFORM_DIR, \
+	  $(name)="$$(MAKEFLAGS= $(ORFS) print-$(name) | sed -n 's/^$(name): //p')") \
+	  OBJECTS_DIR=$(ERROR_LOG_PATHS) ODB=$(ODB) SPEF=$(SPEF) MODE=$(MODE) CORNER=$(CORNER) \
+	  OUT=$(ERROR_LOG_PATHS)/$(MODE)_$(CORNER).txt openroad -no_splash -exit -threads 4 scripts/error_log_paths.tcl \
+	  > $(ERROR_LOG_PATHS)/$(MODE)_$(CORNER).log 2>&1; \
+	status=$$?; \
+	cat $(ERROR_LOG_PATHS)/$(MODE)_$(CORNER).txt 2>/dev/null || tail -20 $(ERROR_LOG_PATHS)/$(MODE)_$(CORNER).log; \
+	exit $$status
 
 # Placed timing by clock at both corners, cell counts by unit and a picture
 place-report: place

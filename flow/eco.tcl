@@ -228,31 +228,38 @@ proc faster {master} {
   }
   return [lindex [get_lib_cells -quiet */$faster] 0]
 }
-set swapped {}
-for {set pass 0} {$pass < 20} {incr pass} {
-  set changed 0
-  foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $setup_margin] {
-    foreach pin [[$end path] pins] {
-      if {[$pin is_top_level_port] || [sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [$pin instance]
-      if {[llength [get_pins -quiet -of_objects $inst -filter is_register_clock]]} {
-        continue
-      }
-      set better [faster [[$inst cell] name]]
-      if {$better ne ""} {
-        replace_cell $inst $better
-        dict set swapped [get_full_name $inst] 1
-        incr changed
+proc swap_setup {} {
+  global setup_margin swapped
+  set total 0
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set changed 0
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $setup_margin] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port] || [sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$pin instance]
+        if {[llength [get_pins -quiet -of_objects $inst -filter is_register_clock]]} {
+          continue
+        }
+        set better [faster [[$inst cell] name]]
+        if {$better ne ""} {
+          replace_cell $inst $better
+          dict set swapped [get_full_name $inst] 1
+          incr changed
+        }
       }
     }
+    incr total $changed
+    if {!$changed} {
+      break
+    }
   }
-  if {!$changed} {
-    break
-  }
+  return $total
 }
+set swapped {}
+swap_setup
 puts "eco: [dict size $swapped] cells to SLVT, func SS setup [ps [sta::worst_slack_cmd max]] ps"
 elapsed "setup"
 
@@ -780,7 +787,7 @@ for {set round 1} {1} {incr round} {
   set buffered {}
   dict for {session sides} $found {
     foreach word {slew load} {
-      if {[lindex $session 1] ne "SS" || ![dict exists $sides $word]} {
+      if {(!$eco_unwired && [lindex $session 1] ne "SS") || ![dict exists $sides $word]} {
         continue
       }
       foreach pin [dict keys [dict get $sides $word]] {
@@ -807,7 +814,23 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  if {![dict size $need] && ![dict size $drivers] && ![dict size $buffered]} {
+  # A functional ECO's database also gets setup swaps in each round, on the
+  # parasitics that the round's check extracted: its new paths are routed
+  # after the first swaps. Swaps keep the wires, so the next check judges them.
+  set late 0
+  if {$eco_unwired} {
+    dict for {session sides} $found {
+      if {[lindex $session 1] eq "SS" && [dict get $sides worst setup] < $setup_margin} {
+        set late 1
+      }
+    }
+    if {$late} {
+      set late [swap_setup]
+      puts "eco: round $round, $late cells to SLVT for setup, func SS setup [ps [sta::worst_slack_cmd max]] ps"
+    }
+  }
+
+  if {![dict size $need] && ![dict size $drivers] && ![dict size $buffered] && !$late} {
     break
   }
   if {$round > 3} {

@@ -80,16 +80,17 @@ proc driver {net} {
 }
 
 # Nets that carry a signal of 1.1 at each parity: its own net and those behind
-# buffers and inverters, with the places of their pins
+# buffers and inverters, with the places of their pins and their depth (a
+# hold delay cell counts three levels)
 proc tree {net} {
   global trees
   if {[info exists trees($net)]} {
     return $trees($net)
   }
   set found {}
-  set work [list $net 0]
+  set work [list $net 0 0]
   while {[llength $work]} {
-    set work [lassign $work current parity]
+    set work [lassign $work current parity depth]
     set points {}
     foreach term [$current getITerms] {
       lassign [$term getAvgXY] ok x y
@@ -108,26 +109,30 @@ proc tree {net} {
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
       }
-      lappend work [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+      lappend work [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}] \
+        [expr {$depth + ([string match HB* $master] ? 3 : 1)}]
     }
-    lappend found [list $current $parity $points]
+    lappend found [list $current $parity $points $depth]
   }
   set trees($net) $found
   return $found
 }
 
-# Net of the tree at the parity, nearest to a point
+# Net of the tree at the parity nearest to a point, each level of buffers
+# counting 20 um: a leaf of the reset tree lies four buffers (about 380 ps at
+# SS) behind its root, which a trial's select read too late.
 proc nearest {net parity x y} {
   set best ""
   set distance 1e30
+  set level [expr {20 * $::micron}]
   foreach entry [tree $net] {
-    lassign $entry candidate candidate_parity points
+    lassign $entry candidate candidate_parity points depth
     if {$candidate_parity != $parity} {
       continue
     }
     foreach point $points {
       lassign $point px py
-      set d [expr {abs($px - $x) + abs($py - $y)}]
+      set d [expr {abs($px - $x) + abs($py - $y) + $depth * $level}]
       if {$d < $distance} {
         set distance $d
         set best [list $candidate $px $py]
@@ -609,10 +614,14 @@ set rerouted {}
 unwire [lsort -unique $touched]
 
 # Timing before routing
-# The new logic is sized and buffered at SS in the functional mode on
-# global-route parasitics of its nets, with every cell and net of 1.1 kept
-# as it is. The other modes and corners are judged once routed.
-global_route -allow_congestion
+# The new logic is sized and buffered at SS in the functional mode, with
+# every cell and net of 1.1 kept as it is. New nets take parasitics estimated
+# from the placement and 1.1's nets those extracted from 1.1's database.
+# Global-route parasitics missed the new pins of 1.1's nets (EST-0026, with
+# 1.1's guides read back): a trial read +76.7 ps where the routed database
+# read -165.7 ps. Placement estimates for every net read 1.1's own paths
+# about 170 ps worse than routed. The other modes and corners are judged
+# once routed.
 set ::clock_tree_built 1
 cd $root
 source constraints/func.sdc
@@ -623,7 +632,8 @@ foreach clock [all_clocks] {
 }
 sta::set_analysis_type_cmd on_chip_variation
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -global_routing
+estimate_parasitics -placement
+read_spef $::env(ERROR_LOG_SPEF)
 set before [ps [sta::worst_slack_cmd max]]
 set old_insts {}
 foreach inst [$block getInsts] {
@@ -667,8 +677,7 @@ foreach net [$block getNets] {
 repair_design
 # Buffering by the timing repair reconnects nets of 1.1 whatever their
 # dont-touch, so it only sizes and swaps here; repair_design buffers.
-repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 50 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 set after [ps [sta::worst_slack_cmd max]]
 foreach inst [dict keys $old_insts] {
   $inst setDoNotTouch 0
