@@ -121,7 +121,7 @@ error-log-run:
 	mkdir -p $(ERROR_LOG_RESULTS)
 	rm -f $(ERROR_LOG_RESULTS)/*
 	python3 scripts/error_log_cones.py $(RESULTS)/1_2_yosys.v $(ERROR_LOG_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/6_final.v \
-	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) --state u_cmd.state --reset core_reset_n \
+	  $(ERROR_LOG_RESULTS)/cones.txt $(ERROR_LOG_RESULTS)/1_eco_synth.v $(ERROR_LOG_HOLD) --state u_cmd.state --reset core_reset_n --join-signal core_reset_n \
 	  --dont-use '$(DONT_USE) $(DONT_USE_SYNTH)' $(ERROR_LOG_LIBERTY)
 	ERROR_LOG_START=$(ECO_RESULTS)/6_final.odb ERROR_LOG_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  ERROR_LOG_CONES=$(ERROR_LOG_RESULTS)/cones.txt ERROR_LOG_GUIDES=$(RESULTS)/route.guide \

@@ -534,6 +534,38 @@ proc route_unwired {block cells nets {move 1}} {
   }
   global_connect
   global_route -allow_congestion
+
+  # The global router keeps its own routes between calls and does not see a
+  # net that a buffer split after its first call (DRT-0218 on a drive
+  # buffer's input net in a trial), so a net whose guides miss one of its
+  # pins is given guides over its whole pin box.
+  foreach net [lsort -unique $nets] {
+    if {![guides_cover $net]} {
+      puts "eco: guides of [$net getName] miss a pin, so they open over its pin box"
+      open_guides $net
+    }
+  }
+}
+
+proc guides_cover {net} {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] ok x y
+    if {!$ok} {
+      continue
+    }
+    set covered 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Routes the nets without wires, with every routed net held. A violation

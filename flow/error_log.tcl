@@ -739,6 +739,16 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "error_log: [llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
 }
+# The global router keeps its routes between calls, so a net that the sizing
+# split after the first call may get guides that miss a pin.
+set opened 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && ![guides_cover $net]} {
+    open_guides $net
+    incr opened
+  }
+}
+puts "error_log: $opened nets to route got guides over their pin box, since the global route's missed a pin"
 set eco_cells $created
 route_changes $block error_log
 elapsed "routing"

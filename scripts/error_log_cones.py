@@ -2,7 +2,7 @@
 """Release 1.2 patch on 1.1's netlist, built from register outputs and proven with ABC
 
     error_log_cones.py OLD.v NEW.v FINAL.v CONES NETLIST [--hold REGISTER=VALUE]... [--state REGISTER]
-                       [--reset NET] [--dont-use PATTERNS] [--proof-seconds N] [--join NEW_NET=OLD_NET] LIBERTY...
+                       [--reset NET] [--dont-use PATTERNS] [--proof-seconds N] [--join NEW_NET=OLD_NET] [--join-signal OLD_NET] LIBERTY...
 """
 import fnmatch
 import gzip
@@ -270,6 +270,7 @@ def copy_cones(patch, old, new, final, added, joins):
         work.extend(net for pin, net in pins.items() if pin not in OUTPUTS and pin != "CLK")
 
     work = []
+    aliases = {}
     for key in added:
         patch.registers.append(new.registers[key])
         copy(new.registers[key])
@@ -280,7 +281,18 @@ def copy_cones(patch, old, new, final, added, joins):
             continue
         seen.add(net)
         if net in joins:
-            patch.boundary[net] = (joins[net],) + final_driver(old, final, joins[net])
+            old_net, inverted = joins[net]
+            if inverted:
+                # The complement of a net of 1.1 takes one inverter of the
+                # patch, which every such net of the cones reads
+                key = "_join_" + tail(old_net)
+                inverted_net = "_join_inverted" + tail(old_net)
+                if key not in patch.boundary:
+                    patch.boundary[key] = (old_net,) + final_driver(old, final, old_net)
+                    patch.cell("_join_invert" + tail(old_net), "INVx1_ASAP7_75t_R", {"A": key, "Y": inverted_net}, "join")
+                aliases[net] = inverted_net
+            else:
+                patch.boundary[net] = (old_net,) + final_driver(old, final, old_net)
             continue
         leaf = new.leaf(net)
         if leaf is None:
@@ -306,6 +318,35 @@ def copy_cones(patch, old, new, final, added, joins):
             patch.boundary[net] = (net, loads[0], "Y", 0)
         else:
             fail("the cone of the added registers reaches constant %s" % net)
+    for name, (master, pins) in list(patch.cells.items()):
+        patch.cells[name] = (master, {pin: aliases.get(net, net) for pin, net in pins.items()})
+
+
+def propose_joins(old, new, added, signals, simulation):
+    """Nets of the added registers' cones, nearest the registers, that carry
+    a named net of 1.1 or its complement on every sample"""
+    wanted = {}
+    for signal in signals:
+        if signal not in old.driver:
+            fail("net %s is not driven in 1.1's netlist" % signal)
+        value = simulation.evaluate(old, signal)
+        wanted[value] = (signal, False)
+        wanted[value ^ simulation.mask] = (signal, True)
+    joins = {}
+    seen = set()
+    work = [new.next_state(key) for key in added]
+    while work:
+        net = work.pop(0)
+        if net in seen or new.leaf(net) is not None or net not in new.driver:
+            continue
+        seen.add(net)
+        value = simulation.evaluate(new, net)
+        if value in wanted:
+            joins[net] = wanted[value]
+            continue
+        name, pin = new.driver[net]
+        work.extend(other for other_pin, other in new.cells[name][1].items() if other_pin not in OUTPUTS)
+    return joins
 
 
 # Select of the read and a term in front of each changed register
@@ -573,6 +614,7 @@ def main(arguments):
     state = reset = None
     dont_use = []
     joins = {}
+    signals = []
     seconds = PROOF_SECONDS
     liberty = []
     rest = arguments[5:]
@@ -602,7 +644,12 @@ def main(arguments):
             # Test only: cuts the new netlist's cones at a net of its own,
             # which then reads the named net of 1.1.
             new_net, old_net = rest[1].split("=", 1)
-            joins[new_net] = old_net
+            joins[new_net] = (old_net, False)
+        elif option == "--join-signal":
+            # A net of 1.1 (the core reset) that the added cones may read
+            # wherever a net of theirs carries it or its complement in
+            # simulation; the proof below decides.
+            signals.append(rest[1])
         else:
             liberty.append(option)
             rest = rest[1:]
@@ -639,69 +686,82 @@ def main(arguments):
         print("error_log_cones: %d registers differ only where several bits of %s are set, and keep 1.1's logic: %s"
               % (len(several_hot), state, " ".join(several_hot)))
 
-    # Patch
-    patch = Patch()
-    for new_net, old_net in joins.items():
-        if simulation.evaluate(new, new_net) != simulation.evaluate(old, old_net):
-            fail("joined nets %s and %s differ in simulation" % (new_net, old_net))
-        print("error_log_cones: joined nets %s and %s agree on %d samples" % (new_net, old_net, simulation.width))
-    copy_cones(patch, old, new, final, added, joins)
-    if changed:
-        if not one_hot or reset is None or not held:
-            fail("registers change their next state, and --hold, --state and --reset are missing")
-        bit, values = find_read(old, new, changed, simulation, held, one_hot, reset)
-        literals = [(boundary_register(patch, old, final, "_read_in_" + tail(bit), bit), 0)]
-        for key, value in sorted(held.items()):
-            literals.append((boundary_register(patch, old, final, "_read_in_" + tail(key), key), 1 - value))
-        patch.boundary["_read_in_reset"] = (reset,) + final_driver(old, final, reset)
-        literals.append(("_read_in_reset", 1))
-        build_read(patch, old, new, final, changed, values, literals)
-        print("error_log_cones: read selected by %s, %s and %s" % (bit, " ".join(sorted(held)), reset))
-        taken = {}
-        for key in changed:
-            kind, source = values[key]
-            taken.setdefault(source if kind == "stored" else str(kind), []).append(key)
-        for source, keys in sorted(taken.items()):
-            print("error_log_cones:   %s takes %s" % (" ".join(keys), source))
+    def attempt(joins):
+        # Patch
+        patch = Patch()
+        for new_net, (old_net, inverted) in sorted(joins.items()):
+            flip = simulation.mask if inverted else 0
+            if simulation.evaluate(new, new_net) != simulation.evaluate(old, old_net) ^ flip:
+                fail("joined nets %s and %s differ in simulation" % (new_net, old_net))
+            print("error_log_cones: joined nets %s and %s%s agree on %d samples"
+                  % (new_net, "the complement of " if inverted else "", old_net, simulation.width))
+        copy_cones(patch, old, new, final, added, joins)
+        if changed:
+            if not one_hot or reset is None or not held:
+                fail("registers change their next state, and --hold, --state and --reset are missing")
+            bit, values = find_read(old, new, changed, simulation, held, one_hot, reset)
+            literals = [(boundary_register(patch, old, final, "_read_in_" + tail(bit), bit), 0)]
+            for key, value in sorted(held.items()):
+                literals.append((boundary_register(patch, old, final, "_read_in_" + tail(key), key), 1 - value))
+            patch.boundary["_read_in_reset"] = (reset,) + final_driver(old, final, reset)
+            literals.append(("_read_in_reset", 1))
+            build_read(patch, old, new, final, changed, values, literals)
+            print("error_log_cones: read selected by %s, %s and %s" % (bit, " ".join(sorted(held)), reset))
+            taken = {}
+            for key in changed:
+                kind, source = values[key]
+                taken.setdefault(source if kind == "stored" else str(kind), []).append(key)
+            for source, keys in sorted(taken.items()):
+                print("error_log_cones:   %s takes %s" % (" ".join(keys), source))
 
-    barred = sorted(set(master for master, pins in patch.cells.values()
-                        if any(fnmatch.fnmatchcase(master, pattern) for pattern in dont_use)))
-    if barred:
-        fail("the patch uses cells that the flow may not use: %s" % " ".join(barred))
-    for names in (patch.new_nets(), [name for name in patch.cells if name not in patch.registers]):
-        tails = {}
-        for name in names:
-            if tails.setdefault(tail(name), name) != name:
-                fail("%s and %s of the patch share the name %s" % (tails[tail(name)], name, tail(name)))
+        barred = sorted(set(master for master, pins in patch.cells.values()
+                            if any(fnmatch.fnmatchcase(master, pattern) for pattern in dont_use)))
+        if barred:
+            fail("the patch uses cells that the flow may not use: %s" % " ".join(barred))
+        for names in (patch.new_nets(), [name for name in patch.cells if name not in patch.registers]):
+            tails = {}
+            for name in names:
+                if tails.setdefault(tail(name), name) != name:
+                    fail("%s and %s of the patch share the name %s" % (tails[tail(name)], name, tail(name)))
 
-    # Proof on the written netlist: every next state and output port
-    write_netlist(old, netlist_path, patch)
-    patched = Netlist(netlist_path, library)
-    roots = {key: (patched.next_state(key), new.next_state(key), key in several_hot) for key in new.registers}
-    roots.update(("port " + port, (port, port, False)) for port in new.ports)
-    start = time.time()
-    with tempfile.TemporaryDirectory() as work:
-        result, failing = prove(patched, new, roots, one_hot, seconds, work)
-        if result == "different":
-            # Simulation names every failure that it sees at once, and cec
-            # names one more in each further round.
-            for key, (patched_net, new_net, legal_only) in sorted(roots.items()):
-                samples = legal if legal_only else simulation
-                if key not in failing and samples.evaluate(patched, patched_net) != samples.evaluate(new, new_net):
-                    failing.append(key)
-            while result != "equivalent":
-                remaining = int(seconds - (time.time() - start))
-                if remaining <= 0:
-                    break
-                result, names = prove(patched, new, {key: root for key, root in roots.items() if key not in failing},
-                                      one_hot, remaining, work)
-                if not names:
-                    break
-                failing.extend(names)
-    if failing and result == "equivalent":
-        result = "different"
-    print("error_log_cones: proof of %d next states and %d output ports against the new netlist (ABC &cec, limit %d s): "
-          "%s in %.1f s" % (len(new.registers), len(new.ports), seconds, result, time.time() - start))
+        # Proof on the written netlist: every next state and output port
+        write_netlist(old, netlist_path, patch)
+        patched = Netlist(netlist_path, library)
+        roots = {key: (patched.next_state(key), new.next_state(key), key in several_hot) for key in new.registers}
+        roots.update(("port " + port, (port, port, False)) for port in new.ports)
+        start = time.time()
+        with tempfile.TemporaryDirectory() as work:
+            result, failing = prove(patched, new, roots, one_hot, seconds, work)
+            if result == "different":
+                # Simulation names every failure that it sees at once, and cec
+                # names one more in each further round.
+                for key, (patched_net, new_net, legal_only) in sorted(roots.items()):
+                    samples = legal if legal_only else simulation
+                    if key not in failing and samples.evaluate(patched, patched_net) != samples.evaluate(new, new_net):
+                        failing.append(key)
+                while result != "equivalent":
+                    remaining = int(seconds - (time.time() - start))
+                    if remaining <= 0:
+                        break
+                    result, names = prove(patched, new, {key: root for key, root in roots.items() if key not in failing},
+                                          one_hot, remaining, work)
+                    if not names:
+                        break
+                    failing.extend(names)
+        if failing and result == "equivalent":
+            result = "different"
+        print("error_log_cones: proof of %d next states and %d output ports against the new netlist (ABC &cec, limit %d s): "
+              "%s in %.1f s" % (len(new.registers), len(new.ports), seconds, result, time.time() - start))
+        return patch, result, failing
+
+    # A join that simulation proposes stands only if the proof passes with
+    # it; otherwise the cones are copied again without it.
+    proposed = propose_joins(old, new, added, signals, simulation)
+    patch, result, failing = attempt(dict(joins, **proposed))
+    if result != "equivalent" and proposed:
+        print("error_log_cones: the proof rejects the proposed joins (%s), so the cones are copied back to registers"
+              % " ".join(sorted(proposed)))
+        patch, result, failing = attempt(joins)
     if result != "equivalent":
         os.remove(netlist_path)
         if failing:
@@ -724,7 +784,7 @@ def main(arguments):
             out.write("new {%s}\n" % net)
 
     # Summary
-    counts = dict.fromkeys(("recording registers", "recording logic", "select", "multiplexer", "inverter"), 0)
+    counts = dict.fromkeys(("recording registers", "recording logic", "join", "select", "multiplexer", "inverter"), 0)
     for name, kind in patch.kinds.items():
         if kind == "recording":
             kind = "recording registers" if name in patch.registers else "recording logic"

@@ -60,7 +60,8 @@ bench-faults:
 
 # Release 1.2 patch builder: the new register r takes a & b, and 1.1's net
 # (a & b) | (x == 40'hA5C3960FE1) agrees with it on every sample. Forced as
-# the cut, it must fail the proof, which passes on the copied cone.
+# the cut, it must fail the proof, which passes on the copied cone; proposed
+# by simulation, the proof must reject it and the cone be copied instead.
 FLOW_HOME ?= /opt/orfs/flow
 CONES_CASE := $(CASES)/cones/old.v $(CASES)/cones/new.v $(CASES)/cones/final.v
 CONES_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
@@ -73,3 +74,7 @@ cases-cones:
 	  --join a_and_b=joined $(CONES_LIBERTY) > $(CASE_BUILD)/cones_joined.log 2>&1
 	grep -q 'joined nets a_and_b and joined agree on' $(CASE_BUILD)/cones_joined.log
 	grep -q 'not proven equal to the new one at r_q$$' $(CASE_BUILD)/cones_joined.log
+	python3 scripts/error_log_cones.py $(CONES_CASE) $(CASE_BUILD)/cones_signal.txt $(CASE_BUILD)/cones_signal.v \
+	  --join-signal joined $(CONES_LIBERTY) > $(CASE_BUILD)/cones_signal.log 2>&1
+	grep -q 'the proof rejects the proposed joins (a_and_b)' $(CASE_BUILD)/cones_signal.log
+	! grep -q 'joined_or' $(CASE_BUILD)/cones_signal.txt
