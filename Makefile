@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-signoff error-log-checks error-log-faults error-log-paths error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -158,6 +158,10 @@ views: eco
 	done
 	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS)/rme.gds
 	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS)
+
+# Release 1.2's views, from the ECO's final database
+error-log-views:
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(ERROR_LOG_RESULTS) VIEWS=build/views/error_log
 
 # A session's warning or error fails the check as well as its own verdict.
 views-check:
@@ -330,4 +334,5 @@ ci:
 	signoff run signoff/rme.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory error-log-tree
 	signoff run signoff/rme_error_log.toml --only lock,design,bench
+	$(MAKE) --no-print-directory -f tests/cases/checks.mk cases-cones
 	$(MAKE) --no-print-directory ci-flow

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. The interface and the port rules got a
 second review of the same kind, and so did the plan of the release 1.2 ECO
-(rows EC-1 to EC-9, Remap engine specification, Release 1.2 ECO). Each row is
+(rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO). Each row is
 a case that failed on the plan as written, with what was done and the test or
 run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.
@@ -224,3 +224,53 @@ caught).
      - minor
      - The own checks take the database, sign-off folder, netlist and report folder as parameters (``make error-log-checks``), the ECO rows are recorded before the release run, the new cases go into existing runs, and CI makes the copy first.
      - CI run, the release run
+   * - EC-10
+     - The flat netlist has no nets for the configuration read multiplexer's outputs, so a term ``D | (select & value)`` in front of the 40 changed D pins differed from the patched RTL in unreachable decoder states, and the cone copy that replaced it took 604 cells and left 40 old next-state cones without a load.
+     - serious
+     - The RTL patch answers ``ECC_ERROR_ADDRESS`` in the decoder, as an override after the state machine in the branch where the reset is inactive, so the patched next state is ``select ? value : next`` of 1.1 in every state. The netlist change is a 12-cell select from register outputs (the one-hot ``EXECUTE`` bit, ``opcode``, ``register_address``, ``core_reset_n``) and 77 cells in front of the 40 D pins (a NAND2 and an OA21 a data bit, an OR2 for ``has_data``, an AND2 with the inverted select for each ``status`` bit); 1.1's next-state cells keep their load.
+     - ``rtl`` and ``equiv`` on the inserted database; cells added by kind in run error-log-2
+   * - EC-11
+     - 16,384 random samples accepted a join between a net of the patched netlist and a net of 1.1 that are not equal, and ``rtl`` found six ``u_cmd.data`` registers different.
+     - serious
+     - The new registers' cones are cut only at registers, ports and macro pins, and the ECO's whole netlist is proven equal to the patched synthesis on every next state and output by ABC ``&cec`` before the stage runs; a failed or unfinished proof stops it. Simulation only proposes the changed registers and the select's state bit.
+     - ``make -f tests/cases/checks.mk cases-cones`` (a join that agrees on all 4,096 samples and differs in one state fails the proof), ``rtl`` on the ECO's database
+   * - EC-12
+     - The insertion was placed and routed untimed (-321.6 ps at SS), and the repair then grew a driver on a net that the insertion had routed.
+     - serious
+     - The stage sizes and buffers the new logic at SS in the functional mode on global-route parasitics before its nets are routed, with every cell and net of 1.1 held; the other modes and corners are repaired once routed (EC-15).
+     - Run error-log-2: slack before and after sizing, and the placed estimate against the routed figure by path class (``scripts/error_log_paths.tcl``)
+   * - EC-13
+     - 40 old next-state cones stayed placed with no load.
+     - minor
+     - Gone with EC-10: every old next-state net feeds its multiplexer, and no cell of 1.1 is removed.
+     - Sign-off ``structure``, goal ``cells_removed`` = 0
+   * - EC-14
+     - The incremental global route stayed on two paths of the stage (the routing retry and the timing ECO's added and grown cells) and stopped the detailed router with DRT-0218 twice.
+     - serious
+     - With ``ECO_ROUTE_UNWIRED`` (set only by the ECO stage), every change after the insertion goes to free sites and has its nets' wires removed, and a global route of the nets without wires gives their guides; a held net named in a routing violation is routed again too. 1.1's run keeps its incremental route.
+     - Run error-log-2 reaching a final database
+   * - EC-15
+     - Hold met at global route reads worse once routed (route-2: -12.1 ps at FF), and the ECO moves the clock arrival of every 1.1 sink on a leaf that takes a new register.
+     - serious
+     - The timing ECO repairs setup, hold and slew in both modes at SS, TT and FF on extracted parasitics after routing, with delay cells for hold, at any endpoint under its margin; the plan counts the touched leaves (38).
+     - Hold report of the ECO's database by mode and corner, sign-off ``slack``
+   * - EC-16
+     - With the read multiplexer hunk gone, the planted fault ``error_log_read_late`` no longer applied.
+     - serious
+     - Rewritten against the decoder's read override (EC-3).
+     - ``make error-log-faults``
+   * - EC-17
+     - ``nets_rerouted`` set from the nets over new sites alone would miss: sign-off counts every net whose wires differ, the new ones too (error-log-1: 1,425 nets of 1.1 plus all 604 new nets gave 2,029; the stage had listed 1,499 nets of 1.1 and the 92 inverter outputs, and 74 listed nets came back on the same shapes).
+     - serious
+     - The plan counts new nets, nets of 1.1 whose pins change and held nets over new cells or moved D pins, from the insertion's placement on 1.1's database (``error_log_plan.txt``); the half-micron margin round the decoder registers, which alone took 647 held nets, gave way to the D pin's own box and a retry that routes again the held nets a violation names.
+     - Sign-off ``goals`` on the ECO's database
+   * - EC-18
+     - An except list rebuilt from each run's change list can never fail for an unplanned change.
+     - minor
+     - ``[frozen] except`` names the four new register groups, written from the plan with its reason and committed once.
+     - Sign-off ``frozen`` on the ECO's database
+   * - EC-19
+     - Cells that the repair adds or grows were legalized without regard to held wires, and the integration notes gave 1,984 flops for every chain while one grows by 50.
+     - minor
+     - Every cell that the ECO adds, moves or grows goes to free sites by the same rule (``flow/free_sites.tcl``); the integration notes give the new chain lengths and the ``scan_out`` polarity.
+     - Scan shift check on the ECO's netlist, integration notes

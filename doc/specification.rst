@@ -973,28 +973,25 @@ The copy control gains 50 registers: the 35-bit word address, the
 10-bit ring position, since a 256 MB extent has 2^23 beats and the ring
 counts only 1,024. They load in the cycle after a beat leaves the check
 pipeline, under the same condition as the corrected-word count (a checked
-beat with an OKAY response and no abort). The configuration read
-multiplexer gains address 0x0021.
+beat with an OKAY response and no abort).
 
-Where the new logic joins 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The read of 0x0021 is answered in the command decoder, not in the
+configuration read multiplexer: after the state machine, a ``CFG_READ`` of
+0x0021 in the execute state sets ``data`` 47:46 and 37:3 from the log,
+``has_data`` and ``status`` 1:0, in the branch where the reset is inactive.
+The configuration block keeps 1.1's logic, so it still calls 0x0021 unknown
+and a ``CFG_WRITE`` to it stays ``BAD_ARG``. The patched next state of those
+40 decoder registers is then ``select ? value : next`` of 1.1 in every
+state, reachable or not, which the netlist can copy exactly. In the flat
+netlist the read multiplexer has no output nets of its own (ABC maps each of
+its bits into the decoder's next state), so a read term taken there was
+exact only in the states that the decoder can reach (run error-log-1).
 
-The ECO inserts only logic that 1.1's netlist has no equivalent for. Both
-synthesized netlists are simulated together on 16,384 random samples of
-their register, port and macro values, shared by register name. A third of
-the samples draw each bit at 1/2, a third at 7/8 and a third at 1/8, so that
-wide ANDs such as a full ring count show, and in their own halves the
-decoder's opcode and address registers hold a ``CFG_READ`` of 0x0021
-(``scripts/error_log_cones.py``). A register is patched when 1.1 lacks it
-(the 50 new ones) or when its next state differs from 1.1's. That leaves
-exactly the 40 decoder registers whose next state the read of 0x0021
-changes: ``data`` 37:3, 46 and 47, ``has_data`` and ``status`` 1:0. Their
-input cones are copied from the release 1.2 netlist back to the first net
-whose values equal those of a net of 1.1 or their complement. 1.1's net is
-found by the cell that drives it, because 1.1's flow keeps cell names and
-renames nets. The cut is simulated again on fresh samples before it is
-used, and with a cut taken from only 64 samples that check fails
-(``make -f tests/cases/checks.mk cases-cones``).
+The patch
+~~~~~~~~~
+
+``scripts/error_log_cones.py`` builds the patch from both synthesized
+netlists and 1.1's final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -1002,100 +999,117 @@ used, and with a cut taken from only 64 samples that check fails
    * - Part
      - Cells
      - Joins 1.1 at
-   * - 50 new registers, their input cones and the next state of the 40
-       decoder registers
-     - 512
-     - 548 nets: the packet registers, the configuration registers and
-       counters, the time base, ``src_base``, ``fill_count``, the check
+   * - 50 new registers and their recording logic, copied from the patched
+       synthesis without its buffers
+     - 196
+     - 56 register outputs (``src_base``, ``fill_count``, the check
        pipeline's valid, error and abort registers, the single and double
-       flags of the four check stages and the core reset
-   * - Inverters where 1.1 has no net of the needed parity
-     - 92
-     - the net of the other parity
+       flags of the four check stages) and ``core_reset_n``
+   * - One inverter for the complement of ``core_reset_n``
+     - 1
+     - ``core_reset_n``
+   * - Select: the one-hot ``EXECUTE`` bit (``u_cmd.state[18]``),
+       ``opcode`` = 0x02, ``register_address`` = 0x0021 and
+       ``core_reset_n``, its last AND repeated so that no copy drives more
+       than 16 pins
+     - 12
+     - 25 register outputs and ``core_reset_n``
+   * - In front of each changed D pin: a NAND2 and an OA21 for each of the
+       37 data bits, an OR2 for ``has_data``, an AND2 with the inverted
+       select for each ``status`` bit
+     - 78
+     - the 40 nets that fed those D pins, which keep their load
 
-A one-gate term in front of each changed D pin (``D | (select & value)``,
-with the select decoded from the packet registers) was tried first, with 90
-cells. It is right in every state the decoder can reach, but the
-equivalence check compares next states from any matching register values,
-and in states with more than one bit of the one-hot decoder state set the
-synthesized release 1.2 logic gives other values than the term, for all 40
-registers. No net of either netlist carries a select that would make the
-term exact, because ABC maps each bit of the read multiplexer into the
-decoder's next state on its own. The copied cones rebuild the read
-multiplexer for those bits. They load the packet and configuration
-registers, and never ``u_cmd.head``, which starts 1.1's worst setup path.
-The 40 registers' old next-state cells now drive nothing and stay in place,
-so that no cell of 1.1 moves or goes.
-
-The patched copy's own synthesis restructures logic that the change does not
-touch, and the equivalence check left the XOR trees of the SEC-DED check and
-encoder undecided against it. The ECO therefore also writes its synthesized
-netlist, 1.1's synthesized netlist with the same cells added and the same D
-pins moved (``1_eco_synth.v``), and sign-off's ``equiv`` compares the layout
-with that, while ``rtl`` compares the layout with the patched RTL.
+Simulation only proposes: it finds the added registers and those whose
+next state changes (exactly the 40), the state bit that stands for
+``EXECUTE``, and the nets of the recording cones that carry the core reset
+or its complement. The patched synthesis folds the reset synchronizer's
+bypass into the new registers' reset term, so without those joins the copy
+reads the synchronizer's output and the ``rst_core_n`` and ``test_mode``
+buffers; in a trial that slowed 1.1's whole reset tree by about 70 ps
+(-73 ps at SS on ``u_seq`` registers). A join stands only if the proof below
+passes with it; otherwise the cones are copied back to registers. The script then writes the ECO's synthesized netlist
+(``1_eco_synth.v``: 1.1's synthesized netlist with the patch) and proves it
+equal to the patched synthesis on every next state and output port, with
+registers, ports and macro outputs as free inputs (ABC ``&cec`` on one
+miter, 30 s); a proof that fails or does not finish within 600 s stops the
+stage. ``u_cmd.status[2]`` is the one register that the two syntheses give
+differently, and only where several one-hot state bits are set, so it keeps
+1.1's logic and is proven with the state one-hot. With a join forced
+between two nets that agree on all 4,096 samples and differ in one state,
+the proof fails, and the same join proposed by simulation is rejected and
+the cone copied instead (``make -f tests/cases/checks.mk cases-cones``). Sign-off's
+``equiv`` compares the layout with ``1_eco_synth.v``, since the patched
+synthesis restructures XOR trees of the SEC-DED logic that the change does
+not touch, and ``rtl`` compares the layout with the patched RTL.
 
 Floorplan, wires and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The recording logic takes its inputs from the copy control and the check
-stages (x 88 to 182 um, y 17 to 94 um), and the read path ends at the
-decoder's data registers (x 78 to 137 um, y 100 to 150 um). Each new cell is
-placed at the mean of the pins that it connects to, with every 1.1 cell
-locked, so the registers settle between the two and the longest new wires
-(register to decoder) run about 100 um. The estimate at SS, made before the
-first run, is:
+stages (x 88 to 182 um, y 17 to 94 um), the select and multiplexers sit with
+the decoder's data registers (x 78 to 137 um, y 100 to 150 um), and the log
+runs between the two, about 100 um. Each new cell starts at the mean of the
+pins that it connects to, with every 1.1 cell locked, and then goes to the
+nearest free sites (``flow/free_sites.tcl``). A free site under a held wire
+on M1, V1 or M2 costs 6 um of displacement, since that wire is routed again
+to give the new pins access, so cells go to clear sites where there are
+any within reach.
+
+The stage then sizes and buffers the new logic at SS in the functional mode
+on parasitics estimated from the placement, with every cell and net of 1.1
+held, and routes the changed nets once: their wires and those of the held
+nets over the new cells or over a moved D pin are removed, a global route
+of the nets without wires gives their guides, and the detailed router runs
+with every other net held. A violation that the router cannot clear has the
+nets it names routed again, and a new cell in it moves to other free sites.
+
+The new registers hang on the nearest leaf of the core tree that no clock
+gate feeds, with no new tree level and no leaf over the sinks of 1.1's
+largest leaf, so 1.1's sinks on those leaves see new arrivals. They are
+stitched into the core chain whose flop lies nearest to them, in a path
+that takes the nearest next, and their count is even, so that chain's
+``scan_out`` keeps its polarity.
+
+The timing ECO of 1.1 (``flow/eco.tcl``) then repairs setup, hold and slew
+in both modes at SS, TT and FF on extracted parasitics. With
+``ECO_ROUTE_UNWIRED``, which only this stage sets, every cell that it adds
+or grows goes to free sites by the same rule, and its nets are routed from
+a global route of the nets without wires; the incremental global route that
+stopped the detailed router in run error-log-1 (DRT-0218) is not used on
+this database. The stage writes its fill, final database and GDS, and the
+list of changes that the frozen comparison judges
+(``error_log_changes.txt``).
+
+Plan and goals
+~~~~~~~~~~~~~~
+
+The frozen comparison counts a net as routed again when its wires differ
+from the start database's, new nets included (in run error-log-1: 1,425
+nets of 1.1 and all 604 new nets, against the stage's own list of 1,499
+nets of 1.1). The insertion's placement on 1.1's database, before sizing
+and routing, gives the plan (``error_log_plan.txt``, written by the stage):
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - 1.1 slack
-     - Estimate
-   * - Check flags to the word select and the address registers
-     - new
-     - about 300 ps of 1,176 ps
-   * - Error registers through the inverter and AO21 to ``data``
-     - new
-     - about 150 ps
-   * - Packet registers through the select and buffers to ``data``
-     - new
-     - about 200 ps
-   * - 1.1 paths into ``data``, ``has_data`` and ``status`` (one gate more, about 25 ps)
-     - 119.0 ps (``status[0]``), 131.7 ps (``data[30]``)
-     - at least 90 ps
-   * - Paths through the packet registers (one more load each)
-     - 119.0 ps
-     - about 2 ps less
-   * - ``u_cmd.head`` to ``u_owner.bank_wdata``
-     - 6.14 ps
-     - unchanged, no load added
+   * - Item
+     - Plan
+   * - Cells inserted
+     - 287
+   * - New nets
+     - 287
+   * - Nets of 1.1 whose pins change (122 boundary nets, among them the 40
+       old D nets, 37 clock leaves, the scan link and scan-enable nets)
+     - 165
+   * - Other held nets over new cells or over a moved D pin
+     - 48 (a half-micron margin round the 40 decoder registers, as in run
+       error-log-1, took 647 in a trial)
 
-Run error-log-1 measured -321.6 ps at SS in the functional mode on the
-inserted database before the timing repair, and +4.6 ps after its first
-round (85 cells to SLVT), so the estimate above was far too kind to the
-copied cones, which are placed and routed without timing.
-
-The new registers hang on the nearest leaf of the core tree that no clock
-gate feeds, with no new tree level and no leaf over the sinks of 1.1's
-largest leaf. They are stitched into the core chain whose flop lies nearest
-to them, in a path that takes the nearest next. Their count is even, so that
-chain's ``scan_out`` keeps its polarity.
-
-The changed nets are routed with every other net held as it was. A held
-wire on M1 to M2 over a new cell, or within half a micron of a decoder
-register whose D pin moved, leaves a pin without access, and moving the
-cell then had the global router reroute several thousand nets, so each such
-net is routed again with the new ones. The timing ECO of 1.1
-(``flow/eco.tcl``) then repairs setup, hold and slew in both modes at every
-corner, fills the rows and the GDS is written.
-
-The ECO's own targets are set in its sign-off configuration as goals on the
-``[frozen]`` figures. The first plan, with the one-gate read term, allowed
-450 cells added and 400 nets routed again. The copied cones and their inverters need about 600
-cells, and every net with a wire over a new cell is routed again, so the
-targets are at most 800 cells added, none removed, at most 60 moved (a
-driver that the timing repair grows is placed again) and at most 1,800 nets
-routed again.
+With up to 160 cells from the sizing and the repairs and their nets, the
+goals are at most 450 cells added, none removed, at most 10 moved and at
+most 900 nets routed again. The clock tree's only planned change is the 50
+new sinks, which ``[frozen] except`` names; no clock-tree cell changes.
 
 Protocol models
 ---------------

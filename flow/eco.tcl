@@ -534,38 +534,6 @@ proc route_unwired {block cells nets {move 1}} {
   }
   global_connect
   global_route -allow_congestion
-
-  # The global router keeps its own routes between calls and does not see a
-  # net that a buffer split after its first call (DRT-0218 on a drive
-  # buffer's input net in a trial), so a net whose guides miss one of its
-  # pins is given guides over its whole pin box.
-  foreach net [lsort -unique $nets] {
-    if {![guides_cover $net]} {
-      puts "eco: guides of [$net getName] miss a pin, so they open over its pin box"
-      open_guides $net
-    }
-  }
-}
-
-proc guides_cover {net} {
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
-  foreach term [$net getITerms] {
-    lassign [$term getAvgXY] ok x y
-    if {!$ok} {
-      continue
-    }
-    set covered 0
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      return 0
-    }
-  }
-  return 1
 }
 
 # Routes the nets without wires, with every routed net held. A violation
@@ -631,6 +599,23 @@ proc route_changes {block round} {
       set text [read $in]
       close $in
 
+      # The global router keeps its own routes between calls, so a net that
+      # a buffer split after an earlier call can get guides that miss its
+      # pins (DRT-0218 on a drive buffer's input net in a trial): such a net
+      # gets guides over its whole pin box and the run starts again.
+      if {[info exists ::eco_unwired] && $::eco_unwired
+          && [regexp {DRT-0218\] Guide is not connected to design for net (\S+)} $text -> name]} {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL" || $attempt == 4} {
+          error "eco: detailed routing failed ($message)"
+        }
+        puts "eco: guides of $name miss its pins, so they open over its pin box"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        open_guides $net
+        continue
+      }
       if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> name term]} {
         error "eco: detailed routing failed ($message)"
       }

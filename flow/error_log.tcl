@@ -529,13 +529,24 @@ while {[llength $remaining]} {
   lappend order $inst
   lassign [center $inst] x y
 }
+# The new registers' scan enables take a net of their own behind one buffer,
+# which the sizing below buffers further: on the nearest nets of 1.1's
+# scan-enable tree, 50 more loads took one of its drivers to its slew limit,
+# and three rounds of repair did not settle it.
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_log_scan_enable_buffer]
+set enable_net [odb::dbNet_create $block eco_log_scan_enable]
+set enable_source [lindex [nearest $scan_enable 0 $mean_x $mean_y] 0]
+[$enable_buffer findITerm A] connect $enable_source
+[$enable_buffer findITerm Y] connect $enable_net
+$enable_buffer setLocation [expr {int($mean_x)}] [expr {int($mean_y)}]
+$enable_buffer setPlacementStatus PLACED
+lappend created $enable_buffer
+lappend touched $enable_source
 $next disconnect
 set net $link
 foreach inst $order {
   [$inst findITerm SI] connect $net
-  lassign [center $inst] x y
-  [$inst findITerm SE] connect [lindex [nearest $scan_enable 0 $x $y] 0]
-  lappend touched [lindex [nearest $scan_enable 0 $x $y] 0]
+  [$inst findITerm SE] connect $enable_net
   set net [[$inst findITerm QN] getNet]
 }
 $next connect $net
@@ -739,16 +750,6 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "error_log: [llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
 }
-# The global router keeps its routes between calls, so a net that the sizing
-# split after the first call may get guides that miss a pin.
-set opened 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 && ![guides_cover $net]} {
-    open_guides $net
-    incr opened
-  }
-}
-puts "error_log: $opened nets to route got guides over their pin box, since the global route's missed a pin"
 set eco_cells $created
 route_changes $block error_log
 elapsed "routing"
