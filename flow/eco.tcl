@@ -808,6 +808,11 @@ for {set round 1} {1} {incr round} {
         continue
       }
       foreach pin [dict keys [dict get $sides $word]] {
+        # Away from SS a functional ECO acts on real misses only; 1.1's own
+        # pins near their limit at FF took repairs that never settled.
+        if {$eco_unwired && [lindex $session 1] ne "SS" && [dict get $sides $word $pin] >= 0} {
+          continue
+        }
         set object [get_pins -quiet $pin]
         if {![llength $object]} {
           set object [get_ports $pin]

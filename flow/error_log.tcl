@@ -121,10 +121,10 @@ proc tree {net} {
 # Net of the tree at the parity nearest to a point, each level of buffers
 # counting 20 um: a leaf of the reset tree lies four buffers (about 380 ps at
 # SS) behind its root, which a trial's select read too late.
-proc nearest {net parity x y} {
+proc nearest {net parity x y {level_um 20}} {
   set best ""
   set distance 1e30
-  set level [expr {20 * $::micron}]
+  set level [expr {$level_um * $::micron}]
   foreach entry [tree $net] {
     lassign $entry candidate candidate_parity points depth
     if {$candidate_parity != $parity} {
@@ -529,24 +529,18 @@ while {[llength $remaining]} {
   lappend order $inst
   lassign [center $inst] x y
 }
-# The new registers' scan enables take a net of their own behind one buffer,
-# which the sizing below buffers further: on the nearest nets of 1.1's
-# scan-enable tree, 50 more loads took one of its drivers to its slew limit,
-# and three rounds of repair did not settle it.
-set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_log_scan_enable_buffer]
-set enable_net [odb::dbNet_create $block eco_log_scan_enable]
-set enable_source [lindex [nearest $scan_enable 0 $mean_x $mean_y] 0]
-[$enable_buffer findITerm A] connect $enable_source
-[$enable_buffer findITerm Y] connect $enable_net
-$enable_buffer setLocation [expr {int($mean_x)}] [expr {int($mean_y)}]
-$enable_buffer setPlacementStatus PLACED
-lappend created $enable_buffer
-lappend touched $enable_source
 $next disconnect
 set net $link
+# Each scan enable takes the nearest net of 1.1's scan-enable tree, leaves
+# included, so the 50 loads spread over its leaves: with the shallow nets
+# preferred, they all went to one driver, which three repair rounds did not
+# bring clear of its slew limit (run error-log-2).
 foreach inst $order {
   [$inst findITerm SI] connect $net
-  [$inst findITerm SE] connect $enable_net
+  lassign [center $inst] x y
+  set enable [lindex [nearest $scan_enable 0 $x $y 0] 0]
+  [$inst findITerm SE] connect $enable
+  lappend touched $enable
   set net [[$inst findITerm QN] getNet]
 }
 $next connect $net
