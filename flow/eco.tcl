@@ -885,6 +885,15 @@ for {set round 1} {1} {incr round} {
     puts "eco: $name from $master to $chosen"
     if {[regsub {_(R|L|SL)$} $chosen {}] ne [regsub {_(R|L|SL)$} $master {}]} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      # A functional ECO keeps 1.1's cells in place: a driver that would
+      # grow out of its sites gets a buffer for its loads instead (run
+      # error-log-2 moved one scan-enable buffer of 1.1 that way).
+      if {$eco_unwired && [sta::sta_to_db_inst $inst] ni $eco_cells} {
+        puts "eco: $name stays $master, and its net gets a buffer"
+        dict set resized $name $master
+        dict set buffered $net [get_full_name [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+        continue
+      }
       lappend grown $inst $chosen
     }
   }
