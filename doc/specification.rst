@@ -1069,13 +1069,18 @@ gate feeds, with no new tree level and no leaf over the sinks of 1.1's
 largest leaf, so 1.1's sinks on those leaves see new arrivals. They are
 stitched into the core chain whose flop lies nearest to them, in a path
 that takes the nearest next, and their count is even, so that chain's
-``scan_out`` keeps its polarity.
+``scan_out`` keeps its polarity (chain 1 grows from 1,984 to 2,034). Their
+scan enables take the nearest leaves of 1.1's scan-enable tree: on one net
+of their own, or on its shallow nets, the 50 loads took a driver of that
+tree to its slew limit.
 
 The timing ECO of 1.1 (``flow/eco.tcl``) then repairs setup, hold and slew
 in both modes at SS, TT and FF on extracted parasitics. With
 ``ECO_ROUTE_UNWIRED``, which only this stage sets, every cell that it adds
 or grows goes to free sites by the same rule, and its nets are routed from
-a global route of the nets without wires; the incremental global route that
+a global route of the nets without wires; a driver of 1.1 that would grow
+out of its sites gets a buffer for its loads instead, so no cell of 1.1
+moves; the incremental global route that
 stopped the detailed router in run error-log-1 (DRT-0218) is not used on
 this database. The stage writes its fill, final database and GDS, and the
 list of changes that the frozen comparison judges
@@ -1100,10 +1105,10 @@ and routing, gives the plan (``error_log_plan.txt``, written by the stage):
    * - New nets
      - 287
    * - Nets of 1.1 whose pins change (122 boundary nets, among them the 40
-       old D nets, 37 clock leaves, the scan link and scan-enable nets)
-     - 165
+       old D nets, 37 clock leaves, the scan link and scan-enable leaves)
+     - 177
    * - Other held nets over new cells or over a moved D pin
-     - 48 (a half-micron margin round the 40 decoder registers, as in run
+     - 45 (a half-micron margin round the 40 decoder registers, as in run
        error-log-1, took 647 in a trial)
 
 With up to 160 cells from the sizing and the repairs and their nets, the

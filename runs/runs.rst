@@ -196,3 +196,13 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured
      - insertion 0 router violations
      - 604 cells added, 2,029 nets of 1.1 routed again
+   * - `error-log-2 <error-log-2.rst>`_
+     - release 1.2 ECO, second method (read as an override of the decoder's
+       next state, patch proven, sized before routing, changes routed from a
+       global route of unwired nets) on route-8's database, development build
+     - +6.1 (+49.4 shift)
+     - 0
+     - +4.9 (+5.6 shift)
+     - not measured (global route of the changed nets only)
+     - 0 router violations, DRC passes; sign-off passes
+     - 316 cells added, 0 moved, 540 nets routed again

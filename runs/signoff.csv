@@ -14,3 +14,18 @@ rme,setup_slack_ns,0.006144
 rme,synth_cells,50882
 rme,timed_endpoints,52258
 rme,wire_length_um,566062
+rme_error_log,bench_copy_beats_per_kcycle,994
+rme_error_log,bench_lookup_latency_cycles,5
+rme_error_log,cell_area_um2,8996.71
+rme_error_log,core_area_um2,33059.6
+rme_error_log,die_area_um2,33861
+rme_error_log,excepted_endpoints,13006
+rme_error_log,exceptions,16
+rme_error_log,hold_slack_ns,0.00491
+rme_error_log,max_delays_ns,11.176
+rme_error_log,period_ns,1.176
+rme_error_log,power_mw,126.664
+rme_error_log,setup_slack_ns,0.006111
+rme_error_log,synth_cells,51169
+rme_error_log,timed_endpoints,52458
+rme_error_log,wire_length_um,579424
