@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -158,6 +158,15 @@ views: eco
 	done
 	cp $(VIEWS_FINAL)/6_final.gds $(VIEWS)/rme.gds
 	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS)
+
+# Release 1.2's picture: the ECO's final database with the cells that it added
+# (magenta) and resized (cyan) against 1.1's final database, counts by unit
+error-log-picture:
+	mkdir -p build/reports
+	openroad -python -exit scripts/layout_picture.py $(ERROR_LOG_RESULTS)/6_final.odb \
+	  build/reports/error_log.png 900 $(ECO_RESULTS)/6_final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]' \
+	  | tee build/reports/error_log_picture.txt
+	grep -q '^wrote ' build/reports/error_log_picture.txt
 
 # Release 1.2's views, from the ECO's final database
 error-log-views:

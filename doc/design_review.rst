@@ -237,7 +237,7 @@ caught).
    * - EC-12
      - The insertion was placed and routed untimed (-321.6 ps at SS), and the repair then grew a driver on a net that the insertion had routed.
      - serious
-     - The stage sizes and buffers the new logic at SS in the functional mode on global-route parasitics before its nets are routed, with every cell and net of 1.1 held; the other modes and corners are repaired once routed (EC-15).
+     - The stage sizes and buffers the new logic at SS in the functional mode before its nets are routed, on placement estimates for the new nets and 1.1's extracted parasitics for every other net, with every cell and net of 1.1 held (global-route parasitics missed pins of new cells, trial c of run error-log-2); the other modes and corners are repaired once routed (EC-15).
      - Run error-log-2: slack before and after sizing, and the placed estimate against the routed figure by path class (``scripts/error_log_paths.tcl``)
    * - EC-13
      - 40 old next-state cones stayed placed with no load.
@@ -252,7 +252,7 @@ caught).
    * - EC-15
      - Hold met at global route reads worse once routed (route-2: -12.1 ps at FF), and the ECO moves the clock arrival of every 1.1 sink on a leaf that takes a new register.
      - serious
-     - The timing ECO repairs setup, hold and slew in both modes at SS, TT and FF on extracted parasitics after routing, with delay cells for hold, at any endpoint under its margin; the plan counts the touched leaves (38).
+     - The timing ECO repairs setup, hold and slew in both modes at SS, TT and FF on extracted parasitics after routing, with delay cells for hold, at any endpoint under its margin; the plan counts the touched leaves (37, as in run error-log-2).
      - Hold report of the ECO's database by mode and corner, sign-off ``slack``
    * - EC-16
      - With the read multiplexer hunk gone, the planted fault ``error_log_read_late`` no longer applied.

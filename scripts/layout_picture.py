@@ -1,6 +1,17 @@
 # Layout picture of a placed or routed rme database, cells coloured by unit
 #
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE IMAGE.png [WIDTH]
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE IMAGE.png [WIDTH] [REFERENCE]
+#
+# With REFERENCE (a database that DATABASE was changed from by an ECO, such as
+# 1.1's final database under release 1.2's), cells of DATABASE whose name is not
+# in REFERENCE are drawn as added (magenta, on a three-pixel mark so that one
+# cell shows), cells whose name is in REFERENCE with another master as resized
+# (cyan), and every other cell in its unit's colour at a third of its
+# brightness. The counts by unit are printed, by name and by region (the unit
+# that names most kept cells in the 10 um square of the changed cell; most
+# gates carry no unit in their names, registers do). A REFERENCE that shares no cell
+# with DATABASE, or a cell of REFERENCE missing from DATABASE, stops the script
+# with an error, since the picture would then show no ECO.
 import struct
 import sys
 import zlib
@@ -22,6 +33,8 @@ UNITS = [
     ("u_time", (240, 240, 240)),
 ]
 OTHER = (150, 150, 150)
+ADDED = (255, 40, 255)
+RESIZED = (40, 230, 255)
 MACRO = (70, 70, 110)
 BACKGROUND = (20, 20, 20)
 
@@ -52,6 +65,8 @@ def write_png(path, image):
 database_path = sys.argv[1]
 image_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+reference_path = sys.argv[4] if len(sys.argv) > 4 else None
+SKIPPED = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE")
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -63,12 +78,30 @@ image = numpy.zeros((height, width, 3), dtype=numpy.uint8)
 image[:, :] = BACKGROUND
 
 
-def paint(box, colour):
+def paint(box, colour, mark=1):
     x0 = int((box.xMin() - die.xMin()) * scale)
-    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    x1 = max(x0 + mark, int((box.xMax() - die.xMin()) * scale))
     y0 = int((die.yMax() - box.yMax()) * scale)
-    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
-    image[y0:y1, x0:x1] = colour
+    y1 = max(y0 + mark, int((die.yMax() - box.yMin()) * scale))
+    image[max(0, y0):y1, max(0, x0):x1] = colour
+
+
+def unit_of(name):
+    for prefix, _ in UNITS:
+        if name.startswith(prefix + "."):
+            return prefix
+    return "top"
+
+
+reference = None
+if reference_path:
+    reference_database = odb.dbDatabase.create()
+    odb.read_db(reference_database, reference_path)
+    reference = {}
+    for instance in reference_database.getChip().getBlock().getInsts():
+        master = instance.getMaster()
+        if not master.isBlock() and master.getType() not in SKIPPED:
+            reference[instance.getName()] = master.getName()
 
 
 # Macros first, then standard cells over them
@@ -77,11 +110,56 @@ for instance in instances:
     if instance.getMaster().isBlock():
         paint(instance.getBBox(), MACRO)
 
+changed = []
+counts = {}
+bins = {}
+region_size = 10 * block.getDbUnitsPerMicron()
+kept = 0
 for instance in instances:
     master = instance.getMaster()
-    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE"):
+    if master.isBlock() or master.getType() in SKIPPED:
         continue
-    paint(instance.getBBox(), unit_colour(instance.getName()))
+    name = instance.getName()
+    colour = unit_colour(name)
+    if reference is None:
+        paint(instance.getBBox(), colour)
+        continue
+    old = reference.pop(name, None)
+    if old is None:
+        changed.append((instance, ADDED, "added"))
+    elif old != master.getName():
+        changed.append((instance, RESIZED, "resized"))
+    else:
+        kept += 1
+        x, y = instance.getLocation()
+        key = (x // region_size, y // region_size)
+        bins.setdefault(key, {})
+        unit = unit_of(name)
+        if unit != "top":
+            bins[key][unit] = bins[key].get(unit, 0) + 1
+    paint(instance.getBBox(), tuple(c // 3 for c in colour))
+
+if reference is not None:
+    if kept == 0:
+        sys.exit(f"error: {reference_path} shares no cell with {database_path}")
+    if reference:
+        sys.exit(f"error: {len(reference)} cells of {reference_path} are missing from {database_path}, "
+                 f"for example {sorted(reference)[0]}")
+    # Changed cells last, so that nothing covers them
+    for instance, colour, kind in changed:
+        paint(instance.getBBox(), colour, mark=3)
+        key = (kind, unit_of(instance.getName()))
+        counts[key] = counts.get(key, 0) + 1
+        x, y = instance.getLocation()
+        around = bins.get((x // region_size, y // region_size), {})
+        region = max(around, key=around.get) if around else "none"
+        key = (kind + " by region", region)
+        counts[key] = counts.get(key, 0) + 1
+    for kind in ("added", "added by region", "resized", "resized by region"):
+        total = sum(n for (k, _), n in counts.items() if k == kind)
+        units = ", ".join(f"{u} {n}" for (k, u), n in sorted(counts.items()) if k == kind)
+        print(f"{kind} {total}: {units}")
+    print(f"kept {kept}")
 
 write_png(image_path, image)
 print(f"wrote {image_path}: {width} x {height} pixels, {len(instances)} instances")
