@@ -387,7 +387,7 @@ Known limits and open items
    * - Scan capture
      - Not timed, because sign-off times the functional and shift modes only
    * - Release 1.2 (``ECC_ERROR_ADDRESS``)
-     - Its ECO database passes sign-off in the development build (run error-log-2) and keeps 1.1's ports, pins, outline, pin order and placement, so the pin map holds for both releases; chain 1 grows to 2,034 registers and, with an even count, its ``scan_out`` still returns the data as shifted in. Its release run has not been made, so ``make views`` still writes 1.1's views and ``make error-log-views`` writes 1.2's
+     - Its ECO database passes sign-off in the release run (run error-log-3, tag ``v1.2``) and keeps 1.1's ports, pins, outline, pin order and placement, so the pin map holds for both releases; chain 1 grows to 2,034 registers and, with an even count, its ``scan_out`` still returns the data as shifted in. ``make views`` writes 1.1's views and ``make error-log-views`` writes 1.2's
 
 Two mutants survive (15, a slot's tag-register clock inverted at its gate,
 and 102 of the lease store, which no reachable state shows).

@@ -206,3 +206,13 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (global route of the changed nets only)
      - 0 router violations, DRC passes; sign-off passes
      - 316 cells added, 0 moved, 540 nets routed again
+   * - `error-log-3 <error-log-3.rst>`_
+     - release 1.2: ``make signoff`` on a fresh clone of e67e3ec, empty build
+       folder, both configurations, 143 minutes at 8 threads; ``--release``
+       passes on both
+     - +6.1 (+49.4 shift)
+     - 0
+     - +4.9 (+5.6 shift)
+     - not measured (global route of the changed nets only)
+     - 0 router violations, DRC passes; sign-off passes
+     - identical to route-8 (1.1) and error-log-2 (1.2)
