@@ -181,7 +181,10 @@ the configuration block's, 15 in the owner table's, 8 in the lease
 store's, 3 in the sequencer's, 1 in head 2's and 21 where no named
 register stands within their 10 um square) and 14 resized (6 in the
 decoder's region, 8 in the sequencer's); 57,746 cells kept. The picture is
-byte-identical to the one drawn from error-log-2's database.
+byte-identical to the one drawn from error-log-2's database. Given a
+reference that the database was not changed from (1.1's synthesis
+database, tried on error-log-2's database), the script stops with an error
+(3,820 cells of the reference missing) and draws nothing.
 
 .. image:: error-log-3.png
    :width: 640
