@@ -37,6 +37,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
 
+# Scan capture, timed from release 1.3 on
+[[timing.clock]]
+name = "clk_scan"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+optional = true
+
 # Head lookup, revocation and acknowledgment ports
 [[timing.port]]
 name = "h*_*"
