@@ -251,12 +251,15 @@ sit halfway between the ``VDD`` rows:
      - 6.48, 49.68, 92.88, 136.08, 179.28
      - 33.47, 76.67, 119.87
 
-With these bumps the drop inside the block was at most 2.32% in route-7,
-against the specification's 3% per rail. The chip's own
-drop to the bumps comes on top of that. The analysis assumes 3 mW for each
-``fakeram_256x128`` and 1 mW for each other macro, 28 mW for the 20 macros.
-Sign-off's power figure for the whole block in the sustained workload of
-route-7 is 126.6 mW.
+With these bumps the worst drop inside the block was 16.3 mV on ``VSS`` and
+14.7 mV on ``VDD`` in route-7 (2.32% and 2.10% of the 0.70 V that sign-off
+solves at), against the specification's 18.9 mV (3% of 0.63 V) per rail.
+The chip's own drop to the bumps comes on top of that. Sign-off's power
+figure for the whole block in the sustained workload of route-7 is 126.6 mW
+at TT, or 181 mA at 0.70 V. The 20 macros take 102.8 mW of it, the 74.8 mW
+that their models draw and the 28 mW that the sign-off configuration adds
+(3 mW for each ``fakeram_256x128`` and 1 mW for each other macro). Release
+1.2 draws 126.7 mW with the same drop (error-log-3).
 
 Scan
 ----

@@ -922,7 +922,8 @@ points 4 um apart. ``make bumps`` writes these points from the floorplan
 database into the sign-off configuration.
 
 Static drop must stay under 3% of 0.63 V, which is 18.9 mV, on each rail. The
-block is flat, so this level holds the whole share. The analysis assumes:
+block is flat, so this level holds the whole share. Before layout the plan
+estimated the load as follows:
 
 .. list-table::
    :header-rows: 1
@@ -943,17 +944,113 @@ block is flat, so this level holds the whole share. The analysis assumes:
      - about 50,000
      -
      - 10 mW
-   * - Total
+   * - Total, planned
      -
      -
      - 38 mW, 60 mA at 0.63 V
 
-The standard-cell figure is an estimate (mainly the clock, about 15 pF
-switched each cycle, 15 pF x 0.63^2 x 850 MHz = 5 mW) and is replaced by the
-activity of the sustained workload run. At 60 mA the effective grid resistance
-from the bumps must stay under 18.9 mV / 60 mA = 0.31 ohm per rail. The copy
-buffers draw 19 mA in about 70 x 84 um, so the straps over the south centre
-carry the largest share.
+The standard-cell figure was mainly the clock (about 15 pF switched each
+cycle, 15 pF x 0.63^2 x 850 MHz = 5 mW). At 60 mA the plan bounded the
+effective grid resistance from the bumps at 18.9 mV / 60 mA = 0.31 ohm per
+rail.
+
+Sign-off computes the power at TT from the activity of the sustained workload
+(the bench's ``workload`` test) and measured 126.6 mW in route-7, which
+route-8 and error-log-3 repeated exactly. The split below is from sign-off's
+power report of release 1.1's final database in the development build, whose
+total and drop equal route-7's. For each macro, sign-off adds the power that
+its configuration gives (3 mW for each ``fakeram_256x128`` and 1 mW for each
+other macro, the plan's figures) to what the macro model draws in the
+workload. Fill, decap and tap cells draw nothing and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - Clock network (buffers, inverters, gates and multiplexers)
+     - 1,921
+     - 4.18
+     - 4.31
+     - 0.04
+     - 8.53
+   * - Registers
+     - 12,146
+     - 10.57
+     - 0.69
+     - 0.03
+     - 11.29
+   * - Combinational, hold buffers included
+     - 43,693
+     - 1.33
+     - 2.54
+     - 0.04
+     - 3.92
+   * - Macros, models in the workload
+     - 20
+     - 72.15
+     - 0.09
+     - 2.58
+     - 74.82
+   * - Macros, added by the configuration
+     - 20
+     -
+     -
+     -
+     - 28.00
+   * - Total, measured
+     - 57,780
+     - 88.23
+     - 7.63
+     - 2.69
+     - 126.56, 181 mA at 0.70 V
+
+Standard cells take 23.7 mW against the planned 10 mW, and the clock network
+alone 8.5 mW against 5 mW. The macros take 102.8 mW against 28 mW. Their
+models charge 1.345 pJ on each edge of every clock pin whatever the access,
+so a register file (read and write clock) draws 4.6 to 4.7 mW and a RAM
+2.4 mW. Release 1.2 measures 126.7 mW (error-log-2, repeated by
+error-log-3), 0.1 mW more in the registers, clock network and logic, with
+the macros unchanged.
+
+Sign-off solves each rail at 0.70 V, the TT supply of the power figure, so
+the block draws 126.6 mW / 0.70 V = 181 mA and the percentage it reports is
+of 0.70 V. The worst drop is on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - At
+     - Effective resistance
+   * - ``VDD``
+     - 14.7 mV (2.10%)
+     - ``u_head0.u_notice_queue.u_ram.u_macro``
+     - 14.7 mV / 181 mA = 0.081 ohm
+   * - ``VSS``
+     - 16.3 mV (2.32%)
+     - ``u_head3.u_notice_queue.u_ram.u_macro``
+     - 16.3 mV / 181 mA = 0.090 ohm
+
+For the bound we take the same 126.6 mW at the SS supply, 201 mA. That is
+more than the block draws at SS, because its power falls with the supply.
+The effective resistance from the bumps
+must then stay under 18.9 mV / 201 mA = 0.094 ohm per rail. VSS meets it
+with 0.090 ohm and would drop 18.1 mV, which leaves 0.8 mV (4%). VDD would
+drop 16.4 mV. At the 181 mA that sign-off solves for, the margin on VSS is
+2.6 mV.
+
+The copy buffers draw 21.8 mW (31 mA) in about 70 x 84 um, but they see at
+most 6.1 mV on VDD and 5.6 mV on VSS. The largest drops are at the register
+files, which draw about as much as a copy buffer (5.6 to 5.7 mW each with
+the added power) in a fifth or a sixth of its area. Head 3's notice queue in
+the south-east corner is the worst, then head 2's and core lease copy 1
+(15.5 and 14.8 mV on VSS).
 
 Release 1.2 ECO
 ---------------
