@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: capture capture-run capture-outside capture-outside-fault capture-paths capture-checks capture-views capture-picture error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -132,6 +132,31 @@ error-log-run:
 	START=$(ECO_RESULTS)/6_final.odb FINAL=$(ERROR_LOG_RESULTS)/6_final.odb OUT=$(ERROR_LOG_RESULTS)/error_log_changes.txt \
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
+# Release 1.3: scan capture timed at every corner, as an ECO on release 1.2's
+# final database (flow variant capture). The capture stage times capture at
+# FF, TT and SS, puts a delay cell on the branch of each crossing that misses
+# hold, where only the crossing's paths pass, and routes the new nets from a
+# global route of the nets without wires; the timing ECO's script then
+# repairs in func, shift and capture. RTL, bench and the databases of 1.1 and
+# 1.2 are unchanged.
+CAPTURE_RESULTS := build/flow/results/asap7/rme/capture
+capture: error-log
+	$(STAGE) capture stage:error-log flow/capture.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
+	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
+	  $(MAKE) --no-print-directory capture-run
+
+capture-run:
+	mkdir -p $(CAPTURE_RESULTS)
+	rm -f $(CAPTURE_RESULTS)/*
+	CAPTURE_START=$(ERROR_LOG_RESULTS)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=capture run RUN_SCRIPT=flow/capture.tcl RUN_LOG_NAME_STEM=5_3_capture
+	ECO_ROUTE_UNWIRED=1 ECO_MODES="func shift capture" \
+	  $(ORFS) FLOW_VARIANT=capture run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=capture do-6_final.sdc do-6_report do-gds
+	test -f $(CAPTURE_RESULTS)/6_final.gds
+	START=$(ERROR_LOG_RESULTS)/6_final.odb FINAL=$(CAPTURE_RESULTS)/6_final.odb OUT=$(CAPTURE_RESULTS)/capture_changes.txt \
+	  $(OPENROAD) scripts/error_log_changes.tcl
+
 # Hand-off views of the final database: GDS, netlist and LEF abstract, and at
 # each corner SPEF, Liberty and the SDC of each mode, every corner and mode in
 # a session of its own. views-check then reads them back as the chip team
@@ -139,6 +164,7 @@ error-log-run:
 # database is signed off (VIEWS_FINAL=$(ERROR_LOG_RESULTS) for that one).
 VIEWS ?= build/views
 VIEWS_FINAL ?= $(ECO_RESULTS)
+VIEWS_MODES ?= func shift
 VIEWS_OPENROAD := openroad -no_splash -threads 4 -exit
 VIEWS_STA := sta -no_splash -threads 4 -exit
 views: eco
@@ -148,7 +174,7 @@ views: eco
 	  VIEWS=$(VIEWS) VIEWS_CORNER=$$corner ODB=$(VIEWS_FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
 	    > $(VIEWS)/logs/$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
+	for mode in $(VIEWS_MODES); do \
 	  for corner in SS TT FF; do \
 	    log=$(VIEWS)/logs/$${mode}_$$corner.log; \
 	    VIEWS=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode ODB=$(VIEWS_FINAL)/6_final.odb $(VIEWS_OPENROAD) scripts/views.tcl \
@@ -172,6 +198,43 @@ error-log-picture:
 error-log-views:
 	$(MAKE) --no-print-directory views VIEWS_FINAL=$(ERROR_LOG_RESULTS) VIEWS=build/views/error_log
 
+# Release 1.3's views, from the capture ECO's final database, with the
+# capture SDC at every corner
+capture-views:
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(CAPTURE_RESULTS) VIEWS=build/views/capture VIEWS_MODES="func shift capture"
+
+# Release 1.3's picture: the cells that the capture ECO added against release
+# 1.2's final database
+capture-picture:
+	mkdir -p build/reports
+	openroad -python -exit scripts/layout_picture.py $(CAPTURE_RESULTS)/6_final.odb \
+	  build/reports/capture.png 900 $(ERROR_LOG_RESULTS)/6_final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]' \
+	  | tee build/reports/capture_picture.txt
+	grep -q '^wrote ' build/reports/capture_picture.txt
+
+# Slack by path class in one mode at one corner, with every endpoint under
+# CP_MARGIN_PS listed: release 1.2's database and sign-off's parasitics of it
+# by default, ODB and SPEF_DIR for another
+CAPTURE_PATHS ?= build/checks/capture/paths
+capture-paths: ODB = $(ERROR_LOG_RESULTS)/6_final.odb
+capture-paths: SPEF_DIR = build/signoff/rme_error_log/parasitics
+capture-paths: MODE ?= capture
+capture-paths: CP_MARGIN_PS ?= 0
+capture-paths:
+	mkdir -p $(CAPTURE_PATHS)
+	status=0; \
+	for corner in SS FF TT; do \
+	  CP_DB=$(ODB) CP_SPEF=$(SPEF_DIR)/$$corner.spef CP_CORNER=$$corner CP_SDC=constraints/$(MODE).sdc CP_MODE=$(MODE) \
+	    CP_OUT=$(CAPTURE_PATHS)/$(MODE)_$$corner.txt CP_WORK=$(CAPTURE_PATHS)/liberty_$$corner CP_MARGIN_PS=$(CP_MARGIN_PS) \
+	    openroad -no_splash -no_init -threads 4 -exit scripts/capture_paths.tcl > $(CAPTURE_PATHS)/$(MODE)_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF TT; do \
+	  grep -q '^CAPTURE PATHS DONE' $(CAPTURE_PATHS)/$(MODE)_$$corner.log || { tail -5 $(CAPTURE_PATHS)/$(MODE)_$$corner.log; status=1; }; \
+	  sed -n '/^hold  class/,/^$$/p;/^setup class/,/^$$/p' $(CAPTURE_PATHS)/$(MODE)_$$corner.txt | sed "s/^/$$corner /"; \
+	done; \
+	exit $$status
+
 # A session's warning or error fails the check as well as its own verdict.
 views-check:
 	mkdir -p $(VIEWS)/logs
@@ -180,7 +243,7 @@ views-check:
 	  if [ $$status -ne 0 ] || grep -E '^(\[(WARNING|ERROR)|Warning|Error)' $(VIEWS)/logs/check_abstract.log; then \
 	    tail -5 $(VIEWS)/logs/check_abstract.log; exit 1; \
 	  fi
-	for mode in func shift; do \
+	for mode in $(VIEWS_MODES); do \
 	  for corner in SS TT FF; do \
 	    log=$(VIEWS)/logs/check_$${mode}_$$corner.log; \
 	    VIEWS=$(VIEWS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_STA) scripts/views_check.tcl > $$log 2>&1; \
@@ -195,11 +258,14 @@ views-check:
 CHECKS ?= build/checks
 HOLD_DB ?= $(FINAL)/6_final.odb
 HOLD_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+HOLD_MODES ?= func shift
+HOLD_LINES = $(shell echo $$((6 + 3 * $(words $(HOLD_MODES)))))
 .PHONY: hold-report
 hold-report:
 	mkdir -p $(CHECKS)
 	rm -f $(CHECKS)/hold_report.txt
 	HOLD_DB=$(HOLD_DB) HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_WORK=$(CHECKS)/hold_report HOLD_REPORT=$(CHECKS)/hold_report.txt \
+	  HOLD_MODES="$(HOLD_MODES)" \
 	  openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > $(CHECKS)/hold_report.log 2>&1; \
 	status=$$?; \
 	cat $(CHECKS)/hold_report.txt 2>/dev/null || tail -20 $(CHECKS)/hold_report.log; \
@@ -234,8 +300,9 @@ own-checks:
 	  $(OPENROAD) scripts/area_report.tcl > $(CHECKS)/area_report.log 2>&1 || status=1; \
 	grep -v '^\[' $(CHECKS)/area_report.log | tail -25; \
 	$(MAKE) --no-print-directory hold-report CHECKS=$(CHECKS) HOLD_DB=$(FINAL)/6_final.odb HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  HOLD_MODES="$(HOLD_MODES)" \
 	  > $(CHECKS)/hold.log 2>&1 || status=1; \
-	sed -n '1,12p;/^miss/p;/^HOLD REPORT/p' $(CHECKS)/hold_report.txt || tail -5 $(CHECKS)/hold.log; \
+	sed -n '1,$(HOLD_LINES)p;/^miss/p;/^HOLD REPORT/p' $(CHECKS)/hold_report.txt || tail -5 $(CHECKS)/hold.log; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(FINAL)/6_final.odb SYNTH_ODB=$(SYNTH_ODB) > $(CHECKS)/floorplan.log 2>&1 || status=1; \
 	tail -15 $(CHECKS)/floorplan.log; \
 	exit $$status
@@ -246,8 +313,8 @@ bumps: floorplan
 
 # The whole sign-off: every check of signoff in both modes at every corner, then
 # the project's own checks, for release 1.1's database, and then
-# the same for release 1.2's ECO database. 1.1 is signed off even when the
-# ECO stage fails.
+# the same for release 1.2's ECO database and release 1.3's capture ECO
+# database. 1.1 is signed off even when the ECO stage fails.
 signoff: eco bumps
 	status=0; \
 	signoff run signoff/rme.toml || status=1; \
@@ -255,10 +322,46 @@ signoff: eco bumps
 	if $(MAKE) --no-print-directory error-log; then \
 	  signoff run signoff/rme_error_log.toml || status=1; \
 	  $(MAKE) --no-print-directory error-log-checks || status=1; \
+	  if $(MAKE) --no-print-directory capture; then \
+	    signoff run signoff/rme_capture.toml || status=1; \
+	    $(MAKE) --no-print-directory capture-checks || status=1; \
+	  else \
+	    echo "signoff: the release 1.3 capture stage failed, so its sign-off and own checks did not run"; status=1; \
+	  fi; \
 	else \
 	  echo "signoff: the release 1.2 ECO stage failed, so its sign-off and own checks did not run"; status=1; \
 	fi; \
 	exit $$status
+
+# The own checks on the release 1.3 database, in three modes, and the
+# registers that capture's hold exception names, shown outside the chains
+capture-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks FINAL=$(CAPTURE_RESULTS) SIGNOFF_OUT=build/signoff/rme_capture \
+	  SYNTH_ODB=$(ERROR_LOG_SYNTH)/1_synth.odb CHECKS=build/checks/capture HOLD_MODES="func shift capture" || status=1; \
+	$(MAKE) --no-print-directory capture-outside-fault ODB=$(CAPTURE_RESULTS)/6_final.odb CHECKS=build/checks/capture || status=1; \
+	exit $$status
+
+# Registers whose hold capture leaves unchecked, each shown to be on no scan chain
+capture-outside: ODB = $(CAPTURE_RESULTS)/6_final.odb
+capture-outside:
+	mkdir -p $(CHECKS)/capture_outside
+	CO_DB=$(ODB) CO_WORK=$(CHECKS)/capture_outside openroad -no_splash -exit -threads 4 scripts/capture_outside.tcl \
+	  > $(CHECKS)/capture_outside.log 2>&1; \
+	status=$$?; grep -v '^\[' $(CHECKS)/capture_outside.log; exit $$status
+
+# Passes when the check fails on the last register of chain 1, planted in the exception
+capture-outside-fault: ODB = $(CAPTURE_RESULTS)/6_final.odb
+capture-outside-fault: capture-outside
+	plant=$$(awk '$$1 == 1 && $$2 ~ /^[0-9]+$$/ {print $$NF}' $(CHECKS)/capture_outside.log); \
+	test -n "$$plant" || { echo "fault scan_register: no register found on chain 1"; exit 1; }; \
+	if CO_DB=$(ODB) CO_WORK=$(CHECKS)/capture_outside_fault CO_PLANT="$$plant" \
+	  openroad -no_splash -exit -threads 4 scripts/capture_outside.tcl > $(CHECKS)/capture_outside_fault.log 2>&1; then \
+	  echo "fault scan_register: not caught"; exit 1; \
+	fi; \
+	grep '^CAPTURE OUTSIDE FAIL registers on a chain' $(CHECKS)/capture_outside_fault.log | grep -F -q "$$plant (chain 1," \
+	  || { echo "fault scan_register: failed for another reason"; grep -v '^\[' $(CHECKS)/capture_outside_fault.log; exit 1; }; \
+	echo "fault scan_register: caught"; grep '^CAPTURE OUTSIDE FAIL' $(CHECKS)/capture_outside_fault.log
 
 # The own checks on the release 1.2 database, and the copy's bench against
 # its planted faults
@@ -302,11 +405,14 @@ place-report: place
 	  $(ORFS) run RUN_SCRIPT=scripts/placed_report.tcl OR_ARGS=-gui
 	cat $(REPORTS)/placed.txt
 
-# CI: synthesis through placement, the early sign-off and the floorplan check.
+# CI: synthesis through placement, the early sign-off of every mode (capture
+# in release 1.3's configuration) and the floorplan check.
 # Detailed placement is included, because keep-outs, taps and the supply pins'
 # reach to the rails are judged only on cells that stand on rows.
 ci-flow: place
 	signoff run signoff/rme.toml --early $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory error-log-tree
+	signoff run signoff/rme_capture.toml --early $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_place.odb
 
 ODB ?= $(RESULTS)/3_place.odb

@@ -7,7 +7,11 @@ set threads $::env(NUM_CORES)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set limit_share 0.03
-set modes {func constraints/func.sdc shift constraints/shift.sdc}
+# Modes of the repair: func and shift, and capture as well where a stage sets
+# ECO_MODES (release 1.3's)
+set modes [concat {*}[lmap mode [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift}}] {
+  list $mode constraints/$mode.sdc
+}]]
 set libraries {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES}
 
 # OpenSTA passes no clock through an ICG whose SE is held high, as in shift
@@ -766,6 +770,7 @@ set drive_buffers {}
 for {set round 1} {1} {incr round} {
   set found [check {FF TT SS} round$round]
   set need {}
+  set capture_need {}
   set room {}
   set delays {}
   dict for {session sides} $found {
@@ -784,6 +789,10 @@ for {set round 1} {1} {incr round} {
     } else {
       dict for {pin slack} [dict get $sides hold] {
         set short [expr {$hold_margin - $slack}]
+        if {$short > 0 && [lindex $session 0] eq "capture"} {
+          dict set capture_need $pin $slack
+          continue
+        }
         if {$short > 0 && (![dict exists $need $pin $corner] || $short > [dict get $need $pin $corner])} {
           dict set need $pin $corner $short
         }
@@ -793,6 +802,16 @@ for {set round 1} {1} {incr round} {
       if {[usable $cell]} {
         dict set delays $cell $corner $delay
       }
+    }
+  }
+
+  # A delay cell at a D pin would slow the same-domain paths into it as well,
+  # so a miss that only capture has is left to the capture stage, which
+  # delays the crossing's own branch (flow/capture.tcl).
+  dict for {pin slack} $capture_need {
+    if {![dict exists $need $pin]} {
+      error "eco: capture hold slack [format %.2f $slack] ps at $pin, which only capture misses:\
+             it is fixed on its crossing branch, never here"
     }
   }
 

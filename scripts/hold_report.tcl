@@ -12,7 +12,7 @@ set database [setting HOLD_DB ""]
 set parasitics [setting HOLD_PARASITICS build/signoff/rme/parasitics]
 set work [file normalize [setting HOLD_WORK build/checks/hold_report]]
 set report [setting HOLD_REPORT build/checks/hold_report.txt]
-set modes {func constraints/func.sdc shift constraints/shift.sdc}
+set modes [concat {*}[lmap mode [setting HOLD_MODES {func shift}] {list $mode constraints/$mode.sdc}]]
 
 # Limits
 # A margin or a lower budget can only tighten the specification's bars.
@@ -351,8 +351,13 @@ dict for {key found} $results {
 if {$pins ne ""} {
   lappend unmeasured "scan-in pins without a hold check (excepted by the mode's SDC):[string trimright $pins {;}]"
 }
+if {[dict exists $modes capture]} {
+  lappend unmeasured "hold between the domain register sets in func and shift, which their SDCs declare false (capture times them)" \
+    "hold into the registers outside the scan chains in capture, which its SDC declares false"
+} else {
+  lappend unmeasured "hold between the domain register sets, which both SDCs declare false (only paths that the exceptions leave, such as SRAM pins and ports, are timed between domains)"
+}
 lappend unmeasured \
-  "hold between the domain register sets, which both SDCs declare false (only paths that the exceptions leave, such as SRAM pins and ports, are timed between domains)" \
   "hold repair by resizing or by cells not named hold<N> or eco_hold_<N>, which the buffer count cannot see" \
   "which mode or corner needed each hold buffer: the share is of the one database, so it is the same in every row" \
   "whether the SPEF matches the routing: the report checks only that every loaded net is annotated" \
