@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. The interface and the port rules got a
 second review of the same kind, and so did the plan of the release 1.2 ECO
-(rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO). Each row is
+(rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO) and the
+plan of release 1.3 (scan capture, rows CP-1 to CP-5, Remap engine
+specification, Scan capture). Each row is
 a case that failed on the plan as written, with what was done and the test or
 run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.
@@ -274,3 +276,28 @@ caught).
      - minor
      - Every cell that the ECO adds, moves or grows goes to free sites by the same rule (``flow/free_sites.tcl``); the integration notes give the new chain lengths and the ``scan_out`` polarity.
      - Scan shift check on the ECO's netlist, integration notes
+   * - CP-1
+     - In capture ``test_mode`` bypasses the reset synchronizers and ``scan_en`` is low, so a raw ``rst_hN_n`` reaches the D input of ordinary head registers (``serving``, for one) through their synchronous reset term. The reset crossing entries allow the raw reset into synchronizer stages only, so the crossing check fails in capture.
+     - serious
+     - ``rme_capture`` gives the resets a crossing entry of their own for capture (scheme ``other``), ahead of the functional entries, because the tester holds every reset pin still through load, capture and unload.
+     - Sign-off ``crossings`` on the capture database in all three modes. On release 1.2's database it passed 11 of 11 items in each mode (run capture-1)
+   * - CP-2
+     - ``scan_en`` was held by case analysis in every mode, so its change between shift and capture was timed nowhere. Moved with the other inputs at 0 ps, it would need about 73 ps of scan-enable delay at a core register clocked at 330 ps.
+     - serious
+     - Capture leaves ``scan_en`` free, with the tester's window of 1.0 to 4.0 ns after the core's mean arrival as its input delays, so it is timed at every scan-enable and clock-gate pin. The integration notes give the window (Remap engine integration notes, Scan).
+     - Sign-off ``slack`` in capture at SS, FF and TT. Run capture-1 lists the 11,672 scan-enable and clock-gate endpoints by class (worst hold +996.9 ps at SS, +999.3 ps at FF and +996.9 ps at TT, setup +2,633 ps at SS)
+   * - CP-3
+     - The plan called the paths into registers outside the chains the one exception, but the reset pins keep their shift bound too, and a full false path into a synchronizer's first stage would remove the bound that an asynchronous path needs.
+     - minor
+     - Both exceptions are listed with their reasons. The one into registers outside the chains is hold-only, and their setup stays timed at 10 ns.
+     - Sign-off ``constrained`` and ``exceptions`` in capture (run capture-1), ``make capture-outside-fault`` (the check fails on the last register of chain 1 planted in the exception)
+   * - CP-4
+     - The race was put at up to the whole arrival difference, from release 1.1's arrivals. With release 1.2's core at 330 ps against a head mean of 244 ps, 5% derates and 8 ps of uncertainty, a head-to-core path needs about 123 ps of data delay.
+     - minor
+     - The plan gives the derated figure, and delay cells are sized from the misses measured on release 1.2's database at every corner.
+     - ``make capture-paths`` on release 1.2's database, written into the Remap engine specification, Scan capture, before the first ECO run. In run capture-1 the worst head-to-core path has 161 ps of data delay at SS against 70 ps needed (+91.2 ps), and no class misses at any corner
+   * - CP-5
+     - ``flow/eco.tcl`` and ``scripts/hold_report.tcl`` fixed the modes to ``func`` and ``shift``, and ``eco.tcl`` fixes hold at the endpoint's D pin, so a capture miss at a core register that also takes a same-domain path would slow that path.
+     - minor
+     - The mode list comes from ``ECO_MODES`` and ``HOLD_MODES``, which only ``make capture`` and the capture checks set (``func`` and ``shift`` by default). ``eco.tcl`` stops on a hold miss that only capture has, and ``flow/capture.tcl`` delays the crossing's own branch, at the input pin nearest the endpoint that no same-domain path passes, after checking the setup room through that pin in all three modes at SS.
+     - The release run (capture-2), with the 1.1 and 1.2 DEFs equal to error-log-3's, and ``func`` setup at SS on the capture database (run capture-1)

@@ -323,6 +323,77 @@ In route-7 the core tree reached 277 to 328 ps at SS in shift and the heads
 up to 288 ps, under the specification's 350 ps, and every tree stayed under
 213 ps at FF. Hold inside each domain is met in shift at every corner.
 
+Scan test
+~~~~~~~~~
+
+Release 1.3 times capture as well, and the patterns are stuck-at patterns
+applied at the scan clock. There is no at-speed capture, because
+``test_mode`` selects ``clk_scan`` on every tree and no functional clock
+pulse reaches a register. ``test_mode`` stays high through load, capture and
+unload. The multiplexers pass neither ``clk_core`` nor ``clk_h0`` to
+``clk_h3`` in test, and the tester should hold those pins quiet.
+
+The reset synchronizers are bypassed in test mode, so the reset pins
+(``rst_core_n`` and ``rst_h0_n`` to ``rst_h3_n``) reach the registers
+directly. The pattern generator may choose the level of each reset pin for a
+pattern, but the pin must not move from the start of the load to the end of
+the unload.
+
+Each pattern runs in this order:
+
+#. Load the chains with ``scan_en`` high, one ``clk_scan`` pulse for each
+   register of the longest chain in the table above, at up to 100 MHz.
+#. Drop ``scan_en``.
+#. Measure the outputs, before the capture pulse.
+#. Give exactly one ``clk_scan`` pulse with ``scan_en`` low (the capture).
+#. Raise ``scan_en`` and unload, overlapped with the next pattern's load.
+
+Chain lengths and the polarity of each ``scan_out`` are as in the table
+above.
+
+``scan_en`` may change only inside a window of the tester cycle. The
+capture constraints give it an input delay of 1.0 ns (minimum) to 4.0 ns
+(maximum) after the core's mean clock arrival, which keeps it clear of the
+rising edge (0 and 10 ns) and the falling edge (5 ns) of ``clk_scan``. On
+release 1.2's database, whose clock trees release 1.3 keeps, the core's
+mean arrival is 283.6 ps at SS (run capture-1), against route-7's 282.3 ps
+in the shift table above, and it is smaller at FF and TT. Counted at the
+``clk_scan`` pin, a tester that moves ``scan_en`` between 1.3 and 4.0 ns
+after the rising edge therefore stays inside the window at every corner.
+Every other input and output is timed in capture as in shift, with 2,500 ps
+of input and output delay and 0 ps of hold from the mean arrival of its
+domain.
+
+The 1,022 registers below are plain flip-flops without a scan input, so no
+pattern loads them, and the pattern generator must treat them as unknown at
+every capture. Their hold is not checked in capture. ``make
+capture-outside`` shows on the netlist that every register named by the
+capture constraints' hold exception lies on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers outside the chains
+     - Cell
+     - Count
+   * - Synchronizer stages
+     - ``DFFHQNx1``
+     - 996
+   * - Reset synchronizer stages
+     - ``DFFASRHQNx1``
+     - 26
+
+The clock pins of every macro hang on its domain's tree, so the capture
+pulse also clocks the 20 macros, with whatever enables, addresses and write
+data the loaded registers present to them. A read gives its data only after
+the pulse. A register that takes a memory output therefore captures what the
+macro drove before the pulse, which no pattern sets. In the RTL every macro
+output goes only to register inputs, either directly (the head lookup's
+stage 3 entry) or through a multiplexer (bank, buffer side or queue hold) or
+the lease expiry compare. The pattern generator must treat the memory
+outputs and contents as unknown (black boxes), since a write during capture
+can also change what a macro holds.
+
 Hand-off views
 --------------
 
@@ -350,12 +421,20 @@ clock-to-output delays at the fast one.
    * - ``rme_SS.spef``, ``rme_TT.spef``, ``rme_FF.spef``
      - Parasitics extracted from the routing
    * - ``rme_func_SS.sdc`` and so on
-     - Constraints of each mode (``func``, ``shift``) at each corner
+     - Constraints of each mode (``func`` and ``shift``, and ``capture`` from
+       release 1.3) at each corner
 
 The SDC files are in ps and fF, the units of the kit's Liberty. They are
 written out by the tool with every reference register resolved, so they
 need no helper script. The three SPEF files are equal, because the kit has
 one set of extraction rules.
+
+Release 1.3's views are built by ``make capture-views`` into
+``build/views/capture`` (``VIEWS_MODES="func shift capture"``), with
+``rme_capture_SS.sdc``, ``rme_capture_TT.sdc`` and ``rme_capture_FF.sdc``
+beside the files of the other two modes, and are read back in the same way.
+The views of releases 1.1 and 1.2 have ``func`` and ``shift`` only. In every
+release the timing models are those of the functional mode.
 
 The timing models are written without the ports' driving cells, so the
 chip times its own drivers into the model's pins. They hold ``test_mode``
@@ -387,10 +466,10 @@ Known limits and open items
      - Typical-only timing views, so every path through a macro is an estimate
    * - Memory layout
      - The kit ships none, so the GDS holds the four macro types as empty cells
-   * - Scan capture
-     - Not timed, because sign-off times the functional and shift modes only
    * - Release 1.2 (``ECC_ERROR_ADDRESS``)
      - Its ECO database passes sign-off in the release run (run error-log-3, tag ``v1.2``) and keeps 1.1's ports, pins, outline, pin order and placement, so the pin map holds for both releases; chain 1 grows to 2,034 registers and, with an even count, its ``scan_out`` still returns the data as shifted in. ``make views`` writes 1.1's views and ``make error-log-views`` writes 1.2's
+   * - Release 1.3 (scan capture)
+     - Capture is timed at SS, FF and TT in the sign-off configuration ``rme_capture``. On release 1.2's final database with sign-off's parasitics no path misses in capture (run capture-1). Worst hold is +25.7 ps at SS, +5.6 ps at FF and +12.5 ps at TT, on a scan hop inside a domain, the same path as in shift. Head to core has +91.2, +31.0 and +52.4 ps, core to head +90.1, +35.9 and +55.4 ps, and the scan-enable pins +996.9 ps of hold and +2,633 ps of setup at SS, so the capture ECO plans no delay cell
 
 Two mutants survive (15, a slot's tag-register clock inverted at its gate,
 and 102 of the lease store, which no reachable state shows).

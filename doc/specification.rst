@@ -438,7 +438,7 @@ Clocks, resets and modes
      - 10 ns (100 MHz)
      - 38 ps
      - 8 ps
-     - Every domain in scan shift
+     - Every domain in scan shift and capture
 
 The five functional clocks are asynchronous to each other. Each domain's clock
 passes through one clock multiplexer (``rme_clock_mux``), which selects
@@ -461,6 +461,10 @@ gated.
      - 1
      - 1
      - ``clk_scan`` on every domain
+   * - ``capture`` (from release 1.3)
+     - 1
+     - Free, inside the tester's window
+     - ``clk_scan`` on every domain, paths between domains included
 
 Crossings use only the project's synchronizers. Each gets a written
 exception rather than a blanket false path.
@@ -1212,6 +1216,179 @@ With up to 160 cells from the sizing and the repairs and their nets, the
 goals are at most 450 cells added, none removed, at most 10 moved and at
 most 900 nets routed again. The clock tree's only planned change is the 50
 new sinks, which ``[frozen] except`` names; no clock-tree cell changes.
+
+Scan capture
+------------
+
+Release 1.3 times scan capture. The patterns are stuck-at patterns at the
+scan clock: the tester loads the chains with ``scan_en`` high, drops
+``scan_en``, measures the outputs, gives one pulse of ``clk_scan`` and raises
+``scan_en`` again to unload. There is no at-speed capture, because
+``test_mode`` selects ``clk_scan`` on every tree and nothing passes the
+functional clocks. ``test_mode`` stays high and the reset pins stand still
+from the first load to the last unload. The pin procedure is given in the
+Remap engine integration notes, section Scan.
+
+In capture the clock multiplexers, gates and trees are those of shift, but
+the D input of every scan register is live. The five trees come from one
+pin, so the crossings of ``func`` become synchronous paths between domains
+that arrive at different times. The worst case is a head register clocked
+early launching into a late core register. In release 1.2 the core reaches
+330 ps at SS against a head mean of 244 ps, so with 5% derates on the
+unshared clock paths and 8 ps of hold uncertainty such a path needs about
+86 + 29 + 8 = 123 ps of data delay. The measurement below decides.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/capture.sdc`` sets ``test_mode`` to 1, creates ``clk_scan`` at
+10 ns with the domain clocks of shift (one generated clock on each clock
+multiplexer output), and gives every tester port the shift budget of
+2,500 ps from its domain's mean arrival. Every path is timed at SS, FF and TT,
+paths between domains as paths of one clock. ``scan_en`` has no case
+analysis. The tester moves it only in a window from 1.0 to 4.0 ns after the
+core's mean arrival, which is away from the rising edge (0 and 10 ns) and
+the falling edge (5 ns) of ``clk_scan``, and these are its input delays. Its
+fall before the capture pulse and its rise after it are therefore timed at
+every scan-enable and clock-gate pin, in every domain, and the scan paths
+are timed in capture as well.
+
+Two exceptions stay, and each is true for a reason of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Why it is true
+   * - The reset pins: maximum delay of one scan cycle, no hold check
+     - The tester holds every reset pin still through load, capture and
+       unload, so a reset pin never changes near a ``clk_scan`` edge. The
+       reset synchronizers are bypassed in test mode, so a pin reaches ordinary
+       registers through their synchronous reset term. The sign-off
+       configuration gives the resets a crossing entry of scheme ``other``
+       for ``capture``, ahead of the functional entries.
+   * - No hold check into the 1,022 registers outside the chains (996
+       synchronizer stages and 26 reset synchronizer stages); their setup
+       stays timed at 10 ns
+     - Such a register has no scan input, so no pattern loads it and the
+       pattern generator treats it as unknown. In shift every scan register
+       takes its scan input, so what such a register captured never enters
+       a chain during unload, and with one pulse a pattern never captures
+       from it again before the next load. A hold miss into it can only
+       change a value that is unknown already. The SDC takes the registers
+       by query (every edge-triggered register without an ``SI`` pin), and
+       ``make capture-outside`` shows on the netlist that none of them is on
+       a chain (it fails on the last register of chain 1 planted in the list,
+       ``make capture-outside-fault``).
+
+Measurement on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make capture-paths`` times ``capture`` on release 1.2's final database with
+the parasitics that its sign-off extracted, one corner a session, and takes
+the worst path of each endpoint for each pair of clocks, so that a crossing
+shows at an endpoint whose worst path is of its own domain (run capture-1).
+No class misses at any corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints (hold)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Hold TT (ps)
+     - Setup SS (ps)
+   * - Head to core
+     - 96
+     - +91.2
+     - +31.0
+     - +52.4
+     - +9,649
+   * - Core to head
+     - 600
+     - +90.1
+     - +35.9
+     - +55.4
+     - +8,769
+   * - Within a domain
+     - 21,585
+     - +25.7
+     - +5.6
+     - +12.5
+     - +8,810
+   * - Clock-gate enables
+     - 498
+     - +98.9
+     - +46.8
+     - +66.3
+     - +9,343
+   * - Into memories
+     - 1,520
+     - +58.7
+     - +6.4
+     - +27.6
+     - +8,764
+   * - Scan-enable pins (``SE`` of the scan registers and the clock gates)
+     - 11,672
+     - +996.9
+     - +999.3
+     - +996.9
+     - +2,633
+   * - Input ports
+     - 758
+     - +38.8
+     - +11.2
+     - +21.5
+     - +4,122
+   * - Output ports
+     - 825
+     - +115.2
+     - +51.2
+     - +76.8
+     - +7,046
+
+The head-to-core paths all end at the acknowledgment FIFOs' ``tag``
+registers, and the race is as planned. On the worst of them at SS the head
+register is clocked at 238 ps and the core register at 314 ps, so the path
+needs 70 ps of data delay, but the clock-to-output delay and the FIFO's read
+multiplexer already give it 161 ps. The other head-to-core paths end at
+synchronizer stages, which the hold exception takes. The core-to-head paths
+start late and end early, so they have room. The worst hold in capture is a
+scan hop inside a domain, the same path and slack as in shift.
+
+The fix chosen for every class is therefore none, and the ECO's ceilings
+follow from that before the first ECO run: no cell added, removed or moved
+and no net routed again. Had a crossing missed, its fix was planned as a
+delay cell on the branch that only the crossing's paths pass, within the
+setup room at SS of all three modes. A class that such a cell could not fix
+stops the stage with its figures.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make capture`` (flow variant ``capture``) starts from a copy of release
+1.2's final database. ``flow/capture.tcl`` times capture at FF, TT and SS on
+its own extraction, lists every crossing under the ECO's hold margin
+(3 ps) with the input pin nearest its endpoint that no path from the
+endpoint's own domain passes, checks the setup room through that pin at SS
+in all three modes, and puts the smallest HB cell that covers the shortfall
+at every corner in front of it. The cells go to free sites away from held
+wires, and their nets are routed from a global route of the nets without
+wires with every other net held, as in the release 1.2 stage. A capture
+miss that is not a crossing, or a crossing without such a pin, stops the
+stage. The timing ECO's script then repairs in ``func``, ``shift`` and
+``capture`` at SS, FF and TT (``ECO_MODES``, which only this stage sets). It
+stops on a hold miss that only capture has, because a delay cell at a D pin
+would also slow the same-domain paths into it.
+
+``signoff/rme_capture.toml`` signs the result off in the three modes with
+the same limits and bump sources, a ``[frozen]`` table against release 1.2's
+final database that keeps ports, pins, pin order, outline, placement, clock
+tree and logic, and the ceilings above as goals. Every figure of release 1.2
+is kept: setup at SS in ``func``, the crossing bounds, the hold-buffer share
+under 10% in every mode and corner, skew and insertion per tree, IR drop and
+the scan shift through every chain.
 
 Protocol models
 ---------------
