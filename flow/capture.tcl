@@ -40,16 +40,26 @@ if {[info exists ::env(CAPTURE_CHECK)]} {
   constrain capture $::env(ECO_SPEF)
   set out [open $::env(CAPTURE_OUT) w]
   puts $out "worst hold [ps [sta::worst_slack_cmd min]]"
-  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $crossing_margin) * 1e-12}] \
+  # Each search frees the path ends of the one before, so the paths are read
+  # out first
+  set rows {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {max($hold_margin, $crossing_margin)}] \
                   -group_path_count 1000000 -endpoint_path_count 100] {
-    set end [$path pin]
-    set launch [get_name [get_property $path startpoint_clock]]
-    set capture [get_name [get_property $path endpoint_clock]]
-    set startpoint [get_full_name [get_property $path startpoint]]
-    set slack [ps [$path slack]]
-    if {$launch eq $capture || [[get_property $path startpoint] is_top_level_port]} {
+    set pins {}
+    foreach pin [lreverse [[$path path] pins]] {
+      if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend rows [list [get_full_name [$path pin]] [ps [$path slack]] [get_full_name [get_property $path startpoint]] \
+      [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]] \
+      [[get_property $path startpoint] is_top_level_port] $pins]
+  }
+  foreach row $rows {
+    lassign $row end slack startpoint launch capture from_port pins
+    if {$launch eq $capture || $from_port} {
       if {$slack < $hold_margin} {
-        puts $out [list other [get_full_name $end] $slack $startpoint]
+        puts $out [list other $end $slack $startpoint]
       }
       continue
     }
@@ -60,17 +70,14 @@ if {[info exists ::env(CAPTURE_CHECK)]} {
     # The branch: the input pin nearest the endpoint that no path from the
     # endpoint's own domain passes
     set branch ""
-    foreach pin [lreverse [[$path path] pins]] {
-      if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
-        continue
+    foreach pin $pins {
+      if {![llength [find_timing_paths -path_delay min -through [get_pins $pin] -from [get_clocks $capture] \
+                      -group_path_count 1]]} {
+        set branch $pin
+        break
       }
-      if {[llength [find_timing_paths -path_delay min -through $pin -from [get_clocks $capture] -group_path_count 1]]} {
-        continue
-      }
-      set branch [get_full_name $pin]
-      break
     }
-    puts $out [list crossing [get_full_name $end] $slack $startpoint $launch $capture $branch]
+    puts $out [list crossing $end $slack $startpoint $launch $capture $branch]
   }
 
   # Delay cells into a flop's input and a short wire (1 fF)
