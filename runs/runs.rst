@@ -216,3 +216,14 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (global route of the changed nets only)
      - 0 router violations, DRC passes; sign-off passes
      - identical to route-8 (1.1) and error-log-2 (1.2)
+   * - `capture-1 <capture-1.rst>`_
+     - release 1.3 development: capture timed on release 1.2's database (no
+       miss at SS, FF or TT), capture ECO stage (no cell added), sign-off in
+       three modes; trial insertion of 129 delay cells at a 40 ps crossing
+       margin
+     - +6.1 (+49.4 shift, +2,633 capture)
+     - 0
+     - +4.9 (+5.6 shift, +5.6 capture)
+     - not measured (nothing routed again)
+     - sign-off passes
+     - identical to error-log-3's 1.2 database; trial 129 cells added, 0 moved

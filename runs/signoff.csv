@@ -14,6 +14,21 @@ rme,setup_slack_ns,0.006144
 rme,synth_cells,50882
 rme,timed_endpoints,52258
 rme,wire_length_um,566062
+rme_capture,bench_copy_beats_per_kcycle,994
+rme_capture,bench_lookup_latency_cycles,5
+rme_capture,cell_area_um2,8996.71
+rme_capture,core_area_um2,33059.6
+rme_capture,die_area_um2,33861
+rme_capture,excepted_endpoints,22759
+rme_capture,exceptions,20
+rme_capture,hold_slack_ns,0.00491
+rme_capture,max_delays_ns,11.176
+rme_capture,period_ns,1.176
+rme_capture,power_mw,126.664
+rme_capture,setup_slack_ns,0.006111
+rme_capture,synth_cells,51169
+rme_capture,timed_endpoints,90356
+rme_capture,wire_length_um,579424
 rme_error_log,bench_copy_beats_per_kcycle,994
 rme_error_log,bench_lookup_latency_cycles,5
 rme_error_log,cell_area_um2,8996.71
