@@ -300,4 +300,4 @@ caught).
      - ``flow/eco.tcl`` and ``scripts/hold_report.tcl`` fixed the modes to ``func`` and ``shift``, and ``eco.tcl`` fixes hold at the endpoint's D pin, so a capture miss at a core register that also takes a same-domain path would slow that path.
      - minor
      - The mode list comes from ``ECO_MODES`` and ``HOLD_MODES``, which only ``make capture`` and the capture checks set (``func`` and ``shift`` by default). ``eco.tcl`` stops on a hold miss that only capture has, and ``flow/capture.tcl`` delays the crossing's own branch, at the input pin nearest the endpoint that no same-domain path passes, after checking the setup room through that pin in all three modes at SS.
-     - The release run (capture-2), with the 1.1 and 1.2 DEFs equal to error-log-3's, and ``func`` setup at SS on the capture database (run capture-1)
+     - The release run (capture-2): the 1.1 and 1.2 DEFs equal error-log-3's, and ``func`` setup at SS on the capture database is +6.11 ps, as 1.2's (runs capture-1 and capture-2)

@@ -227,3 +227,13 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (nothing routed again)
      - sign-off passes
      - identical to error-log-3's 1.2 database; trial 129 cells added, 0 moved
+   * - `capture-2 <capture-2.rst>`_
+     - release 1.3: ``make signoff`` on a fresh clone of 8803e3e, empty build
+       folder, all three configurations, 187 minutes at 8 threads;
+       ``--release`` passes on all three
+     - +6.1 (+49.4 shift, +2,633 capture)
+     - 0
+     - +4.9 (+5.6 shift, +5.6 capture)
+     - not measured (nothing routed again)
+     - sign-off passes
+     - identical to error-log-3 (1.1, 1.2) and capture-1 (1.3)
