@@ -19,14 +19,14 @@ REPORTS := build/flow/reports/asap7/rme/base
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
   SDF* ICG* DFFHQx4*
-ORFS_SYNTH := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE_SYNTH)'
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE)'
+ORFS_SYNTH := $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE_SYNTH)'
+ORFS := $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE)'
 STAGE := scripts/flow_stage.sh
 OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: capture capture-run capture-outside capture-outside-fault capture-paths capture-checks capture-views capture-picture error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: spares-views spares-picture spares-checks hold-report-fault spare-clock-fault exceptions-report-fault spares-reach spares-reach-fault signoff-rme signoff-error-log signoff-capture signoff-spares spares spares-run spares-plan capture capture-run capture-outside capture-outside-fault capture-paths capture-checks capture-views capture-picture error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -158,6 +158,64 @@ capture-run:
 	START=$(ERROR_LOG_RESULTS)/6_final.odb FINAL=$(CAPTURE_RESULTS)/6_final.odb OUT=$(CAPTURE_RESULTS)/capture_changes.txt \
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
+# Release 1.4: spare modules for later metal-only changes, as an ECO on
+# release 1.3's final database (flow variant spares). The modules go on free
+# sites in staggered rows inside each unit region, with every input tied and
+# no cell of 1.3 moved; the tie nets and the held nets over the spares are
+# routed from a global route of the nets without wires, and the timing ECO's
+# script then checks func, shift and capture and puts the fill back.
+SPARES_VARIANT ?= spares
+SPARES_RESULTS = build/flow/results/asap7/rme/$(SPARES_VARIANT)
+spares: capture
+	$(STAGE) spares stage:capture flow/spares.tcl flow/spare_regions.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
+	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
+	  $(MAKE) --no-print-directory spares-run
+
+spares-run:
+	mkdir -p $(SPARES_RESULTS)
+	rm -f $(SPARES_RESULTS)/*
+	SPARES_START=$(CAPTURE_RESULTS)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=$(SPARES_VARIANT) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=5_3_spares
+	ECO_ROUTE_UNWIRED=1 ECO_MODES="func shift capture" \
+	  $(ORFS) FLOW_VARIANT=$(SPARES_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=$(SPARES_VARIANT) do-6_final.sdc do-6_report do-gds
+	test -f $(SPARES_RESULTS)/6_final.gds
+	START=$(CAPTURE_RESULTS)/6_final.odb FINAL=$(SPARES_RESULTS)/6_final.odb OUT=$(SPARES_RESULTS)/spares_changes.txt \
+	  $(OPENROAD) scripts/error_log_changes.tcl
+
+# The modules placed on release 1.3's final database without routing, with
+# the plan file (counts by region, reach by type, nets to route)
+SPARES_PLAN_VARIANT ?= spares_plan
+SPARES_PLAN_RESULTS = build/flow/results/asap7/rme/$(SPARES_PLAN_VARIANT)
+spares-plan:
+	mkdir -p $(SPARES_PLAN_RESULTS)
+	rm -f $(SPARES_PLAN_RESULTS)/*
+	SPARES_PLAN=1 SPARES_START=$(CAPTURE_RESULTS)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=$(SPARES_PLAN_VARIANT) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=5_3_spares
+	cat $(SPARES_PLAN_RESULTS)/spares_plan.txt | grep -v '^held '
+
+# Reach of the spares: every cell of the function within 15 um of a spare of
+# each type in its own region
+spares-reach: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-reach:
+	mkdir -p $(CHECKS)
+	REACH_DB=$(ODB) REACH_OUT=$(CHECKS)/spare_reach.txt $(OPENROAD) scripts/spare_reach.tcl \
+	  > $(CHECKS)/spare_reach.log 2>&1; \
+	status=$$?; grep -v '^\[' $(CHECKS)/spare_reach.log | grep -v '^#'; exit $$status
+
+# Passes when the reach check fails with the spares of one region left out
+spares-reach-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-reach-fault: REGION ?= head0
+spares-reach-fault: spares-reach
+	mkdir -p $(CHECKS)
+	if REACH_DB=$(ODB) REACH_OUT=$(CHECKS)/spare_reach_fault.txt REACH_DROP=$(REGION) $(OPENROAD) scripts/spare_reach.tcl \
+	  > $(CHECKS)/spare_reach_fault.log 2>&1; then \
+	  echo "fault region_left_out: not caught"; exit 1; \
+	fi
+	grep -q '^SPARE REACH FAIL .*$(REGION) ' $(CHECKS)/spare_reach_fault.log \
+	  || { echo "fault region_left_out: failed for another reason"; tail -5 $(CHECKS)/spare_reach_fault.log; exit 1; }
+	echo "fault region_left_out: caught"; grep '^SPARE REACH FAIL' $(CHECKS)/spare_reach_fault.log
+
 # Hand-off views of the final database: GDS, netlist and LEF abstract, and at
 # each corner SPEF, Liberty and the SDC of each mode, every corner and mode in
 # a session of its own. views-check then reads them back as the chip team
@@ -203,6 +261,18 @@ error-log-views:
 # capture SDC at every corner
 capture-views:
 	$(MAKE) --no-print-directory views VIEWS_FINAL=$(CAPTURE_RESULTS) VIEWS=build/views/capture VIEWS_MODES="func shift capture"
+
+# Release 1.4's views, from the spares ECO's final database, in three modes
+spares-views:
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(SPARES_RESULTS) VIEWS=build/views/spares VIEWS_MODES="func shift capture"
+
+# Release 1.4's picture: the spares against release 1.3's final database
+spares-picture:
+	mkdir -p build/reports
+	openroad -python -exit scripts/layout_picture.py $(SPARES_RESULTS)/6_final.odb \
+	  build/reports/spares.png 900 $(CAPTURE_RESULTS)/6_final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]' \
+	  | tee build/reports/spares_picture.txt
+	grep -q '^wrote ' build/reports/spares_picture.txt
 
 # Release 1.3's picture: the cells that the capture ECO added against release
 # 1.2's final database
@@ -260,7 +330,7 @@ CHECKS ?= build/checks
 HOLD_DB ?= $(FINAL)/6_final.odb
 HOLD_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HOLD_MODES ?= func shift
-HOLD_LINES = $(shell echo $$((6 + 3 * $(words $(HOLD_MODES)))))
+HOLD_LINES = $(shell echo $$((7 + 3 * $(words $(HOLD_MODES)))))
 .PHONY: hold-report
 hold-report:
 	mkdir -p $(CHECKS)
@@ -276,11 +346,36 @@ hold-report:
 area-growth:
 	CHECK_RESULTS=$(RESULTS) openroad -no_splash -threads 4 -exit scripts/area_growth.tcl
 
-# Endpoints of every timing exception, each held to its declared class
+# Endpoints of every timing exception in func, shift and capture, each held to
+# its declared class, on the latest release's final database with the SS
+# parasitics of its sign-off. The script runs two modes at a time with two
+# threads each.
+EXCEPTIONS_FINAL ?= $(SPARES_RESULTS)
+EXCEPTIONS_SIGNOFF ?= build/signoff/rme_spares
+EXCEPTIONS_WORK ?= build/checks/exceptions
+EXCEPTIONS_RUN = CHECK_DB=$(EXCEPTIONS_FINAL)/6_final.odb CHECK_SPEF=$(EXCEPTIONS_SIGNOFF)/parasitics/SS.spef \
+  openroad -no_splash -no_init -threads 1 -exit scripts/exceptions_report.tcl
 exceptions-report:
-	mkdir -p build/checks
-	CHECK_DB=$(FINAL)/6_final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_WORK=build/checks/exceptions \
-	  openroad -no_splash -no_init -threads 4 -exit scripts/exceptions_report.tcl
+	mkdir -p $(EXCEPTIONS_WORK)
+	CHECK_WORK=$(EXCEPTIONS_WORK) $(EXCEPTIONS_RUN) > $(EXCEPTIONS_WORK)/report.txt 2>&1; \
+	status=$$?; cat $(EXCEPTIONS_WORK)/report.txt; exit $$status
+
+# The same report on a copy of the capture constraints with one undeclared
+# exception added at its end (hold of head 0's crossings into the core). It
+# must fail on that statement and on nothing else.
+exceptions-report-fault: exceptions-report
+	mkdir -p $(EXCEPTIONS_WORK)_fault
+	cp constraints/capture.sdc $(EXCEPTIONS_WORK)_fault/capture.sdc
+	echo 'set_false_path -hold -from [get_clocks scan_h0] -to [get_clocks scan_core]' >> $(EXCEPTIONS_WORK)_fault/capture.sdc
+	line=$$(wc -l < $(EXCEPTIONS_WORK)_fault/capture.sdc); \
+	if CHECK_WORK=$(EXCEPTIONS_WORK)_fault CHECK_SDC_CAPTURE=$(EXCEPTIONS_WORK)_fault/capture.sdc $(EXCEPTIONS_RUN) \
+	  > $(EXCEPTIONS_WORK)_fault/report.txt 2>&1; then \
+	  echo "fault undeclared_exception: not caught"; exit 1; \
+	fi; \
+	grep -q "^miss: capture capture.sdc:$$line: no classes are declared for this exception" $(EXCEPTIONS_WORK)_fault/report.txt \
+	  && ! grep '^miss:' $(EXCEPTIONS_WORK)_fault/report.txt | grep -v -q "capture.sdc:$$line" \
+	  || { echo "fault undeclared_exception: failed for another reason"; grep -v '^ ' $(EXCEPTIONS_WORK)_fault/report.txt; exit 1; }; \
+	echo "fault undeclared_exception: caught"; grep '^miss:' $(EXCEPTIONS_WORK)_fault/report.txt
 
 # The project's own checks on the final database, each one reported even when
 # another fails. FINAL, SIGNOFF_OUT, SYNTH_ODB and CHECKS name the database,
@@ -312,26 +407,40 @@ own-checks:
 bumps: floorplan
 	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/rme.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
-# The whole sign-off: every check of signoff in both modes at every corner, then
-# the project's own checks, for release 1.1's database, and then
-# the same for release 1.2's ECO database and release 1.3's capture ECO
-# database. 1.1 is signed off even when the ECO stage fails.
+# The whole sign-off: every check of signoff in each configuration's modes at
+# every corner, then the project's own checks on its database, for releases
+# 1.1 to 1.4 in turn. Each configuration's sign-off and own checks run beside
+# the next release's ECO stage (three jobs at once: a flow stage at 8
+# threads and up to two sign-off runs at SIGNOFF_CORES each), and a
+# configuration is signed off even when a later stage fails. The flow's own
+# make runs one goal at a time and stops at the first failure whatever the
+# calling make's options.
+SIGNOFF_CORES ?= 3
 signoff: eco bumps
+	$(MAKE) --no-print-directory -k -j 3 signoff-rme signoff-error-log signoff-capture signoff-spares
+
+signoff-rme: eco bumps
 	status=0; \
-	signoff run signoff/rme.toml || status=1; \
+	signoff run -j $(SIGNOFF_CORES) signoff/rme.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if $(MAKE) --no-print-directory error-log; then \
-	  signoff run signoff/rme_error_log.toml || status=1; \
-	  $(MAKE) --no-print-directory error-log-checks || status=1; \
-	  if $(MAKE) --no-print-directory capture; then \
-	    signoff run signoff/rme_capture.toml || status=1; \
-	    $(MAKE) --no-print-directory capture-checks || status=1; \
-	  else \
-	    echo "signoff: the release 1.3 capture stage failed, so its sign-off and own checks did not run"; status=1; \
-	  fi; \
-	else \
-	  echo "signoff: the release 1.2 ECO stage failed, so its sign-off and own checks did not run"; status=1; \
-	fi; \
+	exit $$status
+
+signoff-error-log: error-log bumps
+	status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/rme_error_log.toml || status=1; \
+	$(MAKE) --no-print-directory error-log-checks || status=1; \
+	exit $$status
+
+signoff-capture: capture bumps
+	status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/rme_capture.toml || status=1; \
+	$(MAKE) --no-print-directory capture-checks || status=1; \
+	exit $$status
+
+signoff-spares: spares bumps
+	status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/rme_spares.toml || status=1; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
 	exit $$status
 
 # The own checks on the release 1.3 database, in three modes, and the
@@ -342,6 +451,85 @@ capture-checks:
 	  SYNTH_ODB=$(ERROR_LOG_SYNTH)/1_synth.odb CHECKS=build/checks/capture HOLD_MODES="func shift capture" || status=1; \
 	$(MAKE) --no-print-directory capture-outside-fault ODB=$(CAPTURE_RESULTS)/6_final.odb CHECKS=build/checks/capture || status=1; \
 	exit $$status
+
+# The own checks on the release 1.4 database in three modes, capture's
+# registers outside the chains, the spares' reach and the exceptions report,
+# each with its planted fault
+SPARES_CHECKS ?= build/checks/spares
+spares-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks FINAL=$(SPARES_RESULTS) SIGNOFF_OUT=build/signoff/rme_spares \
+	  SYNTH_ODB=$(ERROR_LOG_SYNTH)/1_synth.odb CHECKS=$(SPARES_CHECKS) HOLD_MODES="func shift capture" || status=1; \
+	$(MAKE) --no-print-directory capture-outside-fault ODB=$(SPARES_RESULTS)/6_final.odb CHECKS=$(SPARES_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory hold-report-fault ODB=$(SPARES_RESULTS)/6_final.odb \
+	  HOLD_PARASITICS=build/signoff/rme_spares/parasitics CHECKS=$(SPARES_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spare-clock-fault ODB=$(SPARES_RESULTS)/6_final.odb CHECKS=$(SPARES_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spares-reach-fault CHECKS=$(SPARES_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory exceptions-report-fault EXCEPTIONS_WORK=$(SPARES_CHECKS)/exceptions || status=1; \
+	exit $$status
+
+# Passes when the hold report, on a copy of the database with a capture delay
+# cell and a spare planted (placed, unconnected), counts exactly the delay
+# cell as one hold buffer more and leaves the spare out of the standard
+# cells, and the copy still times in func on the database's parasitics
+hold-report-fault: ODB = $(CAPTURE_RESULTS)/6_final.odb
+hold-report-fault: HOLD_PARASITICS = build/signoff/rme_capture/parasitics
+hold-report-fault:
+	mkdir -p $(CHECKS)/hold_fault
+	ODB=$(ODB) FAULT=hold_count OUT=$(CHECKS)/hold_fault/hold_count.odb $(OPENROAD) scripts/spare_fault.tcl \
+	  > $(CHECKS)/hold_fault/plant.log 2>&1 || { tail -5 $(CHECKS)/hold_fault/plant.log; exit 1; }
+	grep '^Fault:' $(CHECKS)/hold_fault/plant.log
+	for run in start:$(ODB) planted:$(CHECKS)/hold_fault/hold_count.odb; do \
+	  name=$${run%%:*}; \
+	  HOLD_COUNT_ONLY=1 HOLD_DB=$${run#*:} HOLD_WORK=$(CHECKS)/hold_fault/$$name HOLD_REPORT=$(CHECKS)/hold_fault/$$name.txt \
+	    openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > $(CHECKS)/hold_fault/$$name.log 2>&1 \
+	    || { tail -5 $(CHECKS)/hold_fault/$$name.log; exit 1; }; \
+	done
+	grep -h '^Counted:' $(CHECKS)/hold_fault/start.txt $(CHECKS)/hold_fault/planted.txt | awk ' \
+	  NR == 1 { cells = $$4; area = $$5; holds = $$9; hold_area = $$10; spares = $$14; spare_area = $$15 } \
+	  NR == 2 { \
+	    printf "hold buffers %d -> %d (+%.4f um2), standard cells %d -> %d (+%.4f um2), spare cells %d -> %d (+%.4f um2)\n", \
+	      holds, $$9, $$10 - hold_area, cells, $$4, $$5 - area, spares, $$14, $$15 - spare_area; \
+	    ok = $$9 == holds + 1 && $$4 == cells + 1 && $$14 == spares + 1 && $$10 > hold_area && $$15 > spare_area \
+	      && ($$5 - area) - ($$10 - hold_area) < 1e-3 && ($$10 - hold_area) - ($$5 - area) < 1e-3 } \
+	  END { if (NR != 2) { print "fault hold_count: no count of both databases"; exit 1 } \
+	    if (!ok) { print "fault hold_count: not counted as planted"; exit 1 } \
+	    print "fault hold_count: counted" }'
+	HOLD_DB=$(CHECKS)/hold_fault/hold_count.odb HOLD_PARASITICS=$(HOLD_PARASITICS) HOLD_MODES=func \
+	  HOLD_WORK=$(CHECKS)/hold_fault/timed HOLD_REPORT=$(CHECKS)/hold_fault/timed.txt \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > $(CHECKS)/hold_fault/timed.log 2>&1; \
+	status=$$?; sed -n '3,10p;/^miss/p;/^HOLD REPORT/p' $(CHECKS)/hold_fault/timed.txt 2>/dev/null \
+	  || tail -5 $(CHECKS)/hold_fault/timed.log; \
+	exit $$status
+
+# Passes when the floorplan check and the scan shift check both fail on a
+# spare flop whose clock pin is moved to the leaf net of the nearest register
+# on the core tree, so that it is clocked but on no chain. ODB must hold
+# spare modules.
+spare-clock-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+spare-clock-fault: SYNTH_ODB = $(ERROR_LOG_SYNTH)/1_synth.odb
+spare-clock-fault:
+	mkdir -p $(CHECKS)/spare_clock_fault
+	ODB=$(ODB) FAULT=clocked_spare OUT=$(CHECKS)/spare_clock_fault/clocked_spare.odb $(OPENROAD) scripts/spare_fault.tcl \
+	  > $(CHECKS)/spare_clock_fault/plant.log 2>&1 || { tail -5 $(CHECKS)/spare_clock_fault/plant.log; exit 1; }
+	grep '^Fault:' $(CHECKS)/spare_clock_fault/plant.log
+	spare=$$(sed -n 's|^Fault: \([^/]*\)/CLK moved .*|\1|p' $(CHECKS)/spare_clock_fault/plant.log); \
+	test -n "$$spare" || { echo "fault clocked_spare: nothing planted"; exit 1; }; \
+	log=$(CHECKS)/spare_clock_fault/floorplan.log; \
+	if $(FLOW_SETTINGS) ODB=$(CHECKS)/spare_clock_fault/clocked_spare.odb SYNTH_ODB=$(SYNTH_ODB) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  echo "fault clocked_spare: not caught by the floorplan check"; exit 1; \
+	fi; \
+	grep '^FAIL scan_chains' $$log | grep -F -q "$$spare is in no chain" \
+	  || { echo "fault clocked_spare: the floorplan check failed for another reason"; grep '^FAIL' $$log; exit 1; }; \
+	echo "fault clocked_spare: caught by the floorplan check"; grep '^FAIL scan_chains' $$log; \
+	log=$(CHECKS)/spare_clock_fault/scan_shift.log; \
+	if scripts/scan_shift.sh $(CHECKS)/spare_clock_fault/clocked_spare.odb $(CHECKS)/spare_clock_fault/scan_shift > $$log 2>&1; then \
+	  echo "fault clocked_spare: not caught by the scan shift check"; exit 1; \
+	fi; \
+	grep '^TRACE FAIL' $$log | grep -F -q "on no chain without a tied-off clock, first $$spare" \
+	  || { echo "fault clocked_spare: the scan shift check failed for another reason"; grep 'FAIL' $$log; exit 1; }; \
+	echo "fault clocked_spare: caught by the scan shift check"; grep '^TRACE FAIL' $$log
 
 # Registers whose hold capture leaves unchecked, each shown to be on no scan chain
 capture-outside: ODB = $(CAPTURE_RESULTS)/6_final.odb

@@ -6,7 +6,8 @@ working concrete cases through it. The interface and the port rules got a
 second review of the same kind, and so did the plan of the release 1.2 ECO
 (rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO) and the
 plan of release 1.3 (scan capture, rows CP-1 to CP-5, Remap engine
-specification, Scan capture). Each row is
+specification, Scan capture) and that of release 1.4 (spare cells, rows SP-1
+to SP-7, Remap engine specification, Spare cells). Each row is
 a case that failed on the plan as written, with what was done and the test or
 run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.
@@ -301,3 +302,38 @@ caught).
      - minor
      - The mode list comes from ``ECO_MODES`` and ``HOLD_MODES``, which only ``make capture`` and the capture checks set (``func`` and ``shift`` by default). ``eco.tcl`` stops on a hold miss that only capture has, and ``flow/capture.tcl`` delays the crossing's own branch, at the input pin nearest the endpoint that no same-domain path passes, after checking the setup room through that pin in all three modes at SS.
      - The release run (capture-2): the 1.1 and 1.2 DEFs equal error-log-3's, and ``func`` setup at SS on the capture database is +6.11 ps, as 1.2's (runs capture-1 and capture-2)
+   * - SP-1
+     - ``[frozen]`` keeps ``clock_tree`` and ``logic`` against release 1.3's database, and sign-off counts every new cell with a clock pin as a change of the clock tree and every new flop as a new logic end, whatever drives its clock, so each tied-off spare flop fails both.
+     - serious
+     - ``rme_spares`` lists ``spare_*`` under ``except``, with the reason that the spares are new, tied off, and add, move or resize no tree cell; ``clock_tree`` and ``logic`` stay kept for every other cell.
+     - Sign-off ``frozen`` on the spares database. On a placed trial it passed 8 of 8 items and allowed one change for each spare flop under ``clock_tree`` and under ``logic``
+   * - SP-2
+     - A square grid of 20 um puts a cell up to 20 um from a module centre in Manhattan distance, before the 2.3 um that a type sits off its module's centre, so the plan's own 15 um check fails on its own layout, and a cells-added goal fixed before the placement is wrong too.
+     - serious
+     - Module centres on a checkerboard of at most 12 um inside each unit region, with rows along its edges, modules of two rows that keep every type within about 1.5 um of the centre, and a module for each cell still short of a type. The count comes from the placement on release 1.3's database, and the goal from the count.
+     - ``make spares-reach`` on the spares database, which fails with one region's spares left out (``make spares-reach-fault``)
+   * - SP-3
+     - ``NOR2xp5`` is not an ASAP7 cell, so the stage would stop at the first NOR.
+     - minor
+     - ``NOR2xp33``, of the same area.
+     - ``make spares``
+   * - SP-4
+     - The floorplan check reported every ``SDFH`` off a chain, so every spare flop failed it, and an exemption by name would also pass a used spare that is clocked but left off its chain.
+     - minor
+     - The floorplan check and the scan shift check leave out a scan flop only when its clock net is tied off (a supply or constant net, or one driven only by a tie cell).
+     - Both checks on the spares database, and ``make spare-clock-fault``, which moves a spare flop's clock to the leaf net of the nearest core register and must be caught by both
+   * - SP-5
+     - The plan routed the tie nets alone, but a held wire over a new cell's pins leaves it without access, so the stage routes those held nets again (release 1.2: 540 nets against 287 new ones), and a goal set from the tie nets alone fails.
+     - minor
+     - The stage writes a plan file with the tie nets and the held nets over spares, and the goal on nets routed again is set from it with headroom.
+     - Sign-off ``goals`` on the spares database
+   * - SP-6
+     - RVT spares are the slowest choice, and a metal-only release can't change a cell's threshold voltage. A NAND2 at SS is 40.9 ps in RVT and 32.9 ps in LVT at 5.8 fF.
+     - minor
+     - Every spare is LVT.
+     - The area report's Vt line for the spares on the spares database
+   * - SP-7
+     - ``flow/capture.tcl`` names its delay cells ``capture_hold_N``, but the hold report counted only ``hold<N>`` and ``eco_hold_<N>``, so a capture stage that adds cells would leave them out of the hold-buffer share.
+     - minor
+     - The hold report and the area report count ``capture_hold_`` cells and leave ``spare_`` cells out of the count and of the standard-cell area.
+     - ``make hold-report-fault``, which plants one ``capture_hold_`` cell and one spare in a copy of the database and must see exactly the delay cell counted and the spare left out

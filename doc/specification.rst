@@ -1390,6 +1390,267 @@ is kept: setup at SS in ``func``, the crossing bounds, the hold-buffer share
 under 10% in every mode and corner, skew and insertion per tree, IR drop and
 the scan shift through every chain.
 
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to release 1.3's final database, so that a
+later logic change can be made in the metal and via layers alone. The spares
+carry no function. Release 1.5 is planned as the first such change, and its
+GDS must then match release 1.4's in every layer below M1. A metal-only
+change cannot swap a cell's threshold voltage either, since the implants lie
+below M1, so the spares are LVT from the start. A NAND2 at SS is 32.9 ps in
+LVT against 40.9 ps in RVT at 5.8 fF, and release 1.2's change closed only
+after 15 swaps to SLVT.
+
+Module
+~~~~~~
+
+A spare module is 14 LVT cells in two rows next to each other. Each is
+named ``spare_<region>_<index>_<cell>``, so a script finds them by query, and
+each is ``dont_touch``. Every input is tied to the module's own tie cells,
+and no output is connected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Row
+     - Inputs tied to
+   * - ``inv0``, ``inv1``
+     - ``INVx2``
+     - upper
+     - low
+   * - ``buf``
+     - ``BUFx2``
+     - upper
+     - low
+   * - ``nand0``, ``nand1``
+     - ``NAND2xp5``
+     - upper
+     - high
+   * - ``nor0``, ``nor1``
+     - ``NOR2xp33``
+     - upper
+     - low
+   * - ``aoi``
+     - ``AOI21xp5``
+     - upper
+     - high
+   * - ``oai``
+     - ``OAI21xp5``
+     - upper
+     - low
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - upper
+     - drives net ``spare_<region>_<index>_hi``
+   * - ``flop``
+     - ``SDFHx1``
+     - lower
+     - low (``CLK``, ``D``, ``SE``, ``SI``)
+   * - ``xor``
+     - ``XOR2xp5``
+     - lower
+     - low
+   * - ``and``
+     - ``AND2x2``
+     - lower
+     - high
+   * - ``tielo``
+     - ``TIELOx1``
+     - lower
+     - drives net ``spare_<region>_<index>_lo``
+
+Each tie cell holds about half of the module's inputs, so a change finds
+both constants inside the module. The module is 4.59 um of cells, about
+2.3 um a row, and 1.24 um2. The flop's clock pin is tied low, so no cell of a
+clock tree is added, moved or resized and the flop draws no clock power.
+The flop is a scan flop, so that a used one can join its domain's chain.
+
+A metal-only change uses a spare as follows. The wire from the tie net to
+each input that the change needs is cut, the input is wired to its new net,
+and the inputs it does not need stay tied. A used flop's ``CLK`` goes to the
+nearest leaf net of its domain's tree (``clk_core`` or ``clk_h0`` to
+``clk_h3``, whichever domain the changed logic is in), which makes that
+release a clock-tree change. Its ``SE`` goes to the nearest scan-enable leaf,
+and ``SI`` and ``QN`` are spliced into a chain of the same domain (chains 0
+to 3 for the core, chain 4+N for head N) between two neighbouring
+registers. ``SDFHx1`` has only ``QN``, so the splice inverts the chain's
+data from that point, and the pattern generator must be given the new
+order. The scan checks leave a flop out only while its clock pin is tied
+off, so a used flop that is clocked but left off its chain fails them.
+
+Regions
+~~~~~~~
+
+Every cell of the function must have a spare of each of the 11 types within
+15 um Manhattan distance, inside its own unit region, so that a change in a
+head is made from that head's own spares and never across a macro. The
+regions follow the Floorplan section and are cut along the macros' halos
+(``flow/spare_regions.tcl`` derives them from the macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - ``head0``
+     - 1.08 to 33.04
+     - 78.36 to 154.71
+     - West edge, upper half, to head 0's macro column and its halo
+   * - ``head1``
+     - 1.08 to 33.04
+     - 1.08 to 78.36
+     - West edge, lower half
+   * - ``head2``
+     - 184.30 to 216.27
+     - 78.36 to 154.71
+     - East edge, upper half
+   * - ``head3``
+     - 184.30 to 216.27
+     - 1.08 to 78.36
+     - East edge, lower half
+   * - ``west``
+     - 33.04 to 56.00
+     - 1.08 to 154.71
+     - Core lease copies of heads 0 and 1, the core side of those heads and sequencer slots
+   * - ``east``
+     - 161.50 to 184.30
+     - 1.08 to 154.71
+     - The same for heads 2 and 3
+   * - ``copy``
+     - 56.00 to 161.50
+     - 1.08 to 99.24
+     - Copy engine: the four copy buffers, their two channels and the AXI4 strip
+   * - ``north``
+     - 56.00 to 161.50
+     - 99.24 to 154.71
+     - Owner table, command decoder, configuration, time base and sequencer slots
+
+The head regions end 2 um past their macro column and split at the middle
+of the gap between the two head macros of a side. The copy region ends in
+the middle of the gap between the copy buffers and the macros above them.
+A cell belongs to the region that holds its centre, and a row that straddles
+a boundary takes no spare.
+
+Placement
+~~~~~~~~~
+
+The module centres stand on a checkerboard inside each region, inset by
+0.8 um, with rows and columns no further apart than 12 um, so that every
+point of the region is within 12 um of a centre. The first and last row and
+column run along the region's edges. A module's cells sit within about
+1.5 um of its centre, which leaves room within the 15 um for the free site
+that each cell gets. A centre inside a macro's halo, or with no cell of the
+function within 15 um, takes no module. After the checkerboard, the cell of
+the function that is still more than 14 um from some type and nearest the
+region's south-west corner gets a module 4 um north and east of it (on the
+cell itself where that is inside a macro or leaves it uncovered), and so on
+until no such cell is left.
+
+Each cell goes to the cheapest free site near its place, as in the release
+1.2 stage. A site under a held M2 wire costs 2 um for a small cell. For the
+flop it costs only 0.3 um, because runs of 25 free sites without a wire are
+rare in the dense regions (7% of the copy region's sites are free of cells
+and wires). With the release 1.2 cost of 6 um a site, flops went up to 15 um
+from their cell and no placement met the bound. The held nets over the
+spares are then routed again. In a trial, one of them on a path with 11 ps
+of setup slack at SS lost 9.7 ps, and another net came within 3% of its slew
+limit. The stage therefore times release 1.3's database first and keeps the
+sites under the wires of 4,402 nets free of spares: every net of a path
+within 30 ps of setup at SS or 15 ps of hold at FF, in any of the three
+modes, and every net within 20% of its slew or load limit at SS.
+
+The plan below is the placement on release 1.3's final database without
+routing (``make spares-plan``, file ``spares_plan.txt``). The checkerboard
+alone gives 105 modules and the cells left short take 100 more. The plan's
+estimate of 60 to 75 modules assumed open area. The copy and north regions
+are mostly macros with channels of 17 um and strips of 2 to 12 um, and a
+channel of 17 um needs a module every 8 um of its length, so those two
+regions take 80 modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells of the function
+     - Modules (checkerboard + added)
+     - Worst distance to a type (um)
+   * - ``head0``
+     - 4,132
+     - 19 (10 + 9)
+     - 13.12 (``AOI21xp5``)
+   * - ``head1``
+     - 3,811
+     - 13 (10 + 3)
+     - 13.28 (``SDFHx1``)
+   * - ``head2``
+     - 4,661
+     - 18 (10 + 8)
+     - 13.61 (``AOI21xp5``)
+   * - ``head3``
+     - 4,068
+     - 15 (9 + 6)
+     - 13.20 (``BUFx2``)
+   * - ``west``
+     - 9,939
+     - 29 (20 + 9)
+     - 13.66 (``AOI21xp5``)
+   * - ``east``
+     - 10,127
+     - 31 (20 + 11)
+     - 13.90 (``SDFHx1``)
+   * - ``copy``
+     - 12,740
+     - 44 (14 + 30)
+     - 13.90 (``OAI21xp5``)
+   * - ``north``
+     - 8,598
+     - 36 (12 + 24)
+     - 13.99 (``AOI21xp5``)
+   * - Total
+     - 58,076
+     - 205 (105 + 100)
+     - 13.99
+
+The 205 modules are 2,870 cells and 254.1 um2, 2.8% of the function's
+8,996.7 um2 of standard cells, and utilization rises from 58.1% by 0.8
+points. The spares are counted apart from the function everywhere: the size
+figures keep the function's count and show the spares on a line of their
+own, and the hold-buffer share is taken over the function's area alone.
+
+The stage routes the 410 tie nets and the 683 held nets whose M2 wires run
+over a spare. The sign-off goals follow from the plan: 2,870 cells added,
+none removed or moved, and at most 1,450 nets routed again (the plan's
+1,093 with a third more for the nets that the router's retries take, as in
+release 1.2).
+
+The stage
+~~~~~~~~~
+
+``make spares`` (flow variant ``spares``) starts from a copy of release
+1.3's final database and takes the fill out. ``flow/spares.tcl`` places the
+modules as above, with no cell of 1.3 moved, routes the tie nets and the
+held nets over spares from a global route of the nets without wires with
+every other net held, and moves a spare to other free sites of its region
+when the router cannot reach its pins. The timing ECO's script then checks
+``func``, ``shift`` and ``capture`` at SS, FF and TT (``ECO_MODES``) and
+puts the fill back, and the flow writes the GDS. No path of the function
+gains a cell, so every timing figure should repeat release 1.3's within the
+noise of extraction.
+
+``signoff/rme_spares.toml`` signs the result off in the three modes with the
+same limits and bump sources and a ``[frozen]`` table against release 1.3's
+final database that keeps ports, pins, pin order, outline, placement, clock
+tree and logic. Sign-off counts any new cell with a clock pin as a change of
+the clock tree and any new flop as a change of the logic, so ``spare_*`` is
+listed under ``except``. ``make spares-reach`` measures the distance for
+each type and region on the final database, and fails with one region's
+spares left out (``make spares-reach-fault``).
+
 Protocol models
 ---------------
 

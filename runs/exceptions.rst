@@ -1,44 +1,66 @@
-exceptions: what each timing exception covers in route-3
-========================================================
+exceptions: what each timing exception covers in release 1.3
+==============================================================
 
-Route-3's sign-off times 52,244 endpoints and counts 12,908 excepted ones
-(``route-3-signoff.txt``: ``timed_endpoints=52244 exceptions=16
-excepted_endpoints=12908``). The 12,908 add up the endpoints of every
-exception statement, over each pass of its loop and in both modes, so one
-endpoint can be counted several times. We broke the figure down by exception
-with ``scripts/exceptions_report.tcl`` and checked that each statement
-covers only the crossings or reset paths that its written reason names.
+Release 1.3 is signed off in three modes, ``func``, ``shift`` and
+``capture``, and every timing exception in their constraints carries a
+written reason. ``scripts/exceptions_report.tcl`` lists, for each exception,
+the endpoints that it covers, sorts them into the classes that its reason
+names, and fails when an endpoint falls into no declared class. We ran it on
+release 1.3's final database with the SS parasitics that its sign-off
+extracted. It covers 15 exception statements over the three modes, and every
+covered endpoint lies in a declared class::
 
-The script runs one openroad session per mode at SS. It reads the mode's SDC
-as sign-off does and records each path exception with its statement and the
-objects it names. The endpoints of each exception are those that
-``find_timing_paths`` reports for its own ``-from`` and ``-to``, with every
-false path held back until all exceptions are counted (a cut path can't be
-reported). Afterwards the false paths are applied, and each one must leave
-no path of its kind. For every endpoint, ``get_fanin`` gives the startpoints
-that lie within the exception's ``-from``. The script then puts the endpoint
-into the first class, from those declared for that statement, whose name
-pattern fits the endpoint and every one of those startpoints. An endpoint in
-no declared class, an exception with no declaration, a declaration that
-matches no statement, or a session that fails makes the run fail.
+   Mode capture (constraints/capture.sdc), 4372 endpoints under an exception
+     capture.sdc:95     hold    1035 endpoints (1035)  set_false_path -hold -to $outside
+                                 996   synchronizer stages, loaded by no pattern and unloaded through no chain
+                                  39   reset synchronizer stages, loaded by no pattern and unloaded through no chain
 
-We ran it twice, on the database of sign-off's stored report with its SS
-parasitics, and on route-3's ``6_final.odb`` with the flow's SPEF::
+   Endpoints counted over every exception, loop pass and mode: 22745
+   EXCEPTIONS REPORT PASS
 
-   CHECK_DB=<database> CHECK_SPEF=<SPEF> CHECK_WORK=build/checks/exceptions \
-     openroad -no_splash -no_init -threads 4 -exit scripts/exceptions_report.tcl
+How the report works
+--------------------
 
-The stored report comes from the sign-off run on route-3's ECO database
-(nine cells moved to SLVT and 62 delay cells, no new endpoints). It reads the
-same 52,244 and 12,908 as route-3's own sign-off run. Both runs gave the same
-count for every exception and ended in ``EXCEPTIONS REPORT PASS``, in about
-6 minutes each, most of it in the shift session.
+The script runs one openroad session per mode at SS, two sessions at a time
+with two threads each. Each session reads its mode's SDC the way sign-off
+does and records every path exception together with its statement and the
+objects that it names. The endpoints of an exception are those that
+``find_timing_paths`` reports for the exception's own ``-from``, ``-to`` and
+``-through``. False paths are held back until every exception has been
+counted, because a cut path can no longer be reported. They are applied at
+the end, and each one must then leave no path of its kind. For every
+endpoint, ``get_fanin`` gives the startpoints inside the exception's
+``-from``, or every startpoint when the exception has no ``-from``. The
+endpoint then goes into the first class, among those declared for the
+statement, whose name pattern fits the endpoint and all of those startpoints.
+
+The run fails on any of the following:
+
+* an endpoint in no declared class
+* an exception without a declaration, or a declaration that matches no
+  statement
+* a false path that leaves paths of its kind
+* a clock group, or an exception option that the script does not count
+* a mode's SDC that is missing or unreadable, stops with a Tcl error, or
+  draws a warning or error from the tool while it is read
+* a session that stops, does not finish, or runs longer than
+  ``CHECK_TIMEOUT_MINUTES`` (60 by default)
+
+The command was ``make exceptions-report``, which sets the database and
+parasitics and runs::
+
+   CHECK_DB=build/flow/results/asap7/rme/capture/6_final.odb \
+   CHECK_SPEF=build/signoff/rme_capture/parasitics/SS.spef CHECK_WORK=build/checks/exceptions \
+     openroad -no_splash -no_init -threads 1 -exit scripts/exceptions_report.tcl
+
+It took 3 minutes 18 seconds. Shift ran for most of that time, and func and
+then capture ran beside it.
 
 Functional mode
 ---------------
 
-The crossing statements in the crossings constraints run once for each head,
-so each figure is the sum of four equal passes.
+Each crossing statement runs once per head, so its figure is the sum of four
+equal passes.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +69,7 @@ so each figure is the sum of four equal passes.
      - Endpoints
      - Classes
    * - ``set_max_delay`` and ``set_false_path -hold``, ``clk_core`` to
-       ``clk_hN`` (lines 11 and 12)
+       ``clk_hN`` (crossings constraints, lines 11 and 12)
      - 904 each (4 x 226)
      - 436 lookup and time registers and lease-table read pins behind
        EXTENT_SHIFT, GUARD and the head window; 196 fence indexes; 192 Gray
@@ -64,20 +86,19 @@ so each figure is the sum of four equal passes.
        flops in the core
    * - ``set_max_delay -from $resets`` (line 27)
      - 40
-     - 26 reset synchronizer flops (``RESETN``), each from its own reset pin;
-       14 inputs of the test-mode reset bypass gates, where ``test_mode = 0``
-       stops the pin's path
+     - 10 core and 16 head reset synchronizer flops (``RESETN``), each from
+       its own reset pin; 14 inputs of the test-mode reset bypass gates,
+       where ``test_mode = 0`` stops the pin's path
    * - ``set_false_path -hold -from $resets`` (line 28)
      - 26
      - the 26 reset synchronizer flops
 
+The 14 bypass gate inputs count only for line 27. OpenSTA ends a path at a
+pin that a constant blocks only for a path-delay exception without ``-to``,
+so those pins have no hold check for line 28 to remove.
+
 Shift mode
 ----------
-
-The shift constraints bound the same crossings between each domain's
-registers. The memories are left out of those register lists, so the 32
-lease-table read pins of the functional mode are not excepted in shift, and
-their paths are timed between the two scan clocks.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +107,7 @@ their paths are timed between the two scan clocks.
      - Endpoints
      - Classes
    * - ``set_max_delay`` and ``set_false_path -hold``, core registers to
-       head registers (lines 93 and 94)
+       head registers (shift constraints, lines 93 and 94)
      - 864 each (4 x 216)
      - 404 lookup and time registers behind EXTENT_SHIFT, GUARD and the head
        window; 196 fence indexes; 192 Gray time code first stages; 40 Gray
@@ -98,85 +119,144 @@ their paths are timed between the two scan clocks.
        acknowledgment first stages
    * - ``set_max_delay`` and ``set_false_path -hold -from $resets``
        (lines 108 and 109)
-     - 4,310 each
-     - 2,085 core registers and 1,872 head registers, reset through the
+     - 4,359 each
+     - 2,135 core registers and 1,872 head registers, reset through the
        bypass; 28 core registers that follow a head's reset (``head_up_r``,
-       ``tag_wait``); 52 clock-gate enables; 4 lease-table read enables; 26
+       ``tag_wait``); 51 clock-gate enables; 4 lease-table read enables; 26
        reset synchronizer flops; 19 valid and ready outputs; 224 lookup
        response data bits
 
-In shift the reset statements reach every register with a synchronous reset,
-because ``test_mode`` hands each domain to its pin. None of the 4,310 is a
-scan input (``SI``) or a clock pin. The command and memory port outputs
-(7 of the 19) are reached from ``rst_core_n`` alone. Each head's reset pin
-reaches only its own head's registers and ports, the 28 core registers named
-above, and its own reset synchronizers.
+The shift register lists leave the memories out, so the 32 lease-table read
+pins that the functional crossings cover are timed in shift between the
+domain clocks. The reset statements reach every register with a synchronous
+reset, because ``test_mode`` hands each domain to its pin.
 
-Comparison with sign-off
-------------------------
-
-Our counts equal sign-off's for eleven of the twelve statements (its
-``covers`` lines in the timing folder of its report). Line 28 is the
-exception. Sign-off counts 40 endpoints there and we count 26::
-
-   covers  set_false_path  .../constraints/crossings.sdc:28  40
-   crossings.sdc:28   hold      26 endpoints (26)  set_false_path -hold -from $resets
-
-The other 14 are the bypass gate inputs. OpenSTA ends a path there only for
-a path-delay exception without ``-to``, so they are endpoints of the
-``set_max_delay`` on line 27 and have no hold check. Our total is therefore
-12,894, or 12,908 less these 14. Sign-off's count of 16 exceptions also
-takes in entries that are not path exceptions (its help lists case analysis
-among them), and those cover no endpoints.
-
-Counted once each, the excepted endpoints number 1,100 in the functional mode
-and 4,810 in shift. In the functional mode, each crossing statement also
-matches the two reset synchronizer flops on its side of each head, because
-the reset pins are launched on their domain's clock. The reset statement
-matches them as well and, naming ports, takes precedence. Both bound the
-path to 1,176 ps.
-
-Observations
+Capture mode
 ------------
 
-* The reason above the core-to-head statements names synchronized levels,
-  the Gray time base, fence indexes and the static configuration. The
-  statements also cover the Gray pointers of the notice-queue write and the
-  acknowledgment-FIFO read (40 endpoints). These are listed as synchronizer
-  crossings in the sign-off configuration, but the comment in the crossing
-  constraints does not name them.
-* The top bit of each Gray pointer is sampled from the binary pointer's flop
-  (``read_pointer[2]``, ``write_pointer[2]``, ``release_pointer[6]``),
-  because a Gray code's top bit equals the binary one and synthesis merged
-  the two flops.
-* In the functional mode, 32 lease-table macro read pins (``raddr_in``,
-  ``ren_in``) take EXTENT_SHIFT through the head's address logic, and their
-  hold is cut. That rests on EXTENT_SHIFT changing only while no lease is
-  valid, as the static crossing entry states.
+Capture has three path exceptions. The ``scan_en`` window (1.0 to 4.0 ns
+after the core's mean clock arrival) is set by input delays and is not an
+exception. The report reads those delays only to learn which clock launches
+each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Endpoints
+     - Classes
+   * - ``set_max_delay -from $resets`` (capture constraints, line 76)
+     - 4,359
+     - the same endpoints and classes as shift's line 108
+   * - ``set_false_path -hold -from $resets`` (line 77)
+     - 4,359
+     - the same endpoints and classes as shift's line 109
+   * - ``set_false_path -hold -to $outside`` (line 95)
+     - 1,035
+     - 996 synchronizer stages (the ``D`` pins of ``stage0``, ``stage1`` and
+       ``third.stage2`` over 332 synchronized bits); 39 reset synchronizer
+       stages (26 ``RESETN`` pins and the 13 ``D`` pins of ``stage1``)
+
+The 1,035 endpoints belong to exactly the 1,022 registers without a scan
+input that the specification names (Remap engine specification, Scan
+capture). Each reset synchronizer contributes its two ``RESETN`` pins and
+the ``D`` pin of its second stage. The first stage's ``D`` is tied high and
+has no path. Both capture classes accept any startpoint, because the
+exception has no ``-from``. What holds an endpoint to its class is its name,
+which must be a synchronizer stage or a reset synchronizer stage, so a
+register taken into the list by mistake would fall outside every class. The
+setup of these registers stays timed, because line 95 is hold-only.
+
+The two hold false paths overlap. The synchronizer stages have a
+synchronous reset, which the bypassed reset pins reach, and the reset
+synchronizers' ``RESETN`` pins are driven by the reset pins themselves.
+Only the 13 ``stage1`` ``D`` pins are new, so capture has 4,359 + 13 = 4,372
+distinct endpoints under an exception.
+
+Against route-3
+---------------
+
+The previous report ran on route-3's database in ``func`` and ``shift``
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - release 1.3
+   * - ``func``, every statement
+     - 904, 904, 172, 172, 40, 26
+     - the same
+   * - ``shift``, crossing statements
+     - 864, 864, 164, 164
+     - the same
+   * - ``shift``, reset statements
+     - 4,310 each
+     - 4,359 each (core registers 2,085 to 2,135, clock-gate enables 52 to
+       51)
+   * - ``capture``, every statement
+     - not run
+     - 4,359, 4,359, 1,035
+   * - Distinct endpoints, ``func`` / ``shift`` / ``capture``
+     - 1,100 / 4,810 / -
+     - 1,100 / 4,859 / 4,372
+   * - Endpoints over every statement, pass and mode
+     - 12,894
+     - 22,745
+
+The 49 extra endpoints of shift's reset statements come from the netlist
+changes since route-3. Their classes are unchanged.
 
 Check on a bad input
 --------------------
 
-We widened the reset statement of the functional mode in a copy of the
-constraints, with ``cmd_in_valid`` added to ``$resets`` and the statement's
-text unchanged. The script failed::
+We appended one undeclared exception to a copy of the capture constraints,
+a hold false path on head 0's crossings into the core (a plausible wrong fix
+for the capture race), and passed the copy in through ``CHECK_SDC_CAPTURE``.
+The copy keeps the file name ``capture.sdc`` so that its other statements
+still match their declarations. The target
+``exceptions-report-fault`` does this and passes only if the report fails on
+that statement and on nothing else::
 
-   crossings.sdc:27   setup    174 endpoints (174)  set_max_delay $core_period -ignore_clock_latency -from $resets
-                              134   outside every declared class
-   miss: func crossings.sdc:27 (max): 134 endpoints outside the declared classes, see .../func.tsv
-   miss: func crossings.sdc:27 (max): pin u_cmd.entry1[27]$_DFFE_PP_/D, reached from cmd_in_valid, is in no declared class
+   fault undeclared_exception: caught
+   miss: capture capture.sdc:96: no classes are declared for this exception
+   miss: capture capture.sdc:96 (min): 128 endpoints outside the declared classes, see .../capture.tsv
+   miss: capture capture.sdc:96 (min): pin u_head0.u_rst_sync_head_in_core.rst_sync_stage0$_DFF_PN0_/RESETN, reached from rst_h0_n, is in no declared class
+
+A second run fed in three constraint files that cannot be read: ``func``
+with its ``source`` of the crossings constraints misspelt, ``shift`` with a
+file that does not exist, and ``capture`` with an extra ``set_load`` on a
+port that the netlist does not have. Each mode failed, and capture, which
+was timed in full, still failed on the warning::
+
+   miss: shift: its constraints cannot be read at .../shift.sdc
+   miss: session func stopped, see .../func.log
+   miss: func: its constraints cannot be read: couldn't read file "constraints/crossing.sdc": no such file or directory
+   miss: capture: reading its constraints gave [WARNING STA-0366] port 'h0_rsp_dat' not found.
    EXCEPTIONS REPORT FAIL
 
-Not checked
------------
+With ``CHECK_TIMEOUT_MINUTES=0.1`` every session was stopped 6 seconds
+after it started, and the report failed with ``session func ran past 0.1 minutes and
+was stopped`` and the same for the other two modes.
 
-Only the SS corner was run, although exceptions don't depend on the corner.
-The classes rest on instance names. The startpoints come from the structural
-fan-in through enabled arcs, so a startpoint may be listed that no timed path
-uses, which only makes the check stricter. In shift, ``scan_en`` is left free
-as in the clock report. With it held at 1, OpenSTA passes no clock through
-the clock gates, so the gated GUARD registers (``u_config.guard_r``) launch
-nothing, and the 49 endpoints per head that they reach (``low_sum``,
-``time_guard_sum``) drop out of the core-to-head count (167 instead of 216).
-The constraints contain no multicycle paths or clock groups, and the script
-fails on a clock group rather than count it.
+Notes and what was not checked
+------------------------------
+
+* Only SS was run. The exceptions do not depend on the corner.
+* The classes rest on instance names. The startpoints come from the
+  structural fan-in through enabled arcs, so a startpoint may be listed that
+  no timed path uses, which can only make the check stricter.
+* In shift, ``scan_en`` is freed as in the clock report. With it held at 1,
+  OpenSTA passes no clock through the clock gates, and the 49 endpoints per
+  head behind the gated GUARD registers would drop out of the core-to-head
+  count. Capture leaves ``scan_en`` free in its own constraints.
+* The comment above the core-to-head statements in the crossings
+  constraints does not name the Gray pointers of the notice-queue write and
+  the acknowledgment-FIFO read (40 endpoints), although the statements cover
+  them and the sign-off configuration lists them as synchronizer crossings.
+* In ``func`` the hold of the 32 lease-table macro read pins (``raddr_in``,
+  ``ren_in``) is cut. That rests on EXTENT_SHIFT changing only while no
+  lease is valid.
+* No constraints use multicycle paths or clock groups. The script fails on
+  a clock group rather than count it.

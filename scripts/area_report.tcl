@@ -21,14 +21,27 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set failures {}
 
+proc flavor {master} {
+  switch -glob [$master getName] {
+    *_SL { return SLVT }
+    *_L { return LVT }
+    *_R { return RVT }
+  }
+  return other
+}
+
 # Areas
-# Fill, decap and tap cells are left out of the standard cells.
+# Fill, decap and tap cells are left out of the standard cells. Spare cells
+# are counted apart, so every figure of the function leaves them out.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
-set slvt 0
+set flavors [dict create RVT 0 LVT 0 SLVT 0 other 0]
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
+set spare_flavors [dict create RVT 0 LVT 0 SLVT 0 other 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -39,15 +52,20 @@ foreach inst [$block getInsts] {
   if {[$master isFiller] || [$master isEndCap] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    dict incr spare_flavors [flavor $master]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
+  dict incr flavors [flavor $master]
 
-  # The resizer names the buffers of its hold repair hold<N>, and the ECO
-  # names its delay cells eco_hold_<N>.
-  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+)$} [$inst getName]]} {
+  # The resizer names the buffers of its hold repair hold<N>, the timing ECO
+  # its delay cells eco_hold_<N> and the capture stage its delay cells
+  # capture_hold_<N>.
+  if {[regexp {^(hold[0-9]+|eco_hold_[0-9]+|capture_hold_[0-9]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -59,6 +77,7 @@ if {$cells == 0 || $core_area == 0} {
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set slvt [dict get $flavors SLVT]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 
@@ -97,6 +116,14 @@ puts [format "Standard cells  %9.1f um2  %6d cells" $cell_area $cells]
 puts [format "Macros          %9.1f um2" $macro_area]
 puts [format "Core            %9.1f um2" $core_area]
 puts [format "Utilization     %9.1f %%   (standard cells and macros over the core)" $utilization]
+set shares {}
+foreach vt {RVT LVT SLVT other} {
+  set count [dict get $flavors $vt]
+  if {$count > 0 || $vt ne "other"} {
+    lappend shares [format "%s %d (%.1f %%)" $vt $count [expr {100.0 * $count / $cells}]]
+  }
+}
+puts "Cells by Vt     [join $shares {, }]"
 set result [expr {$slvt_share <= $slvt_limit ? "pass" : "FAIL"}]
 puts [format "SLVT cells      %9d     %.1f %% of cells, limit %.0f %%, %s" $slvt $slvt_share $slvt_limit $result]
 if {$result ne "pass"} {
@@ -105,10 +132,20 @@ if {$result ne "pass"} {
 set result [expr {$hold_share < $hold_limit ? "pass" : "FAIL"}]
 puts [format "Hold buffers    %9d     %.1f um2, %.2f %% of standard-cell area, limit %.0f %%, %s" \
   $hold_count $hold_area $hold_share $hold_limit $result]
-puts "                (instances named hold<N> or eco_hold_<N>; the logs report $logged inserted)"
+puts "                (instances named hold<N>, eco_hold_<N> or capture_hold_<N>; the logs report $logged inserted)"
 if {$result ne "pass"} {
   lappend failures "hold buffers are [format %.2f $hold_share] % of standard-cell area"
 }
+
+# Spares, apart from every figure above
+set spare_vt ""
+dict for {vt count} $spare_flavors {
+  if {$count > 0} {
+    append spare_vt ", $vt $count"
+  }
+}
+puts [format "Spare cells     %9.1f um2  %6d cells%s, %.2f points of utilization (not in the figures above)" \
+  $spare_area $spare_count $spare_vt [expr {100.0 * $spare_area / $core_area}]]
 foreach failure $failures {
   puts "miss: $failure"
 }

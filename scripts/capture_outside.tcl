@@ -13,6 +13,8 @@ proc is_scan_flop {master} {
   return [regexp {^SDF[HL]x} $master]
 }
 
+source [file join [file dirname [info script]] tie_off.tcl]
+
 # 0 for a buffer, 1 for an inverter, -1 for anything else
 proc repeater_inversion {master} {
   if {[regexp {^(BUF|HB)} $master]} {
@@ -288,13 +290,17 @@ if {[catch {
     puts [format "%5d %8s  %s" {*}$row]
   }
   puts "Registers on chains: [dict size $on_chain]"
-  set scan_total 0
+  set off_chain 0
+  set tied_off 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop [[$inst getMaster] getName]]} {
-      incr scan_total
+    if {[is_scan_flop [[$inst getMaster] getName]] && ![dict exists $on_chain [plain [$inst getName]]]} {
+      incr off_chain
+      if {[clock_tied_off $inst]} {
+        incr tied_off
+      }
     }
   }
-  puts "Scan registers on no chain: [expr {$scan_total - [dict size $on_chain]}]"
+  puts "Scan registers on no chain: $off_chain[expr {$off_chain ? ", $tied_off of them with a tied-off clock" : ""}]"
   foreach failure $failures {
     puts "CAPTURE OUTSIDE FAIL $failure"
   }

@@ -19,6 +19,8 @@ proc is_macro {inst} {
   return [[$inst getMaster] isBlock]
 }
 
+source [file join [file dirname [info script]] tie_off.tcl]
+
 # Unchecked inputs fail the run
 foreach name {ODB SYNTH_ODB MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -46,15 +48,22 @@ foreach inst [[[$synth getChip] getBlock] getInsts] {
 set start_area [expr {$start_area / pow([[[$synth getChip] getBlock] getDbUnitsPerMicron], 2)}]
 set utilization [expr {100.0 * $start_area / ($core_width * $core_height)}]
 set placed_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   # Fill, decap and tap cells are not logic
   if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set placed_area [expr {$placed_area + $area}]
+  }
 }
+set spare_note [expr {$spare_area > 0 ? [format " (spare cells %.2f%% more)" [expr {100.0 * $spare_area / ($core_width * $core_height)}]] : ""}]
 report utilization [expr {abs($utilization - 53.0) <= 0.5}] \
-  [format "%.2f%% at the start (target 53%% within 0.5), %.2f%% in this database" $utilization \
-    [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+  [format "%.2f%% at the start (target 53%% within 0.5), %.2f%% in this database%s" $utilization \
+    [expr {100.0 * $placed_area / ($core_width * $core_height)}] $spare_note]
 set aspect [expr {$core_width / $core_height}]
 report aspect [expr {abs($aspect - 1.4) <= 0.01}] [format "core %.3f x %.3f um, %.3f:1" $core_width $core_height $aspect]
 
@@ -308,11 +317,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend lengths $length
   incr chained $length
 }
+
+# A scan flop stays out of the chains only with its clock pin tied off.
 set unscanned 0
+set tied_off 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] && ![info exists seen($inst)]} {
-    lappend problems "[$inst getName] is in no chain"
+    if {[clock_tied_off $inst]} {
+      incr tied_off
+    } else {
+      lappend problems "[$inst getName] is in no chain"
+    }
   }
   if {[string match DFFHQN* $master]} {
     if {![regexp $synchronizer [$inst getName]]} {
@@ -322,7 +338,7 @@ foreach inst [$block getInsts] {
   }
 }
 report scan_chains [expr {![llength $problems] && [llength $lengths] == 8}] \
-  "lengths [join $lengths { }], $chained scan flops, $unscanned synchronizer flops kept out[expr {[llength $problems] ? ": [join [lrange $problems 0 9] {, }]" : ""}]"
+  "lengths [join $lengths { }], $chained scan flops, $unscanned synchronizer flops kept out[expr {$tied_off ? ", $tied_off scan flops with a tied-off clock kept out" : ""}][expr {[llength $problems] ? ": [join [lrange $problems 0 9] {, }]" : ""}]"
 
 # Routing layers: the flow's range ends at the specification's top layer, and
 # no pin or signal wire lies above it

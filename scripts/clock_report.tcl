@@ -11,6 +11,7 @@ proc setting {name default} {
 }
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] tie_off.tcl]
 set database [setting CHECK_DB ""]
 set work [file normalize [setting CHECK_WORK build/checks/clock_report]]
 set modes [list \
@@ -101,6 +102,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
   set unclocked 0
   set several 0
   set untimed 0
+  set tied 0
   foreach pin [lsort -unique $sinks] {
     set instance [get_cells -of_objects $pin]
     set master [get_property $instance ref_name]
@@ -110,6 +112,12 @@ if {[info exists ::env(CHECK_SESSION)]} {
     set edge [expr {[regexp {^(DFFL|SDFL|DLL)} $master] ? "fall" : "rise"}]
     set iterm [sta::sta_to_db_pin $pin]
     set macro [expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : 0}]
+
+    # A register whose clock pin is tied off (an unused spare) is no sink.
+    if {!$macro && [clock_tied_off [$iterm getInst]]} {
+      incr tied
+      continue
+    }
     set pin_clocks [get_property $pin clocks]
     if {[llength $pin_clocks] == 0} {
       incr unclocked
@@ -138,6 +146,9 @@ if {[info exists ::env(CHECK_SESSION)]} {
 
   if {$unclocked + $several > 0} {
     puts "SESSION NOTE $mode $corner: $unclocked sinks without a clock and $several with several are left out"
+  }
+  if {$tied > 0} {
+    puts "SESSION NOTE $mode $corner: $tied register clock pins are tied off and are no sinks"
   }
   if {$untimed > 0} {
     puts "SESSION UNTIMED $mode $corner: $untimed sinks have a clock but no arrival"

@@ -11,7 +11,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set database [setting CHECK_DB build/flow/results/asap7/rme/base/6_final.odb]
 set spef [setting CHECK_SPEF build/signoff/rme/parasitics/SS.spef]
 set work [file normalize [setting CHECK_WORK build/checks/exceptions]]
-set modes [list func [setting CHECK_SDC_FUNC constraints/func.sdc] shift [setting CHECK_SDC_SHIFT constraints/shift.sdc]]
+set modes {}
+foreach mode {func shift capture} {
+  lappend modes $mode [setting CHECK_SDC_[string toupper $mode] constraints/$mode.sdc]
+}
 
 # Endpoint classes
 #
@@ -28,7 +31,7 @@ proc class {name label endpoint source} {
 # Endpoints are matched as "KIND NAME", where KIND is port, pin, or blocked
 # for a gate input whose every arc on is cut by a constant. An @ in a source
 # pattern stands for the endpoint's own head, or any head where the name has
-# none.
+# none. An exception without -from takes every startpoint in its scope.
 
 # Core to head
 class level_to_head "level synchronizer first stages (fence request, head confirmation)" \
@@ -99,6 +102,14 @@ class response_outputs "lookup response data, forced low in the head's reset" \
   "port h\[0-3\]_rsp_data$bit" \
   "rst_h@_n"
 
+# Registers without a scan input, in capture
+class synchronizer_stages "synchronizer stages, loaded by no pattern and unloaded through no chain" \
+  "pin u_head\[0-3\]\\.(u_time_rx\\.u_time_sync|u_fence\\.u_(req|ack)_sync|u_notice_queue\\.u_(write|release)_ptr_sync|u_ack_fifo\\.u_(write|read)_ptr_sync|u_confirm_sync)\\.(stage\[01\]|third\\.stage2)$bit$flop/D" \
+  "\\S+"
+class reset_synchronizer_stages "reset synchronizer stages, loaded by no pattern and unloaded through no chain" \
+  "pin (u_rst_core|u_head\[0-3\]\\.u_rst_sync_(core_in_head|head|head_in_core))\\.rst_sync_stage\[01\]$flop/(D|RESETN)" \
+  "\\S+"
+
 # Exceptions and the classes that each may cover, by the statement's file and text
 set declared [dict create]
 proc declare {file text allowed} {
@@ -129,6 +140,12 @@ declare shift.sdc {set_max_delay $scan_period -ignore_clock_latency -from $reset
   {reset_synchronizers head_reset_synchronizers core_registers head_state_in_core head_registers gate_enables lease_read_enable core_handshake_outputs head_handshake_outputs response_outputs}
 declare shift.sdc {set_false_path -hold -from $resets} \
   {reset_synchronizers head_reset_synchronizers core_registers head_state_in_core head_registers gate_enables lease_read_enable core_handshake_outputs head_handshake_outputs response_outputs}
+declare capture.sdc {set_max_delay $scan_period -ignore_clock_latency -from $resets} \
+  {reset_synchronizers head_reset_synchronizers core_registers head_state_in_core head_registers gate_enables lease_read_enable core_handshake_outputs head_handshake_outputs response_outputs}
+declare capture.sdc {set_false_path -hold -from $resets} \
+  {reset_synchronizers head_reset_synchronizers core_registers head_state_in_core head_registers gate_enables lease_read_enable core_handshake_outputs head_handshake_outputs response_outputs}
+declare capture.sdc {set_false_path -hold -to $outside} \
+  {synchronizer_stages reset_synchronizer_stages}
 
 # One mode, in a session of its own
 if {[info exists ::env(CHECK_SESSION)]} {
@@ -191,10 +208,12 @@ if {[info exists ::env(CHECK_SESSION)]} {
     interp alias {} $command {} record $command
   }
   set ::clock_tree_built 1
+  puts "SESSION SDC BEGIN"
   if {[catch {uplevel #0 [list source $sdc]} error]} {
-    puts "SESSION STOP the constraints failed: $error"
+    puts "SESSION STOP its constraints cannot be read: $error"
     exit 1
   }
+  puts "SESSION SDC END"
   set_propagated_clock [all_clocks]
 
   # OpenSTA passes no edge through a clock gate whose test enable is held at 1,
@@ -204,9 +223,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
     unset_case_analysis [get_ports scan_en]
   }
 
-  # Startpoints within an exception's -from: clocks, ports, instances or pins
+  # Startpoints within an exception's -from: clocks, ports, instances or pins,
+  # or any startpoint where the exception has no -from
   proc in_scope {start scope} {
-    lassign $scope clocks ports cells pins
+    lassign $scope clocks ports cells pins from
+    if {!$from} {
+      return 1
+    }
     set name [get_full_name $start]
     if {[string match *_p_Port $start] || [$start is_top_level_port]} {
       if {[dict exists $ports $name]} {
@@ -263,7 +286,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
 
     # Options: what the exception names, and which checks it changes
     set query {}
-    set scope [list [dict create] [dict create] [dict create] [dict create]]
+    set scope [list [dict create] [dict create] [dict create] [dict create] 0]
     set sides {max min}
     set unknown {}
     set value_taken 0
@@ -274,6 +297,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
           set objects [lindex $arguments [incr position]]
           lappend query $word $objects
           if {$word eq "-from"} {
+            lset scope 4 1
             foreach object $objects {
               regexp {_p_(\w+)$} $object -> type
               set slot [lsearch -exact {Clock Port Instance Pin} $type]
@@ -311,7 +335,8 @@ if {[info exists ::env(CHECK_SESSION)]} {
       set sides {max}
     }
     if {$command eq "set_clock_groups" || [llength $unknown] > 0} {
-      puts "SESSION UNREAD $index $where $command [join $unknown { }]"
+      set options [expr {[llength $unknown] > 0 ? " with [join $unknown { }]" : ""}]
+      puts "SESSION UNREAD $where: $command$options is of a kind that this report does not count"
       continue
     }
 
@@ -405,20 +430,80 @@ file mkdir $work
 set failures {}
 set rows {}
 set seen [dict create]
+
+# At most two sessions at a time, sharing CHECK_THREADS between them. Each
+# session's output is copied to its log as it comes, so that the event loop
+# never waits on one session while another ends.
+set script [file normalize [info script]]
+set jobs [expr {min(2, max(1, int([setting CHECK_JOBS 2])))}]
+set threads [expr {max(1, min(4, int([setting CHECK_THREADS 4])) / $jobs)}]
+set timeout [setting CHECK_TIMEOUT_MINUTES 60]
+set pending {}
 foreach {mode sdc} $modes {
-  if {![file exists $sdc]} {
-    lappend failures "no constraints for $mode at $sdc"
+  if {![file isfile $sdc] || ![file readable $sdc]} {
+    lappend failures "$mode: its constraints cannot be read at $sdc"
     continue
   }
-  set ::env(CHECK_SESSION) [list $mode [file normalize $sdc] $work/$mode.tsv]
-  set log $work/$mode.log
-  if {[catch {exec openroad -exit -no_init -threads 4 [info script] >& $log}]} {
-    lappend failures "session $mode stopped, see $log"
+  lappend pending $mode $sdc
+}
+set running [dict create]
+set started {}
+
+proc start {mode sdc} {
+  set log [open $::work/$mode.log w]
+  file delete $::work/$mode.tsv
+  set ::env(CHECK_SESSION) [list $mode [file normalize $sdc] $::work/$mode.tsv]
+  set channel [open |[list openroad -exit -no_init -threads $::threads $::script 2>@1] r]
+  unset ::env(CHECK_SESSION)
+  fconfigure $channel -blocking 0
+  set timer [after [expr {int($::timeout * 60000)}] [list expire $mode $channel]]
+  fileevent $channel readable [list drain $mode $channel $log $timer]
+  dict set ::running $mode $channel
+  lappend ::started $mode
+}
+
+proc drain {mode channel log timer} {
+  puts -nonewline $log [read $channel]
+  if {![eof $channel]} {
+    return
   }
+  after cancel $timer
+  close $log
+  fconfigure $channel -blocking 1
+  if {[catch {close $channel}]} {
+    lappend ::failures "session $mode stopped, see $::work/$mode.log"
+  }
+  dict unset ::running $mode
+  set ::changed 1
+}
+
+proc expire {mode channel} {
+  lappend ::failures "session $mode ran past $::timeout minutes and was stopped"
+  catch {exec kill {*}[pid $channel]}
+}
+
+while {[llength $pending] > 0 || [dict size $running] > 0} {
+  while {[llength $pending] > 0 && [dict size $running] < $jobs} {
+    start {*}[lrange $pending 0 1]
+    set pending [lrange $pending 2 end]
+  }
+  vwait ::changed
+}
+
+# Session results, and any warning while a mode's constraints were read
+foreach mode $started {
+  set log $work/$mode.log
   set done 0
+  set reading 0
   set file [open $log]
   while {[gets $file line] >= 0} {
-    if {[regexp {^SESSION EXCEPTION (\S+) (\S+) (\S+) (.*)$} $line -> index side count rest]} {
+    if {$line eq "SESSION SDC BEGIN"} {
+      set reading 1
+    } elseif {$line eq "SESSION SDC END"} {
+      set reading 0
+    } elseif {$reading && [regexp {^\[(WARNING|ERROR) } $line]} {
+      lappend failures "$mode: reading its constraints gave $line"
+    } elseif {[regexp {^SESSION EXCEPTION (\S+) (\S+) (\S+) (.*)$} $line -> index side count rest]} {
       lassign $rest where key counts
       lappend rows [list $mode $index $side $count $where $key $counts]
       dict set seen $key 1
@@ -432,8 +517,10 @@ foreach {mode sdc} $modes {
       if {$left != 0} {
         lappend failures "$mode exception $index: paths remain after its false path ($side)"
       }
-    } elseif {[regexp {^SESSION (UNREAD|STOP) (.*)$} $line -> what detail]} {
-      lappend failures "$mode: [string tolower $what] $detail"
+    } elseif {[regexp {^SESSION UNREAD (.*)$} $line -> detail]} {
+      lappend failures "$mode $detail"
+    } elseif {[regexp {^SESSION STOP (.*)$} $line -> detail]} {
+      lappend failures "$mode: $detail"
     } elseif {$line eq "SESSION DONE"} {
       set done 1
     }
@@ -442,23 +529,26 @@ foreach {mode sdc} $modes {
   if {!$done} {
     lappend failures "session $mode did not finish, see $log"
   }
-  unset ::env(CHECK_SESSION)
 }
-foreach {mode sdc} $modes {
+set distinct [dict create]
+foreach mode $started {
   if {![file exists $work/$mode.tsv]} continue
   set file [open $work/$mode.tsv]
   set shown 0
-  while {[gets $file line] >= 0 && $shown < 5} {
+  set endpoints [dict create]
+  while {[gets $file line] >= 0} {
     lassign [split $line "\t"] row_mode index where side endpoint class count stray sources
+    dict set endpoints $endpoint 1
     if {$stray eq ""} {
       set stray [lindex $sources 0]
     }
-    if {$class eq "-"} {
+    if {$class eq "-" && $shown < 5} {
       lappend failures "$mode $where ($side): $endpoint, reached from [expr {$stray eq "" ? "no startpoint in scope" : $stray}], is in no declared class"
       incr shown
     }
   }
   close $file
+  dict set distinct $mode [dict size $endpoints]
 }
 dict for {key allowed} $declared {
   if {![dict exists $seen $key]} {
@@ -479,9 +569,14 @@ foreach row $rows {
   }
   incr total $count
 }
+puts "Exceptions of $database with the parasitics of $spef, by scripts/exceptions_report.tcl"
 foreach {mode sdc} $modes {
   puts ""
-  puts "Mode $mode"
+  if {[dict exists $distinct $mode]} {
+    puts "Mode $mode ($sdc), [dict get $distinct $mode] endpoints under an exception"
+  } else {
+    puts "Mode $mode ($sdc), not timed"
+  }
   dict for {entry counts} $passes {
     lassign $entry entry_mode where check key
     if {$entry_mode ne $mode} continue

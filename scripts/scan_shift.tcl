@@ -7,6 +7,7 @@ if {[info exists ::env(SCAN_TOP)]} {
   set top $::env(SCAN_TOP)
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] tie_off.tcl]
 
 # Design
 if {[string match *.odb $design]} {
@@ -243,7 +244,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Registers outside the chains
+# A scan register may stay off the chains only with its clock pin tied off.
 set scan_outside {}
+set tied_off 0
 set other_flops 0
 set other_sync 0
 foreach inst [$block getInsts] {
@@ -252,7 +255,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[is_scan_flop $master]} {
-    lappend scan_outside [$inst getName]
+    if {[clock_tied_off $inst]} {
+      incr tied_off
+    } else {
+      lappend scan_outside [$inst getName]
+    }
   } elseif {[is_synchronizer [$inst getName]]} {
     incr other_sync
   } else {
@@ -260,7 +267,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $scan_outside] > 0} {
-  lappend failures "[llength $scan_outside] scan registers on no chain, first [plain [lindex $scan_outside 0]]"
+  lappend failures "[llength $scan_outside] scan registers on no chain without a tied-off clock, first [plain [lindex $scan_outside 0]]"
 }
 
 # Report
@@ -276,6 +283,7 @@ foreach row $chains {
 puts "registers on chains: [dict size $on_chain]"
 puts "synchronizer registers outside the chains: $other_sync"
 puts "other registers outside the chains: $other_flops"
+puts "scan registers with a tied-off clock outside the chains: $tied_off"
 foreach failure $failures {
   puts "TRACE FAIL $failure"
 }

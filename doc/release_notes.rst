@@ -1,0 +1,149 @@
+Remap engine release notes
+==========================
+
+Release 1.1 is the remap engine as one flat block, built from its frozen
+RTL. Every later release is an ECO stage on the final database of the
+release before it, and ``make signoff`` builds and signs off the released
+ones in turn. A release run is one ``make signoff`` on a fresh clone of the
+release commit with an empty build folder, and each so far has repeated the
+development run before it exactly. The figures of each release are given
+beside the targets in the README (rme: lease-based extent remap engine,
+section Targets and results).
+
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 adds spare cells for metal-only changes. It is in progress and
+not yet signed off, so it has no release commit or release run.
+
+Release 1.3: scan capture
+-------------------------
+
+Release 1.3 times scan capture (``test_mode`` high, ``scan_en`` low) at SS,
+FF and TT as a third mode, ``capture``, with paths between domains
+included. Its constraints are in ``constraints/capture.sdc`` and its
+sign-off configuration is ``signoff/rme_capture.toml`` (Remap engine
+specification, Scan capture). The capture stage (``make capture``) runs on
+release 1.2's final database and puts a delay cell on the branch of each
+crossing that misses hold.
+
+We measured capture on release 1.2's final database with sign-off's
+parasitics (``make capture-paths``), and no path misses. The worst hold is
+on a scan hop inside a domain, as in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst hold in capture
+     - Head to core
+   * - SS
+     - +25.7 ps
+     - +91.2 ps
+   * - FF
+     - +5.6 ps
+     - +31.0 ps
+   * - TT
+     - +12.5 ps
+     - +52.4 ps
+
+The capture stage therefore adds no cell, and its database has the same
+DEF as release 1.2's. Release 1.3's picture is release 1.2's block with
+nothing marked.
+
+Run capture-1 is the development run. ``signoff run
+signoff/rme_capture.toml`` passes every check in ``func``, ``shift`` and
+``capture`` (SIGNOFF PASS, 29 checks), and its rows are recorded in
+``runs/signoff.csv``. The own checks pass with the hold report in all three
+modes. A trial with a 40 ps margin on the crossings put 129 delay cells on
+their branches and routed them clean, which shows the stage's insertion at
+work. Its picture (``runs/capture-1-trial.png``, ``make capture-picture
+CAPTURE_VARIANT=capture_try``) shows them at the heads' acknowledgment
+FIFOs.
+
+Run capture-2 is the release run, on commit 8803e3e (tag ``v1.3``). All
+three configurations gave SIGNOFF PASS with their ``record`` checks, and
+every own check passed on the three databases, in 187 minutes at 8 threads.
+Releases 1.1 and 1.2 repeated run error-log-3 exactly and 1.3 repeated run
+capture-1 (the same DEFs). ``make capture-views`` and ``signoff run
+--release`` on all three configurations pass in the same clone.
+
+Release 1.2: ECC error address register
+---------------------------------------
+
+Release 1.2 adds the ``ECC_ERROR_ADDRESS`` register (Remap engine
+interface, Configuration registers) as a functional ECO on release 1.1's
+final database. Its RTL, bench, model and planted fault are patches in
+``eco/``, and the ECO stage is ``make error-log``. ``signoff run
+signoff/rme_error_log.toml`` passes every check on the ECO's database,
+``rtl``, ``equiv`` and ``gatesim`` included. Run error-log-2 gives the
+method and its trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - Value
+   * - Cells added
+     - 316
+   * - Cells of 1.1 moved or removed
+     - none
+   * - Nets routed again
+     - 540
+   * - Setup slack at SS
+     - +6.1 ps
+   * - Hold slack at FF
+     - +4.9 ps
+
+Run error-log-3 is the release run, on commit e67e3ec (tag ``v1.2``). Both
+configurations gave SIGNOFF PASS with their ``record`` checks, every own
+check passed on both databases and the copy's planted faults were caught,
+in 143 minutes at 8 threads. Release 1.1 repeated run route-8 and 1.2
+repeated run error-log-2 exactly (the same DEF at both ECO stages). ``make
+views``, ``make error-log-views`` and ``signoff run --release`` on both
+configurations pass on its databases. The table of targets gives release
+1.2's figures from this run beside 1.1's.
+
+``runs/error-log-3.png`` (``make error-log-picture``) shows where the added
+cells went, mostly in the copy engine's control region (167) and the
+decoder's (83). After the release commit only the release run's records
+were added for release 1.2.
+
+Release 1.1: base block
+-----------------------
+
+Release 1.1 contains the frozen RTL (``REMAP_SLOTS`` = 6), the bench and
+reference model, the flow with its clock, power, ECO and repair scripts,
+the sign-off configuration, the project's own checks, the hold report, the
+hand-off views (``make views``, not committed) and the integration notes.
+
+The frozen netlist (``make synth``) and the floorplan that the floorplan
+script derives from it at 53% utilization and 1.4:1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells
+     - 50,902
+   * - Area by Liberty
+     - 17,319 um2 (7,321 um2 of standard cells and 9,998 um2 of macros)
+   * - Core
+     - 215.19 x 153.63 um (33,060 um2)
+   * - Die
+     - 217.35 x 155.79 um (33,861 um2)
+
+``signoff run signoff/rme.toml`` passes every check on the ECO's database
+of ``make signoff`` (SIGNOFF PASS, recorded in ``runs/signoff.csv``). Every
+target of the project's own checks is met, the shift-mode insertion
+included, so ``signoff/pending`` is empty. The figures come from run
+route-7, built from an empty build folder with the flow of the release
+commit.
+
+Run route-8 is the release run, on commit 7419b10 (tag ``v1.1``). It
+repeated route-7 exactly: SIGNOFF PASS with the ``record`` check included,
+and every own check passed, in 93 minutes at 8 threads. ``make views`` and
+``make views-check`` pass on its database, and with the pending list empty
+``signoff run --release`` passes too. After the release commit only the
+release run's records were added for release 1.1.

@@ -1,0 +1,30 @@
+# Registers whose clock pin is tied off
+# The rule looks at the connection only, never at the name, so that a spare
+# register that a metal change has clocked counts as a register of the
+# function. The netlist reader turns 1'b0 and 1'b1 into supply nets, which
+# count as tied as well.
+
+proc clock_tied_off {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$clock getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set ties 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^TIE(LO|HI)x} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr ties
+  }
+  return [expr {$ties > 0}]
+}
