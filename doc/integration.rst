@@ -382,6 +382,9 @@ capture constraints' hold exception lies on no chain.
    * - Reset synchronizer stages
      - ``DFFASRHQNx1``
      - 26
+   * - Spare flops (release 1.4), clock pin tied low
+     - ``SDFHx1``
+     - 205
 
 The clock pins of every macro hang on its domain's tree, so the capture
 pulse also clocks the 20 macros, with whatever enables, addresses and write
@@ -393,6 +396,28 @@ stage 3 entry) or through a multiplexer (bank, buffer side or queue hold) or
 the lease expiry compare. The pattern generator must treat the memory
 outputs and contents as unknown (black boxes), since a write during capture
 can also change what a macro holds.
+
+Spare cells
+-----------
+
+From release 1.4 the block holds 205 spare modules for later metal-only
+changes, 2,870 LVT cells in all. A module is two ``INVx2``, a ``BUFx2``, two
+``NAND2xp5``, two ``NOR2xp33``, an ``AOI21xp5``, an ``OAI21xp5``, an
+``XOR2xp5``, an ``AND2x2`` and an ``SDFHx1``, held by a ``TIELOx1`` and a
+``TIEHIx1``. Every spare carries no function: its inputs are tied to its
+module's tie cells, its outputs are open, and the flop's clock pin is tied
+low. The spares are named ``spare_<region>_<index>_<cell>`` and spread over
+the block so that every cell lies within 15 um of a spare of each type in
+its own region (Remap engine specification, Spare cells).
+
+The spares are ordinary cells of the netlist (``rme.v``) and of the GDS. The
+LEF abstract only gains obstructions where they sit, and the pins, outline
+and pin order stay those of release 1.3, so the pin map holds. The timing
+models do not change, since no spare is on a path. The tie nets
+``spare_<region>_<index>_lo`` and ``_hi`` appear in the netlist and the SPEF.
+The spare flops are scan flops on no chain, and the chain lengths stay as
+in the Scan table. A spare flop is clocked by nothing, so a pattern
+generator can leave it out.
 
 Hand-off views
 --------------
@@ -428,6 +453,10 @@ The SDC files are in ps and fF, the units of the kit's Liberty. They are
 written out by the tool with every reference register resolved, so they
 need no helper script. The three SPEF files are equal, because the kit has
 one set of extraction rules.
+
+Release 1.4's views are built by ``make spares-views`` into
+``build/views/spares``, with the SDC of all three modes, and are read back
+in the same way.
 
 Release 1.3's views are built by ``make capture-views`` into
 ``build/views/capture`` (``VIEWS_MODES="func shift capture"``), with

@@ -1564,6 +1564,13 @@ sites under the wires of 4,402 nets free of spares: every net of a path
 within 30 ps of setup at SS or 15 ps of hold at FF, in any of the three
 modes, and every net within 20% of its slew or load limit at SS.
 
+The flop's ``D``, ``SE`` and ``SI`` pins are on M2, and an M2 wire end needs
+31 nm of clear track ahead of it (the end-of-line keep-out). The router
+keeps it against the wires it routes, but not between a held wire and a new
+cell, and the first run ended with 15 such markers at five flops. A held
+wire that ends on the site next to a flop is therefore routed again as well,
+and the sites kept for the critical nets reach one site past each end of
+their wires.
 The plan below is the placement on release 1.3's final database without
 routing (``make spares-plan``, file ``spares_plan.txt``). The checkerboard
 alone gives 105 modules and the cells left short take 100 more. The plan's
@@ -1582,7 +1589,7 @@ regions take 80 modules.
    * - ``head0``
      - 4,132
      - 19 (10 + 9)
-     - 13.12 (``AOI21xp5``)
+     - 12.88 (``BUFx2``)
    * - ``head1``
      - 3,811
      - 13 (10 + 3)
@@ -1598,11 +1605,11 @@ regions take 80 modules.
    * - ``west``
      - 9,939
      - 29 (20 + 9)
-     - 13.66 (``AOI21xp5``)
+     - 13.74 (``TIEHIx1``)
    * - ``east``
      - 10,127
      - 31 (20 + 11)
-     - 13.90 (``SDFHx1``)
+     - 13.93 (``BUFx2``)
    * - ``copy``
      - 12,740
      - 44 (14 + 30)
@@ -1622,11 +1629,11 @@ points. The spares are counted apart from the function everywhere: the size
 figures keep the function's count and show the spares on a line of their
 own, and the hold-buffer share is taken over the function's area alone.
 
-The stage routes the 410 tie nets and the 683 held nets whose M2 wires run
-over a spare. The sign-off goals follow from the plan: 2,870 cells added,
-none removed or moved, and at most 1,450 nets routed again (the plan's
-1,093 with a third more for the nets that the router's retries take, as in
-release 1.2).
+The stage routes the 410 tie nets and the 795 held nets whose M2 wires run
+over a spare or end on the site beside a flop. The sign-off goals follow
+from the plan: 2,870 cells added, none removed or moved, and at most 1,600
+nets routed again (the plan's 1,205 with a third more for the nets that the
+router's retries take, as in release 1.2).
 
 The stage
 ~~~~~~~~~

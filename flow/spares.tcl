@@ -108,13 +108,16 @@ foreach {session pipe out log} $running {
   }
   puts "spares: $session: [llength [split $names \n]] nets"
 }
+# A site is kept on each side as well, since the flop's M2 pins must stay
+# clear of such a wire's end (end-of-line keep-out on M2)
 set kept 0
 dict for {key shapes} $fs_shapes {
   set id [lindex [split $key ,] 0]
+  set count [lindex $fs_rows $id 4]
   foreach shape $shapes {
     lassign $shape first last name
     if {[dict exists $critical $name]} {
-      fs_mark $id $first $last x
+      fs_mark $id [expr {max(0, $first - 1)}] [expr {min($count - 1, $last + 1)}] x
       incr kept
     }
   }
@@ -444,10 +447,14 @@ elapsed "placement"
 # Plan
 # The nets to route: the tie nets, and held nets with M1, V1 or M2 wires over
 # a spare, which would leave its pins without access
+# For the flop, whose pins are on M2, a wire that ends on the site next to
+# it counts too (end-of-line keep-out on M2)
 set covering {}
+set site [lindex $fs_rows 0 3]
 foreach inst $spares {
   set box [$inst getBBox]
-  foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+  set margin [expr {[[$inst getMaster] isSequential] ? $site : 0}]
+  foreach name [fs_covering [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]] {
     dict set covering $name 1
   }
 }

@@ -29,9 +29,9 @@ reason = "the spare modules are new cells with every input tied, the spare flop'
 # The ECO's own targets, from the plan on release 1.3's final database
 # (Remap engine specification, Spare cells): the 2,870 cells of the 205
 # placed modules are the only cells added, no cell of 1.3 is removed or
-# moved, and the nets routed again are the plan file's 410 tie nets and 683
-# held nets over spares, with a third more for nets that the router's
-# retries take.
+# moved, and the nets routed again are the plan file's 410 tie nets and 795
+# held nets over spares or ending beside a flop, with a third more for nets
+# that the router's retries take.
 [[goal]]
 figure = "cells_added"
 max = 2870
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1450
+max = 1600
 
 # Scan chains are stitched into the placed design
 [[inserted]]
