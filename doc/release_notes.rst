@@ -13,8 +13,51 @@ section Targets and results).
 Release 1.4: spare cells
 ------------------------
 
-Release 1.4 adds spare cells for metal-only changes. It is in progress and
-not yet signed off, so it has no release commit or release run.
+Release 1.4 adds 205 spare modules, 2,870 LVT cells, to release 1.3's final
+database, so that a later logic change can be made in the metal and via
+layers alone. A module holds two ``INVx2``, a ``BUFx2``, two ``NAND2xp5``,
+two ``NOR2xp33``, an ``AOI21xp5``, an ``OAI21xp5``, an ``XOR2xp5``, an
+``AND2x2`` and an ``SDFHx1``, with every input on the module's own
+``TIELOx1`` or ``TIEHIx1`` and the flop's clock tied low. Every cell of the
+function has a spare of each type within 15 um in its own unit region
+(Remap engine specification, Spare cells). The spares stage (``make
+spares``) places them on free sites, routes the tie nets and the held nets
+over spares, and keeps the spares off the wires of nets near a timing
+limit. Its configuration is ``signoff/rme_spares.toml``.
+
+Run spares-1 is the development run. A trial route lost 4.7 ps of setup at
+SS, from new wires beside the worst paths and a held net routed again,
+which led to the nets near a timing limit being kept clear of spares, and
+the first whole sign-off failed on 15 end-of-line markers between
+held M2 wires and spare flops, which led to the held wires beside a flop
+being routed again. The second stage run passes every check (SIGNOFF PASS,
+29 checks) and every own check, and its rows are recorded in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4 (spares-1)
+   * - Setup at SS, func
+     - +6.11 ps
+     - +6.84 ps
+   * - Hold at FF, func / shift and capture
+     - +4.91 / +5.58 ps
+     - +4.85 / +5.93 ps
+   * - Cells added, removed, moved
+     - none
+     - 2,870, 0, 0 (1,181 nets routed again)
+   * - Worst distance to a spare type
+     - no spares
+     - 13.99 um
+   * - IR drop, power at TT
+     - 2.32%, 126.66 mW
+     - 2.32%, 126.67 mW
+
+The release run starts from a fresh clone of commit 1b2bd72 with an empty
+build folder.
 
 Release 1.3: scan capture
 -------------------------

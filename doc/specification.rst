@@ -1557,12 +1557,15 @@ flop it costs only 0.3 um, because runs of 25 free sites without a wire are
 rare in the dense regions (7% of the copy region's sites are free of cells
 and wires). With the release 1.2 cost of 6 um a site, flops went up to 15 um
 from their cell and no placement met the bound. The held nets over the
-spares are then routed again. In a trial, one of them on a path with 11 ps
-of setup slack at SS lost 9.7 ps, and another net came within 3% of its slew
-limit. The stage therefore times release 1.3's database first and keeps the
-sites under the wires of 4,402 nets free of spares: every net of a path
-within 30 ps of setup at SS or 15 ps of hold at FF, in any of the three
-modes, and every net within 20% of its slew or load limit at SS.
+spares are then routed again. In a trial without further care, setup at SS
+fell from +6.11 to +1.38 ps on the ``u_cmd.head`` to ``u_owner.bank_wdata``
+paths, whose own nets were not routed again but gained about 0.3 fF each
+from the new wires beside them. A path through a held net routed again lost
+5.1 ps, and another net came within 3% of its slew limit. The stage
+therefore times release 1.3's database first and keeps the sites under the
+wires of 4,402 nets free of spares: every net of a path within 30 ps of
+setup at SS or 15 ps of hold at FF, in any of the three modes, and every net
+within 20% of its slew or load limit at SS.
 
 The flop's ``D``, ``SE`` and ``SI`` pins are on M2, and an M2 wire end needs
 31 nm of clear track ahead of it (the end-of-line keep-out). The router

@@ -1,5 +1,5 @@
-exceptions: what each timing exception covers in release 1.3
-==============================================================
+exceptions: what each timing exception covers in releases 1.3 and 1.4
+======================================================================
 
 Release 1.3 is signed off in three modes, ``func``, ``shift`` and
 ``capture``, and every timing exception in their constraints carries a
@@ -7,8 +7,11 @@ written reason. ``scripts/exceptions_report.tcl`` lists, for each exception,
 the endpoints that it covers, sorts them into the classes that its reason
 names, and fails when an endpoint falls into no declared class. We ran it on
 release 1.3's final database with the SS parasitics that its sign-off
-extracted. It covers 15 exception statements over the three modes, and every
-covered endpoint lies in a declared class::
+extracted, and again inside ``make spares-checks`` on release 1.4's
+database (run spares-1, ``build/signoff/rme_spares/parasitics/SS.spef``),
+where the report is line for line the same apart from its first line: the
+spares add no endpoint to any exception. It covers 15 exception statements
+over the three modes, and every covered endpoint lies in a declared class::
 
    Mode capture (constraints/capture.sdc), 4372 endpoints under an exception
      capture.sdc:95     hold    1035 endpoints (1035)  set_false_path -hold -to $outside
@@ -205,8 +208,10 @@ only.
      - 12,894
      - 22,745
 
-The 49 extra endpoints of shift's reset statements come from the netlist
-changes since route-3. Their classes are unchanged.
+Of the 49 extra endpoints of shift's reset statements, 50 are the error-log
+registers that release 1.2 added to the copy control (core registers 2,085
+to 2,135), and one clock-gate enable fewer is reached. We did not trace the
+enable. The classes are unchanged.
 
 Check on a bad input
 --------------------

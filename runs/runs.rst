@@ -136,13 +136,14 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 7,321 to 9,188 um2 (+25.5%): scan 812, clock tree 355, hold 248,
        repair 154, port buffers 131, gate copies 125, ties 43
    * - `exceptions <exceptions.rst>`_
-     - endpoints of each timing exception on route-3
+     - endpoints of each timing exception on route-3, then on releases 1.3
+       and 1.4 in three modes
      -
      -
      -
      -
      -
-     - every covered endpoint in its declared class, both modes
+     - every covered endpoint in its declared class, every mode
    * - `route-4 <route-4.rst>`_
      - GDS and whole sign-off, from a fresh checkout; netlist checks failed
        on a naming fault
@@ -237,3 +238,14 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (nothing routed again)
      - sign-off passes
      - identical to error-log-3 (1.1, 1.2) and capture-1 (1.3)
+   * - `spares-1 <spares-1.rst>`_
+     - release 1.4 development: 205 spare modules on release 1.3's
+       database, placement trials, a trial route (setup lost on a held net
+       routed again), first stage run (sign-off failed on 15 end-of-line
+       markers at spare flops), second stage run signed off in three modes
+     - +6.8 (+54.5 shift, +2,618 capture)
+     - 0
+     - +4.8 (+5.9 shift, +5.9 capture)
+     - not measured (nets without wires routed from a global route)
+     - 0 router violations; sign-off passes
+     - 2,870 spare cells, 254.1 um2, beside the function's 8,996.7 um2

@@ -44,3 +44,18 @@ rme_error_log,setup_slack_ns,0.006111
 rme_error_log,synth_cells,51169
 rme_error_log,timed_endpoints,52458
 rme_error_log,wire_length_um,579424
+rme_spares,bench_copy_beats_per_kcycle,994
+rme_spares,bench_lookup_latency_cycles,5
+rme_spares,cell_area_um2,9250.76
+rme_spares,core_area_um2,33059.6
+rme_spares,die_area_um2,33861
+rme_spares,excepted_endpoints,22759
+rme_spares,exceptions,20
+rme_spares,hold_slack_ns,0.004847
+rme_spares,max_delays_ns,11.176
+rme_spares,period_ns,1.176
+rme_spares,power_mw,126.667
+rme_spares,setup_slack_ns,0.006839
+rme_spares,synth_cells,51169
+rme_spares,timed_endpoints,90356
+rme_spares,wire_length_um,581694
