@@ -56,8 +56,8 @@ being routed again. The second stage run passes every check (SIGNOFF PASS,
      - 2.32%, 126.66 mW
      - 2.32%, 126.67 mW
 
-The release run starts from a fresh clone of commit 1b2bd72 with an empty
-build folder.
+The release run is one ``make signoff`` on a fresh clone of the commit that
+adds this section, with an empty build folder.
 
 Release 1.3: scan capture
 -------------------------

@@ -74,11 +74,11 @@ hold_setup $block
 fs_init $block
 
 # Critical nets
-# A held net that runs over a spare is routed again, and one such net on a
-# path with 11 ps of setup slack took 9.7 ps more in a trial, and another
-# came within 3% of its slew limit. The nets of every path within 30 ps of
-# setup at SS or 15 ps of hold at FF, in any mode, and those within 20% of
-# their slew or load limit at SS therefore keep their sites free of spares.
+# In a trial the worst setup paths lost 4.8 ps to new wires beside their
+# nets, a path through a held net routed again lost 5.1 ps, and a net came
+# within 3% of its slew limit. The nets of every path within 30 ps of setup
+# at SS or 15 ps of hold at FF, in any mode, and those within 20% of their
+# slew or load limit at SS therefore keep their sites free of spares.
 set sessions {
   {func SS max 30} {shift SS max 30} {capture SS max 30}
   {func FF min 15} {shift FF min 15} {capture FF min 15}

@@ -56,9 +56,7 @@ keeps spares off the sites under the wires of every net of a path within
 30 ps of setup at SS or 15 ps of hold at FF in any mode, and of every net
 within 20% of its slew or load limit at SS (4,402 nets). The plan then came
 to 205 modules and 683 held nets, and the trial's database was not used
-further. The comment in ``flow/spares.tcl`` that gives the reason quotes
-9.7 ps for one net. That figure was an estimate made before the trial was
-timed, and the figures above replace it.
+further.
 
 First stage run
 ---------------
@@ -176,6 +174,6 @@ Not run
 -------
 
 The views of release 1.4 (``make spares-views``) and ``signoff run
---release`` were not run in the development build. The release run starts
-from a fresh clone of commit 1b2bd72 with an empty build folder, and this
-record was written beside it.
+--release`` were not run in the development build. The spares stage's
+comment on the trial was corrected after this run, which changes the
+stage's key but not what it does.
