@@ -56,8 +56,13 @@ being routed again. The second stage run passes every check (SIGNOFF PASS,
      - 2.32%, 126.66 mW
      - 2.32%, 126.67 mW
 
-The release run is one ``make signoff`` on a fresh clone of the commit that
-adds this section, with an empty build folder.
+Run spares-2 is the release run: one ``make signoff`` on a fresh clone of
+80e65c3 (tag ``v1.4``) with an empty build folder. It took 220 minutes at
+8 flow threads, with each configuration's sign-off and own checks beside
+the next ECO stage. Every DEF repeats its development run, all four
+configurations give SIGNOFF PASS with their record checks, every own check
+passes on all four databases, ``signoff run --release`` passes on all four,
+and ``make spares-views`` reads back sign-off's slacks in three modes.
 
 Release 1.3: scan capture
 -------------------------

@@ -249,3 +249,13 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (nets without wires routed from a global route)
      - 0 router violations; sign-off passes
      - 2,870 spare cells, 254.1 um2, beside the function's 8,996.7 um2
+   * - `spares-2 <spares-2.rst>`_
+     - release 1.4: ``make signoff`` on a fresh clone of 80e65c3, empty build
+       folder, all four configurations, 220 minutes at 8 flow threads with
+       sign-offs beside the ECO stages; ``--release`` passes on all four
+     - +6.8 (+54.5 shift, +2,618 capture)
+     - 0
+     - +4.8 (+5.9 shift, +5.9 capture)
+     - not measured (nets without wires routed from a global route)
+     - sign-off passes
+     - identical to capture-2 (1.1 to 1.3) and spares-1 (1.4)
