@@ -481,6 +481,140 @@ the views gave the same worst setup and hold slack as sign-off in both modes
 at all three corners, to within 0.01 ps (run record views: hand-off views
 of route-3).
 
+Make targets
+------------
+
+Every target writes its results under ``build/``. The test command, which CI
+runs, is ``make ci``. It runs ``signoff run signoff/rme.toml --only
+lock,design,bench,coverage,mutants``, lays out the release 1.2 copy and runs
+``signoff run signoff/rme_error_log.toml --only lock,design,bench`` on it,
+runs ``cases-cones``, then synthesis through detailed placement, ``signoff
+run --early`` on the placed database for 1.1's configuration and for release
+1.3's (which reads the capture constraints), and the floorplan and scan
+check.
+
+``make signoff`` builds and signs off releases 1.1 to 1.4 with the stages
+and checks in the table below. Each release's sign-off and own checks run
+beside the next release's ECO stage, at most three jobs at once: a flow
+stage at 8 threads and up to two sign-off runs at 3 cores each
+(``SIGNOFF_CORES``). If an ECO stage fails, the releases before it are still
+signed off and the target fails. From an empty build folder release 1.1's
+part takes about 95 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Stage
+     - Sign-off
+     - Own checks
+   * - 1.1
+     - Synthesis to the routed database, then ``make eco``: timing of every
+       mode and corner with sign-off's constraints, faster Vt for setup,
+       delay cells for hold, larger drivers for slew, an incremental route
+       and the final GDS, in the flow variant ``eco``. The bump sources are
+       then written from the floorplan.
+     - ``signoff run signoff/rme.toml``, every check in both modes at every
+       corner on the ECO's database
+     - ``make own-checks``: scan shift, reset X check, clock, area, hold and
+       floorplan reports
+   * - 1.2
+     - ``make error-log``: the patched copy in ``build/error_log``, its
+       synthesis, the patch built and proven against it, the insertion of
+       the new logic into 1.1's final database, its sizing, routing and
+       timing repair, in the flow variant ``error_log``
+     - ``signoff run signoff/rme_error_log.toml``, which also runs the copy's
+       coverage and mutants
+     - ``make error-log-checks``: the own checks on that database with the
+       copy's planted faults
+   * - 1.3
+     - ``make capture``: capture timed at FF, TT and SS on release 1.2's
+       final database, a delay cell on the branch of each crossing that
+       misses hold, and the timing repair in all three modes, in the flow
+       variant ``capture``
+     - ``signoff run signoff/rme_capture.toml``
+     - ``make capture-checks``: the own checks on its database with the hold
+       report in three modes, and the check that capture's hold exception
+       names no register of a chain
+   * - 1.4
+     - ``make spares``: 205 spare modules placed on free sites of release
+       1.3's final database in each unit region, the tie nets and the held
+       nets over spares routed, and the timing checked in all three modes,
+       in the flow variant ``spares``
+     - ``signoff run signoff/rme_spares.toml``
+     - ``make spares-checks``: the own checks on its database in three modes,
+       the spares' reach, the exceptions report, and the planted faults of
+       each
+
+The other targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - What it does
+   * - ``views``
+     - Writes the hand-off views (GDS, netlist, LEF, and SPEF, Liberty and
+       the SDC of each mode for each corner) to ``build/views`` and reads
+       them back (``make views-check``)
+   * - ``hold-report``
+     - Writes the hold report alone
+   * - ``bench``
+     - Runs the bench on the RTL through ``signoff``
+   * - ``place``
+     - Runs the flow from synthesis through detailed placement
+   * - ``check-floorplan``
+     - Checks the floorplan and scan targets on a placed database
+   * - ``check-floorplan-fault``
+     - Passes only if the floorplan check catches a planted fault
+   * - ``area-growth``
+     - Reports standard-cell area by class and stage
+   * - ``exceptions-report``
+     - Reports the endpoints of every timing exception in the three modes
+       on the latest release's database
+   * - ``model``
+     - Runs the protocol models (outside CI)
+   * - ``error-log-faults``
+     - Runs the release 1.2 copy's bench against its planted faults
+   * - ``error-log-paths``
+     - Reports the release 1.2 ECO's slack by path class
+   * - ``error-log-views``
+     - Writes release 1.2's hand-off views to ``build/views/error_log``
+   * - ``error-log-picture``
+     - Draws the release 1.2 ECO's added and resized cells over 1.1's block
+       (``build/reports/error_log.png``)
+   * - ``capture-paths``
+     - Reports slack by path class in one mode at every corner (capture on
+       release 1.2's database by default)
+   * - ``capture-outside``, ``capture-outside-fault``
+     - Show the registers of capture's hold exception off every chain, and
+       must catch a planted scan register
+   * - ``capture-views``
+     - Writes the views with the capture SDC to ``build/views/capture``
+   * - ``capture-picture``
+     - Draws the cells that the capture ECO added
+   * - ``spares-plan``
+     - Places the spare modules on release 1.3's final database without
+       routing and writes the plan (counts by region, reach by type, nets to
+       route)
+   * - ``spares-reach``, ``spares-reach-fault``
+     - Report the worst distance from a cell to a spare of each type in its
+       region, and must fail with one region's spares left out
+   * - ``hold-report-fault``, ``spare-clock-fault``
+     - Must see a planted capture delay cell counted and a spare left out of
+       the hold-buffer share, and catch a clocked spare flop off every chain
+   * - ``exceptions-report-fault``
+     - Must catch an undeclared exception added to the capture constraints
+   * - ``spares-views``, ``spares-picture``
+     - Write release 1.4's views to ``build/views/spares``, and draw the
+       spares over release 1.3's block
+
+The project's own checks are listed in ``tests/cases/checks.mk``. Among them
+are ``bench-faults`` (four RTL faults the bench must catch) and
+``cases-cones``, which CI also runs (the release 1.2 patch builder's proof
+must fail on a planted join that agrees with the copied cone on every
+sample, and reject it when simulation proposes it).
+
 Known limits and open items
 ---------------------------
 

@@ -6,9 +6,10 @@ RTL. Every later release is an ECO stage on the final database of the
 release before it, and ``make signoff`` builds and signs off the released
 ones in turn. A release run is one ``make signoff`` on a fresh clone of the
 release commit with an empty build folder, and each so far has repeated the
-development run before it exactly. The figures of each release are given
-beside the targets in the README (rme: lease-based extent remap engine,
-section Targets and results).
+development run before it exactly. The README gives the latest release's
+figures against the targets and their limits (rme: lease-based extent remap
+engine, section Targets and results). The figures of each earlier release
+are given in its own section below.
 
 Release 1.4: spare cells
 ------------------------
@@ -116,6 +117,78 @@ Releases 1.1 and 1.2 repeated run error-log-3 exactly and 1.3 repeated run
 capture-1 (the same DEFs). ``make capture-views`` and ``signoff run
 --release`` on all three configurations pass in the same clone.
 
+Release 1.3's figures against the targets come from run capture-2's sign-off
+and own checks (``make capture-checks``), and equal run capture-1's. The
+database is release 1.2's, so only the capture figures are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+     - Measured by
+   * - Copy throughput, 1 MB copy
+     - 994
+     - sign-off, bench ``+test=workload`` (RTL)
+   * - Lookup latency
+     - 5
+     - sign-off, bench
+   * - Bench on RTL and both netlists
+     - 20 of 20 runs, gatesim 24 of 24
+     - sign-off
+   * - Coverage, lines and branches
+     - 99.77% and 99.52%, as in release 1.2
+     - sign-off ``coverage``
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - sign-off
+   * - Setup slack at SS, every mode
+     - +6.1 ps (func), +49.4 ps (shift), +2,633 ps
+       (capture)
+     - sign-off
+   * - Hold slack at FF and TT, every mode
+     - +4.9 ps (func), +5.6 ps (shift) and +5.6 ps
+       (capture) at FF, +12.5 ps at TT
+     - sign-off and ``make hold-report``
+   * - Hold slack in capture at SS, FF and TT
+     - +25.7, +5.6 and +12.5 ps, and head to core
+       +91.2, +31.0 and +52.4 ps, as in the table above
+     - sign-off and ``make capture-paths``
+   * - Static IR drop per rail
+     - 2.32%
+     - sign-off
+   * - DRC, LVS, routing, antennas
+     - pass
+     - sign-off
+   * - Skew within each domain
+     - as in release 1.2 (the same trees), and capture
+       runs on the trees of shift
+     - ``scripts/clock_report.tcl``
+   * - Insertion delay
+     - as in release 1.2
+     - ``scripts/clock_report.tcl``
+   * - Starting utilization, core aspect
+     - as in release 1.2
+     - ``make check-floorplan``
+   * - SLVT share of cells
+     - 6.6%
+     - ``scripts/area_report.tcl``
+   * - Hold-buffer share, every mode and corner
+     - 2.42% (2,134 cells) in all three modes at every
+       corner
+     - ``make hold-report``
+   * - Scan chains
+     - as in release 1.2, and the registers outside the
+       chains are shown off every chain (``make
+       capture-outside``)
+     - ``scripts/scan_shift.sh``
+   * - No control output unknown after reset
+     - none (29 outputs)
+     - ``scripts/reset_x_check.sh``
+   * - Routing layers
+     - M2 to M7
+     - sign-off
+
 Release 1.2: ECC error address register
 ---------------------------------------
 
@@ -138,10 +211,6 @@ method and its trials.
      - none
    * - Nets routed again
      - 540
-   * - Setup slack at SS
-     - +6.1 ps
-   * - Hold slack at FF
-     - +4.9 ps
 
 Run error-log-3 is the release run, on commit e67e3ec (tag ``v1.2``). Both
 configurations gave SIGNOFF PASS with their ``record`` checks, every own
@@ -149,8 +218,75 @@ check passed on both databases and the copy's planted faults were caught,
 in 143 minutes at 8 threads. Release 1.1 repeated run route-8 and 1.2
 repeated run error-log-2 exactly (the same DEF at both ECO stages). ``make
 views``, ``make error-log-views`` and ``signoff run --release`` on both
-configurations pass on its databases. The table of targets gives release
-1.2's figures from this run beside 1.1's.
+configurations pass on its databases.
+
+Release 1.2's figures against the targets come from run error-log-3's
+sign-off and own checks (``make error-log-checks``), and equal run
+error-log-2's. Capture was not timed before release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Measured by
+   * - Copy throughput, 1 MB copy
+     - 994
+     - sign-off, bench ``+test=workload`` (RTL)
+   * - Lookup latency
+     - 5
+     - sign-off, bench
+   * - Bench on RTL and both netlists
+     - 20 of 20 runs, gatesim 24 of 24
+     - sign-off
+   * - Coverage, lines and branches
+     - 99.77% (1,304 of 1,307) and 99.52% (620 of 623)
+     - sign-off ``coverage``
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - sign-off
+   * - Setup slack at SS, every mode
+     - +6.1 ps (func), +49.4 ps (shift)
+     - sign-off
+   * - Hold slack at FF and TT, every mode
+     - +4.9 ps (func) and +5.6 ps (shift) at FF, +12.5 ps
+       at TT
+     - sign-off and ``make hold-report``
+   * - Static IR drop per rail
+     - 2.32%
+     - sign-off
+   * - DRC, LVS, routing, antennas
+     - pass
+     - sign-off
+   * - Skew within each domain
+     - ``clk_core`` 52 ps at SS and 34 ps at FF, heads 12
+       to 26 ps, shift the same
+     - ``scripts/clock_report.tcl``
+   * - Insertion delay
+     - ``clk_core`` 324 ps at SS, heads up to 185 ps, and
+       in shift at SS core 330 ps, heads up to 288 ps.
+       Every tree at FF is up to 213 ps.
+     - ``scripts/clock_report.tcl``
+   * - Starting utilization, core aspect
+     - 53.19%, 1.401:1 (58.08% final)
+     - ``make check-floorplan``
+   * - SLVT share of cells
+     - 6.6%
+     - ``scripts/area_report.tcl``
+   * - Hold-buffer share, every mode and corner
+     - 2.42% (2,134 cells)
+     - ``make hold-report``
+   * - Scan chains
+     - 1,984 registers on chains 0, 2 and 3, 2,034 on
+       chain 1 and 797 on each head chain, and shift
+       passes
+     - ``scripts/scan_shift.sh``
+   * - No control output unknown after reset
+     - none (29 outputs)
+     - ``scripts/reset_x_check.sh``
+   * - Routing layers
+     - M2 to M7
+     - sign-off
 
 ``runs/error-log-3.png`` (``make error-log-picture``) shows where the added
 cells went, mostly in the copy engine's control region (167) and the
@@ -187,7 +323,71 @@ of ``make signoff`` (SIGNOFF PASS, recorded in ``runs/signoff.csv``). Every
 target of the project's own checks is met, the shift-mode insertion
 included, so ``signoff/pending`` is empty. The figures come from run
 route-7, built from an empty build folder with the flow of the release
-commit.
+commit, and the release runs route-8 and error-log-3 repeat it exactly.
+Against the targets they are as below. Capture was not timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Measured by
+   * - Copy throughput, 1 MB copy
+     - 994
+     - sign-off, bench ``+test=workload`` (RTL)
+   * - Lookup latency
+     - 5
+     - sign-off, bench
+   * - Bench on RTL and both netlists
+     - 20 of 20 runs, gatesim 24 of 24
+     - sign-off
+   * - Coverage, lines and branches
+     - 99.77% (1,281 of 1,284) and 99.50% (603 of 606)
+     - sign-off ``coverage`` in run error-log-3
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - sign-off
+   * - Setup slack at SS, every mode
+     - +6.1 ps (func), +49.4 ps (shift)
+     - sign-off
+   * - Hold slack at FF and TT, every mode
+     - +4.6 ps (func) and +5.5 ps (shift) at FF, +12.5 ps
+       at TT
+     - sign-off and ``make hold-report``
+   * - Static IR drop per rail
+     - 2.32% (worst rail)
+     - sign-off
+   * - DRC, LVS, routing, antennas
+     - pass (ASAP7 has no antenna rules)
+     - sign-off
+   * - Skew within each domain
+     - ``clk_core`` 52 ps at SS and 34 ps at FF, heads 12
+       to 26 ps, shift the same
+     - ``scripts/clock_report.tcl``
+   * - Insertion delay
+     - ``clk_core`` 323 ps at SS, heads up to 185 ps, and
+       in shift at SS core 328 ps, heads up to 288 ps.
+       Every tree at FF is up to 213 ps.
+     - ``scripts/clock_report.tcl``
+   * - Starting utilization, core aspect
+     - 53.01%, 1.401:1
+     - ``make check-floorplan``
+   * - SLVT share of cells
+     - 6.6%
+     - ``scripts/area_report.tcl``
+   * - Hold-buffer share, every mode and corner
+     - 2.43% (2,134 cells) in both modes at every corner
+     - ``make hold-report``
+   * - Scan chains
+     - 1,984 core and 797 head registers a chain, and
+       shift passes on the final netlist
+     - ``scripts/scan_shift.sh``
+   * - No control output unknown after reset
+     - none (29 outputs)
+     - ``scripts/reset_x_check.sh``
+   * - Routing layers
+     - M2 to M7, and the routing check passes
+     - sign-off
 
 Run route-8 is the release run, on commit 7419b10 (tag ``v1.1``). It
 repeated route-7 exactly: SIGNOFF PASS with the ``record`` check included,
