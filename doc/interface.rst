@@ -439,7 +439,7 @@ Configuration registers
    * - 0x0000
      - ``ID``
      - 32
-     - 0x524D01ss (ss is ``REMAP_SLOTS``)
+     - 0x524D02ss (ss is ``REMAP_SLOTS``)
      - read
    * - 0x0001
      - ``EXTENT_SHIFT``
@@ -499,6 +499,12 @@ core reset (Remap), so the fabric manager must write ``GUARD`` after every
 core reset before its first ``REMAP``. ``BURST_BEATS`` is
 the AXI4 burst length in 32-byte beats. The counters saturate at 2^32-1.
 
+``ID`` names the block in bits 31:16 (0x524D), its revision in bits 15:8 and
+its slot count in bits 7:0. The revision is 0x01 up to release 1.4 and 0x02
+from release 1.5, whose ``ECC_ERROR_ADDRESS`` follows the overwrite rule
+below, so the fabric manager reads the revision to tell which rule a part
+follows. Every later metal-only release raises it again.
+
 ``ECC_ERROR_ADDRESS`` (release 1.2) tells the fabric manager where in the
 pool the last checked error lies, so that it can retire the row or move the
 extent away from it. It is reset to zero by ``rst_core_n`` alone, and a
@@ -528,9 +534,39 @@ with ``ECC_ABORT`` included. Beats checked after an abort and beats with an
 error response are not recorded. A recorded beat gives one word: its
 lowest-numbered word with a double error if it has one, and otherwise its
 lowest-numbered corrected word. Word i of beat k of a copy from extent a
-lies at byte address ``(a << S) + 32k + 8i``. Each recorded word replaces
-the previous one, so the register reads as the last error seen, and
-``recorded`` stays set until the next core reset.
+lies at byte address ``(a << S) + 32k + 8i``. ``recorded`` stays set until
+the next core reset.
+
+Which recorded word the register keeps depends on the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word recorded
+     - Up to release 1.4
+     - From release 1.5
+   * - Double error
+     - replaces the record
+     - replaces the record
+   * - Corrected word, ``uncorrectable`` clear
+     - replaces the record
+     - replaces the record
+   * - Corrected word, ``uncorrectable`` set
+     - replaces the record
+     - counted in ``ECC_CORRECTED``, not recorded
+
+From release 1.5 on, a double error therefore stays in the register until
+the fabric manager has read it. A ``CFG_READ`` of ``ECC_ERROR_ADDRESS``
+clears ``uncorrectable`` at the core edge at which the decoder takes the
+register's value for the response, and returns the value from before that
+edge. At that edge the read comes first: a word recorded at the same edge is
+recorded as if ``uncorrectable`` were already clear, so a corrected word and
+a double error are both kept, and the read returns neither. For example, a
+double error at A, a read, and a corrected word at B leave B in the register
+with ``uncorrectable`` clear, and the read returns A with ``uncorrectable``
+set. The address bits, ``recorded``, the word taken from a beat and the
+reset are the same in every release. A read of any other register, and a
+refused ``CFG_WRITE`` of this one, leave ``uncorrectable`` as it is.
 
 An abort and a beat meet as follows. A read beat is checked at the third
 core edge after its handshake, and a double error or an error response found

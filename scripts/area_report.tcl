@@ -16,6 +16,7 @@ if {$database eq "" || ![file exists $database]} {
   exit 1
 }
 set database [file normalize $database]
+source [file join [file dirname [info script]] tie_off.tcl]
 read_db $database
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -31,8 +32,9 @@ proc flavor {master} {
 }
 
 # Areas
-# Fill, decap and tap cells are left out of the standard cells. Spare cells
-# are counted apart, so every figure of the function leaves them out.
+# Fill, decap and tap cells are left out of the standard cells. Free spare
+# cells are counted apart, so every figure of the function leaves them out.
+# A used spare carries function and is counted with the standard cells.
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -42,6 +44,8 @@ set hold_count 0
 set spare_area 0.0
 set spare_count 0
 set spare_flavors [dict create RVT 0 LVT 0 SLVT 0 other 0]
+set used_area 0.0
+set used_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -53,10 +57,14 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match spare_* [$inst getName]]} {
-    set spare_area [expr {$spare_area + $area}]
-    incr spare_count
-    dict incr spare_flavors [flavor $master]
-    continue
+    if {![spare_used $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+      dict incr spare_flavors [flavor $master]
+      continue
+    }
+    set used_area [expr {$used_area + $area}]
+    incr used_count
   }
   set cell_area [expr {$cell_area + $area}]
   incr cells
@@ -146,6 +154,12 @@ dict for {vt count} $spare_flavors {
 }
 puts [format "Spare cells     %9.1f um2  %6d cells%s, %.2f points of utilization (not in the figures above)" \
   $spare_area $spare_count $spare_vt [expr {100.0 * $spare_area / $core_area}]]
+
+# Printed only when a spare is used, so a database with every spare free
+# reports as it did before the rule
+if {$used_count > 0} {
+  puts [format "Used spares     %9.2f um2  %6d cells, counted with the function in the figures above" $used_area $used_count]
+}
 foreach failure $failures {
   puts "miss: $failure"
 }

@@ -11,7 +11,10 @@
 # that names most kept cells in the 10 um square of the changed cell; most
 # gates carry no unit in their names, registers do). A REFERENCE that shares no cell
 # with DATABASE, or a cell of REFERENCE missing from DATABASE, stops the script
-# with an error, since the picture would then show no ECO.
+# with an error, since the picture would then show no ECO. A cell of the same
+# name and master whose pins sit on other nets (a spare taken into use by a
+# metal-only change) is drawn as reconnected (yellow), and the wires of the
+# nets on its pins in white under it.
 import struct
 import sys
 import zlib
@@ -35,6 +38,8 @@ UNITS = [
 OTHER = (150, 150, 150)
 ADDED = (255, 40, 255)
 RESIZED = (40, 230, 255)
+RECONNECTED = (255, 230, 0)
+WIRE = (255, 255, 255)
 MACRO = (70, 70, 110)
 BACKGROUND = (20, 20, 20)
 
@@ -93,15 +98,36 @@ def unit_of(name):
     return "top"
 
 
+def pins_of(instance):
+    return {term.getMTerm().getName(): term.getNet().getName() if term.getNet() else None
+            for term in instance.getITerms()}
+
+
+def paint_wire(net):
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if not shape.shape.isVia():
+                paint(shape.shape.getBox(), WIRE)
+
+
 reference = None
 if reference_path:
     reference_database = odb.dbDatabase.create()
     odb.read_db(reference_database, reference_path)
     reference = {}
+    reference_pins = {}
     for instance in reference_database.getChip().getBlock().getInsts():
         master = instance.getMaster()
         if not master.isBlock() and master.getType() not in SKIPPED:
             reference[instance.getName()] = master.getName()
+            reference_pins[instance.getName()] = pins_of(instance)
 
 
 # Macros first, then standard cells over them
@@ -129,6 +155,8 @@ for instance in instances:
         changed.append((instance, ADDED, "added"))
     elif old != master.getName():
         changed.append((instance, RESIZED, "resized"))
+    elif pins_of(instance) != reference_pins[name]:
+        changed.append((instance, RECONNECTED, "reconnected"))
     else:
         kept += 1
         x, y = instance.getLocation()
@@ -146,6 +174,15 @@ if reference is not None:
         sys.exit(f"error: {len(reference)} cells of {reference_path} are missing from {database_path}, "
                  f"for example {sorted(reference)[0]}")
     # Changed cells last, so that nothing covers them
+    nets = {}
+    for instance, colour, kind in changed:
+        if kind == "reconnected":
+            for term in instance.getITerms():
+                net = term.getNet()
+                if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+                    nets[net.getName()] = net
+    for net in nets.values():
+        paint_wire(net)
     for instance, colour, kind in changed:
         paint(instance.getBBox(), colour, mark=3)
         key = (kind, unit_of(instance.getName()))
@@ -155,11 +192,12 @@ if reference is not None:
         region = max(around, key=around.get) if around else "none"
         key = (kind + " by region", region)
         counts[key] = counts.get(key, 0) + 1
-    for kind in ("added", "added by region", "resized", "resized by region"):
+    for kind in ("added", "added by region", "resized", "resized by region", "reconnected", "reconnected by region"):
         total = sum(n for (k, _), n in counts.items() if k == kind)
         units = ", ".join(f"{u} {n}" for (k, u), n in sorted(counts.items()) if k == kind)
         print(f"{kind} {total}: {units}")
     print(f"kept {kept}")
+    print(f"wires drawn of {len(nets)} nets on reconnected cells")
 
 write_png(image_path, image)
 print(f"wrote {image_path}: {width} x {height} pixels, {len(instances)} instances")

@@ -169,6 +169,70 @@ switch $::env(FAULT) {
     puts [format "Fault: %s/CLK moved to %s, the clock of %s %.2f um away" [$spare getName] [$leaf getName] \
       [string map {\\ {}} [$register getName]] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
   }
+  used_spare {
+    # The first free spare inverter by name drives its module's buffer, whose
+    # input comes off the tie net, so the inverter is used and the buffer
+    # stays free. The inverter's own input stays tied, so the tie cell that
+    # holds it is used as well.
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^spare_([a-z]+[0-9]?)_([0-9]+)_inv[0-9]+$} [$inst getName] -> region index]
+          || ![string match INVx2_* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] ne "NULL"} {
+        continue
+      }
+      set buffer [$block findInst spare_${region}_${index}_buf]
+      if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne "NULL" || [[$buffer findITerm A] getNet] eq "NULL"} {
+        continue
+      }
+      lappend candidates [list [$inst getName] $inst $buffer]
+    }
+    if {![llength $candidates]} {
+      error "no free spare INVx2 with a free buffer in its module in $::env(ODB)"
+    }
+    lassign [lindex [lsort -dictionary -index 0 $candidates] 0] name inverter buffer
+    set pin [$buffer findITerm A]
+    set tie [$pin getNet]
+    set driver ""
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || ![regexp {^TIE(LO|HI)x} [$driver getName]]} {
+      error "[$buffer getName]/A is not on a tie net"
+    }
+    if {[$block findNet ${name}_y] ne "NULL"} {
+      error "net ${name}_y exists already"
+    }
+    set net [odb::dbNet_create $block ${name}_y]
+    foreach object [list $inverter $buffer $tie] {
+      set touch($object) [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
+    [$inverter findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    foreach object [list $inverter $buffer $tie] {
+      $object setDoNotTouch $touch($object)
+    }
+    set holder ""
+    foreach iterm [[[$inverter findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set holder [$iterm getInst]
+      }
+    }
+    if {$holder eq "" || ![regexp {^TIE(LO|HI)x} [[$holder getMaster] getName]]} {
+      error "$name/A is not on a tie net"
+    }
+    set units [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [list $inverter $holder] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    puts [format "Fault: %s (%s) drives %s/A on net %s, taken off tie net %s, with %s holding its input: used cells 2, area %.4f um2" \
+      $name [[$inverter getMaster] getName] [$buffer getName] [$net getName] [$tie getName] [$holder getName] $area]
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }

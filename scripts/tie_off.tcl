@@ -28,3 +28,30 @@ proc clock_tied_off {inst} {
   }
   return [expr {$ties > 0}]
 }
+
+# Spares in use
+# A spare is used when its output drives a port or an input of another cell.
+# Every tie cell of a module holds several spare inputs, so a tie counts as
+# used only when one of its loads is a cell of the function or a used spare.
+proc spare_used {inst} {
+  set tie [regexp {^TIE(LO|HI)x} [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {![$load isInputSignal] || [$other getId] == [$inst getId]} {
+        continue
+      }
+      if {!$tie || ![string match spare_* [$other getName]] || [spare_used $other]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
