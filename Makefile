@@ -26,7 +26,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: spares-views spares-picture spares-checks hold-report-fault spare-clock-fault exceptions-report-fault spares-reach spares-reach-fault signoff-rme signoff-error-log signoff-capture signoff-spares spares spares-run spares-plan capture capture-run capture-outside capture-outside-fault capture-paths capture-checks capture-views capture-picture error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
+.PHONY: used-spare-fault spares-inventory ecc-priority-tree ecc-priority-synth ecc-priority ecc-priority-run ecc-priority-plan held-wires-fault ecc-priority-views ecc-priority-picture ecc-priority-faults signoff-ecc-priority ecc-priority-checks spares-views spares-picture spares-checks hold-report-fault spare-clock-fault exceptions-report-fault spares-reach spares-reach-fault signoff-rme signoff-error-log signoff-capture signoff-spares spares spares-run spares-plan capture capture-run capture-outside capture-outside-fault capture-paths capture-checks capture-views capture-picture error-log-tree error-log-synth error-log error-log-run error-log-views error-log-signoff error-log-checks error-log-faults error-log-paths error-log-picture error-log-bench area-growth exceptions-report synth floorplan global-place place cts global-route route eco eco-run finish views views-check own-checks bumps signoff place-report ci-flow check-floorplan check-floorplan-fault model bench ci
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -193,6 +193,83 @@ spares-plan:
 	SPARES_PLAN=1 SPARES_START=$(CAPTURE_RESULTS)/6_final.odb \
 	  $(ORFS) FLOW_VARIANT=$(SPARES_PLAN_VARIANT) run RUN_SCRIPT=flow/spares.tcl RUN_LOG_NAME_STEM=5_3_spares
 	cat $(SPARES_PLAN_RESULTS)/spares_plan.txt | grep -v '^held '
+
+# Release 1.5: the ECC record priority and ID revision 0x02 as a metal-only
+# change on release 1.4's final database (flow variant ecc_priority). The
+# release 1.5 copy (build/ecc_priority) takes release 1.2's patches and the
+# patch set of eco/ecc_priority, which the release 1.2 copy never reads. The
+# plan finds the nets of each term by query and proof on release 1.4's
+# netlist, picks free spares and proves the change against the copy's
+# synthesis; the stage connects the spares, routes the plan's nets with
+# every other wire held, times three modes at three corners and writes the
+# GDS. No cell is added, removed, moved or resized.
+ECC_PRIORITY := build/ecc_priority
+ECC_PRIORITY_SYNTH := build/flow/results/asap7/rme/ecc_priority_synth
+ECC_PRIORITY_VARIANT ?= ecc_priority
+ECC_PRIORITY_RESULTS = build/flow/results/asap7/rme/$(ECC_PRIORITY_VARIANT)
+ecc-priority-tree:
+	scripts/error_log_tree.sh $(ECC_PRIORITY) eco/ecc_priority
+
+ecc-priority-synth: ecc-priority-tree
+	$(STAGE) ecc-priority-synth $(sort $(wildcard rtl/*.v)) eco/rtl.patch $(sort $(wildcard eco/ecc_priority/rtl*.patch)) \
+	  config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
+	  $(ORFS_SYNTH) FLOW_VARIANT=ecc_priority_synth VERILOG_FILES="$$(ls $(ECC_PRIORITY)/rtl/*.v | sort | tr '\n' ' ')" \
+	  do-yosys-canonicalize do-yosys do-1_synth
+
+ecc-priority: spares ecc-priority-synth
+	$(STAGE) ecc-priority stage:spares stage:ecc-priority-synth flow/ecc_priority.tcl flow/spares.tcl flow/eco.tcl \
+	  scripts/ecc_priority_plan.py scripts/ecc_priority_plan.tcl scripts/held_wires.py scripts/error_log_cones.py flow/final.tcl \
+	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
+	  $(MAKE) --no-print-directory ecc-priority-run
+
+ecc-priority-run: ecc-priority-plan
+	ECC_PRIORITY_START=$(SPARES_RESULTS)/6_final.odb ECC_PRIORITY_PLAN=$(ECC_PRIORITY_RESULTS)/ecc_priority_plan.txt \
+	  $(ORFS) FLOW_VARIANT=$(ECC_PRIORITY_VARIANT) run RUN_SCRIPT=flow/ecc_priority.tcl RUN_LOG_NAME_STEM=5_3_ecc_priority
+	$(ORFS) FLOW_VARIANT=$(ECC_PRIORITY_VARIANT) do-6_final.sdc do-6_report do-gds
+	test -f $(ECC_PRIORITY_RESULTS)/6_final.gds
+	python3 scripts/held_wires.py $(SPARES_RESULTS)/6_final.def $(ECC_PRIORITY_RESULTS)/6_final.def \
+	  $(ECC_PRIORITY_RESULTS)/held_nets.txt $(ECC_PRIORITY_RESULTS)/ecc_priority_plan.txt $(ECC_PRIORITY_RESULTS)/held_wires.txt
+	START=$(SPARES_RESULTS)/6_final.odb FINAL=$(ECC_PRIORITY_RESULTS)/6_final.odb OUT=$(ECC_PRIORITY_RESULTS)/ecc_priority_changes.txt \
+	  $(OPENROAD) scripts/error_log_changes.tcl
+
+# The plan on release 1.4's final database, before the stage routes it
+ecc-priority-plan:
+	mkdir -p $(ECC_PRIORITY_RESULTS)
+	rm -f $(ECC_PRIORITY_RESULTS)/*
+	python3 scripts/ecc_priority_plan.py --start $(SPARES_RESULTS) --synth $(ECC_PRIORITY_SYNTH) \
+	  --eco-synth $(ERROR_LOG_RESULTS)/1_eco_synth.v --out $(ECC_PRIORITY_RESULTS)
+
+# Passes when the held-wire comparison fails on release 1.5's DEF with one
+# clock net's first segment moved by a unit
+held-wires-fault:
+	mkdir -p $(CHECKS)
+	net=$$(awk '$$1 == "clock" {print $$2; exit}' $(ECC_PRIORITY_RESULTS)/held_nets.txt); \
+	if python3 scripts/held_wires.py $(SPARES_RESULTS)/6_final.def $(ECC_PRIORITY_RESULTS)/6_final.def \
+	  $(ECC_PRIORITY_RESULTS)/held_nets.txt $(ECC_PRIORITY_RESULTS)/ecc_priority_plan.txt $(CHECKS)/held_wires_fault.txt \
+	  --plant $$net > $(CHECKS)/held_wires_fault.log 2>&1; then \
+	  echo "fault held_clock_net: not caught"; exit 1; \
+	fi; \
+	grep -q "^held clock $$net differs" $(CHECKS)/held_wires_fault.log \
+	  || { echo "fault held_clock_net: failed for another reason"; cat $(CHECKS)/held_wires_fault.log; exit 1; }; \
+	echo "fault held_clock_net: caught"; grep '^HELD WIRES' $(CHECKS)/held_wires_fault.log
+
+# Release 1.5's views, picture and the copy's bench against its planted faults
+ecc-priority-views:
+	$(MAKE) --no-print-directory views VIEWS_FINAL=$(ECC_PRIORITY_RESULTS) VIEWS=build/views/ecc_priority VIEWS_MODES="func shift capture"
+
+ecc-priority-picture:
+	mkdir -p build/reports
+	openroad -python -exit scripts/layout_picture.py $(ECC_PRIORITY_RESULTS)/6_final.odb \
+	  build/reports/ecc_priority.png 900 $(SPARES_RESULTS)/6_final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]' \
+	  | tee build/reports/ecc_priority_picture.txt
+	grep -q '^wrote ' build/reports/ecc_priority_picture.txt
+
+ecc-priority-faults: ecc-priority-tree
+	mkdir -p build/checks/ecc_priority
+	test -n "$$(ls eco/ecc_priority/faults/*.patch)"
+	cd $(ECC_PRIORITY) && scripts/bench_faults.sh $(abspath build/checks/ecc_priority/bench_faults) \
+	  > $(abspath build/checks/ecc_priority/bench_faults.log) 2>&1; \
+	  status=$$?; tail -14 $(abspath build/checks/ecc_priority/bench_faults.log); exit $$status
 
 # Reach of the spares: every cell of the function within 15 um of a spare of
 # each type in its own region
@@ -409,15 +486,17 @@ bumps: floorplan
 
 # The whole sign-off: every check of signoff in each configuration's modes at
 # every corner, then the project's own checks on its database, for releases
-# 1.1 to 1.4 in turn. Each configuration's sign-off and own checks run beside
-# the next release's ECO stage (three jobs at once: a flow stage at 8
-# threads and up to two sign-off runs at SIGNOFF_CORES each), and a
-# configuration is signed off even when a later stage fails. The flow's own
-# make runs one goal at a time and stops at the first failure whatever the
-# calling make's options.
+# 1.1 to 1.5 in turn. Each configuration's sign-off and own checks run beside
+# the later releases' ECO stages, and a configuration is signed off even when
+# a later stage fails. A sign-off becomes ready only once its stage has
+# ended, so with a job slot for each configuration the next stage always
+# finds one free and never waits behind sign-offs (in a run with three
+# slots, release 1.4's stage waited 24 minutes). The flow's own make runs one
+# goal at a time and stops at the first failure whatever the calling make's
+# options.
 SIGNOFF_CORES ?= 3
 signoff: eco bumps
-	$(MAKE) --no-print-directory -k -j 3 signoff-rme signoff-error-log signoff-capture signoff-spares
+	$(MAKE) --no-print-directory -k -j 5 signoff-rme signoff-error-log signoff-capture signoff-spares signoff-ecc-priority
 
 signoff-rme: eco bumps
 	status=0; \
@@ -443,6 +522,12 @@ signoff-spares: spares bumps
 	$(MAKE) --no-print-directory spares-checks || status=1; \
 	exit $$status
 
+signoff-ecc-priority: ecc-priority bumps
+	status=0; \
+	signoff run -j $(SIGNOFF_CORES) signoff/rme_ecc_priority.toml || status=1; \
+	$(MAKE) --no-print-directory ecc-priority-checks || status=1; \
+	exit $$status
+
 # The own checks on the release 1.3 database, in three modes, and the
 # registers that capture's hold exception names, shown outside the chains
 capture-checks:
@@ -466,6 +551,29 @@ spares-checks:
 	$(MAKE) --no-print-directory spare-clock-fault ODB=$(SPARES_RESULTS)/6_final.odb CHECKS=$(SPARES_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory spares-reach-fault CHECKS=$(SPARES_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory exceptions-report-fault EXCEPTIONS_WORK=$(SPARES_CHECKS)/exceptions || status=1; \
+	exit $$status
+
+# The own checks on the release 1.5 database in three modes (the hold report
+# one line longer for the used spares), the spare inventory, the held wires
+# and the copy's bench against its planted faults, each planted fault of
+# release 1.4 again on this database
+ECC_PRIORITY_CHECKS ?= build/checks/ecc_priority
+ecc-priority-checks:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks FINAL=$(ECC_PRIORITY_RESULTS) SIGNOFF_OUT=build/signoff/rme_ecc_priority \
+	  SYNTH_ODB=$(ECC_PRIORITY_SYNTH)/1_synth.odb CHECKS=$(ECC_PRIORITY_CHECKS) HOLD_MODES="func shift capture" \
+	  HOLD_LINES=17 || status=1; \
+	$(MAKE) --no-print-directory capture-outside-fault ODB=$(ECC_PRIORITY_RESULTS)/6_final.odb CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory hold-report-fault ODB=$(ECC_PRIORITY_RESULTS)/6_final.odb \
+	  HOLD_PARASITICS=build/signoff/rme_ecc_priority/parasitics CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory used-spare-fault ODB=$(ECC_PRIORITY_RESULTS)/6_final.odb CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spare-clock-fault ODB=$(ECC_PRIORITY_RESULTS)/6_final.odb \
+	  SYNTH_ODB=$(ECC_PRIORITY_SYNTH)/1_synth.odb CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory spares-inventory ODB=$(ECC_PRIORITY_RESULTS)/6_final.odb CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory exceptions-report-fault EXCEPTIONS_FINAL=$(ECC_PRIORITY_RESULTS) \
+	  EXCEPTIONS_SIGNOFF=build/signoff/rme_ecc_priority EXCEPTIONS_WORK=$(ECC_PRIORITY_CHECKS)/exceptions || status=1; \
+	$(MAKE) --no-print-directory held-wires-fault CHECKS=$(ECC_PRIORITY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory ecc-priority-faults || status=1; \
 	exit $$status
 
 # Passes when the hold report, on a copy of the database with a capture delay
@@ -530,6 +638,49 @@ spare-clock-fault:
 	grep '^TRACE FAIL' $$log | grep -F -q "on no chain without a tied-off clock, first $$spare" \
 	  || { echo "fault clocked_spare: the scan shift check failed for another reason"; grep 'FAIL' $$log; exit 1; }; \
 	echo "fault clocked_spare: caught by the scan shift check"; grep '^TRACE FAIL' $$log
+
+# Passes when the hold count, on a copy of the database with one free spare
+# inverter driving its module's buffer, counts exactly that inverter and the
+# tie cell holding its input with the standard cells instead of the spares,
+# both areas moving by theirs
+used-spare-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+used-spare-fault:
+	mkdir -p $(CHECKS)/used_spare_fault
+	ODB=$(ODB) FAULT=used_spare OUT=$(CHECKS)/used_spare_fault/used_spare.odb $(OPENROAD) scripts/spare_fault.tcl \
+	  > $(CHECKS)/used_spare_fault/plant.log 2>&1 || { tail -5 $(CHECKS)/used_spare_fault/plant.log; exit 1; }
+	grep '^Fault:' $(CHECKS)/used_spare_fault/plant.log
+	for run in start:$(ODB) planted:$(CHECKS)/used_spare_fault/used_spare.odb; do \
+	  name=$${run%%:*}; \
+	  HOLD_COUNT_ONLY=1 HOLD_DB=$${run#*:} HOLD_WORK=$(CHECKS)/used_spare_fault/$$name \
+	    HOLD_REPORT=$(CHECKS)/used_spare_fault/$$name.txt \
+	    openroad -no_splash -no_init -threads 4 -exit scripts/hold_report.tcl > $(CHECKS)/used_spare_fault/$$name.log 2>&1 \
+	    || { tail -5 $(CHECKS)/used_spare_fault/$$name.log; exit 1; }; \
+	done
+	grep -h '^Fault:\|^Counted:' $(CHECKS)/used_spare_fault/plant.log $(CHECKS)/used_spare_fault/start.txt \
+	  $(CHECKS)/used_spare_fault/planted.txt | awk ' \
+	  /^Fault:/ { moved = $$(NF - 1); planted = $$(NF - 3) + 0; faults++; next } \
+	  { counts++ } \
+	  counts == 1 { cells = $$4; area = $$5; holds = $$9; hold_area = $$10; spares = $$14; spare_area = $$15; used = $$19 } \
+	  counts == 2 { \
+	    printf "standard cells %d -> %d (%+.4f um2), spare cells %d -> %d (%+.4f um2), used spares %d -> %d, hold buffers %d -> %d, cell %.4f um2\n", \
+	      cells, $$4, $$5 - area, spares, $$14, $$15 - spare_area, used, $$19, holds, $$9, moved; \
+	    ok = planted == 2 && $$4 == cells + planted && $$14 == spares - planted && $$19 == used + planted && $$9 == holds \
+	      && $$10 == hold_area && moved > 0 \
+	      && ($$5 - area) - moved < 1e-3 && moved - ($$5 - area) < 1e-3 \
+	      && (spare_area - $$15) - moved < 1e-3 && moved - (spare_area - $$15) < 1e-3 } \
+	  END { if (faults != 1 || counts != 2) { print "fault used_spare: no count of both databases"; exit 1 } \
+	    if (!ok) { print "fault used_spare: not counted with the function"; exit 1 } \
+	    print "fault used_spare: counted with the function" }'
+
+# Inventory of the free spares: modules complete and incomplete, free cells
+# by type and the reach of each type by region, with used spares counted as
+# cells of the function and no bound
+spares-inventory: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-inventory:
+	mkdir -p $(CHECKS)
+	REACH_INVENTORY=1 REACH_DB=$(ODB) REACH_OUT=$(CHECKS)/spare_inventory.txt $(OPENROAD) scripts/spare_reach.tcl \
+	  > $(CHECKS)/spare_inventory.log 2>&1; \
+	status=$$?; grep -v '^\[' $(CHECKS)/spare_inventory.log | grep -v '^#'; exit $$status
 
 # Registers whose hold capture leaves unchecked, each shown to be on no scan chain
 capture-outside: ODB = $(CAPTURE_RESULTS)/6_final.odb

@@ -6,8 +6,10 @@ working concrete cases through it. The interface and the port rules got a
 second review of the same kind, and so did the plan of the release 1.2 ECO
 (rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO) and the
 plan of release 1.3 (scan capture, rows CP-1 to CP-5, Remap engine
-specification, Scan capture) and that of release 1.4 (spare cells, rows SP-1
-to SP-7, Remap engine specification, Spare cells). Each row is
+specification, Scan capture), that of release 1.4 (spare cells, rows SP-1
+to SP-7, Remap engine specification, Spare cells) and that of release 1.5
+(metal-only change, rows MO-1 to MO-5, Remap engine specification,
+Metal-only change). Each row is
 a case that failed on the plan as written, with what was done and the test or
 run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.
@@ -337,3 +339,28 @@ caught).
      - minor
      - The hold report and the area report count ``capture_hold_`` cells and leave ``spare_`` cells out of the count and of the standard-cell area.
      - ``make hold-report-fault``, which plants one ``capture_hold_`` cell and one spare in a copy of the database and must see exactly the delay cell counted and the spare left out
+   * - MO-1
+     - The plan applied release 1.5's patches to the release 1.2 copy, which every ``eco/*.patch`` and ``eco/faults/*.patch`` reaches and which is the design of ``rme_error_log``, ``rme_capture`` and ``rme_spares``. A clean ``make signoff`` would then synthesize 1.2 with the new rule and rebuild a 1.4 that was never released, and 1.5's frozen start would point at it.
+     - serious
+     - Release 1.5 has its own copy, ``build/ecc_priority``, laid out from release 1.2's patches and the patch set in ``eco/ecc_priority`` (RTL, bench and model, one planted fault), which the release 1.2 globs never read.
+     - ``scripts/error_log_tree.sh`` with one argument lays out the release 1.2 copy unchanged; the release run must give the DEFs of 1.1 to 1.4 of run spares-2
+   * - MO-2
+     - With ``uncorrectable`` cleared only by a core reset, a fabric manager that has read and retired a double error never sees a later corrected word, since a write to the register is refused and a core reset clears every lease and owner entry.
+     - serious
+     - A ``CFG_READ`` of ``ECC_ERROR_ADDRESS`` clears ``uncorrectable`` at the edge at which the decoder takes the value, and comes first at that edge, so a word recorded there is kept (Remap engine interface, Configuration registers).
+     - ``+test=ecc`` on the release 1.5 copy: double error, read, corrected word recorded; a corrected word and a double error each at the read's own edge, with an assertion that the edges coincide; planted fault ``error_log_read_second``
+   * - MO-3
+     - No net carries the ``ID`` term: ABC maps each bit of the configuration read into the decoder's next state, so the revision must change at the D pins of the response bits 8 and 9, with a decode of a ``CFG_READ`` of 0x0000 in the execute state that the plan did not count. Placement estimates read those paths 74 ps low.
+     - serious
+     - The change is made at those D pins from existing decode nets, found by simulation and proven by ABC ``&cec``, and from spares, with every cell counted, and the slack of the changed paths taken from release 1.4's extracted parasitics with the spares' Liberty delays. The gate change is proven against the patched synthesis before routing.
+     - The plan of ``make ecc-priority`` and its trial route; sign-off ``rtl``, ``equiv`` and timing on the release 1.5 database; every bench run reads ``ID``
+   * - MO-4
+     - The plan let the router move any held net and checked only the changed paths, while release 1.4 keeps +6.84 ps of setup at SS and +4.85 ps of hold at FF, and in run spares-1 21 core clock leaf nets were routed again with ``clock_tree`` passing, since it compares cells, places and sinks only.
+     - serious
+     - The nets within 30 ps of setup at SS or 15 ps of hold at FF in any mode, or within 20% of a slew or load limit, and every clock net are held. The stage fails when the router needs one of them, and ``scripts/held_wires.py`` compares their wires with release 1.4's afterwards. A trial route of the plan is timed before the plan is fixed.
+     - The stage's held-wire report, ``make held-wires-fault`` (one clock net's segment moved must fail it) and the run record's timing table against release 1.4
+   * - MO-5
+     - Counting a spare as used while any input is off its tie net would break the hold-count fault (a placed, unconnected spare would count with the function), and a reach report over free spares would fail on a module whose only ``AND2x2`` is used.
+     - minor
+     - A spare counts as used when its output drives a load (a tie cell when it holds a cell of the function or a used spare). The reach report over free spares becomes an inventory with module completeness and reach by type and region, and no bound.
+     - ``make hold-report-fault``, ``make used-spare-fault`` (an inverter and its tie counted with the function) and ``make spares-inventory`` on the release 1.5 database
