@@ -1661,6 +1661,219 @@ listed under ``except``. ``make spares-reach`` measures the distance for
 each type and region on the final database, and fails with one region's
 spares left out (``make spares-reach-fault``).
 
+Metal-only change
+-----------------
+
+Release 1.5 is the block's first change made in the metal and via layers
+alone, from the spares of release 1.4. Every cell, its master and its place,
+and the fill stay exactly release 1.4's, and only wires, vias and the
+connections of spare pins change. It changes two things (Remap engine
+interface, Configuration registers). A double error in
+``ECC_ERROR_ADDRESS`` now stays until the fabric manager reads it, a
+corrected word is recorded only while ``uncorrectable`` is clear, and a
+``CFG_READ`` of the register clears ``uncorrectable`` at the edge at which
+the decoder takes the value, ahead of any word recorded at that edge. The
+revision byte of ``ID`` reads 0x02.
+
+In RTL terms, with ``held = error_uncorrectable & ~read_select``, where
+``read_select`` is release 1.2's decode of a ``CFG_READ`` of 0x0021 in the
+execute state, the log's load enable ``error_counted & error_any`` gains
+the term ``~(held & ~|uncorrectable)``, and ``error_uncorrectable`` takes
+``held`` when nothing is recorded. The decoder passes ``read_select`` to the
+copy control as a new port. The change is a copy of its own,
+``build/ecc_priority`` (``make ecc-priority-tree``), laid out from release
+1.2's patches and the patch set in ``eco/ecc_priority`` (RTL, bench and
+model, and the planted fault ``error_log_read_second``). The release 1.2
+copy never reads that folder, so releases 1.2 to 1.4 rebuild as released.
+
+Terms in the netlist
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/ecc_priority_plan.py`` finds the net of each term on release
+1.4's final netlist. Simulation of the netlist from its registers and ports
+proposes the nets, and each is then proven equal to its term with ABC
+``&cec``, with registers, ports and macro outputs as free inputs. A proof
+that fails or is undecided within 600 s stops the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Net or pin on release 1.4's netlist
+   * - Log load enable, 27 loads
+     - ``eco_log_net_34338`` (driver ``eco_log_69984``)
+   * - Its complement, 10 loads
+     - ``eco_log_net_34314`` (driver ``eco_log_69951``)
+   * - ``~|uncorrectable`` of the beat
+     - ``_36634_``
+   * - Feedback of ``error_uncorrectable``
+     - pin ``eco_log_84365/A``, which reads its ``QN``
+   * - ``read_select``
+     - ``eco_log_net_read_select_3``, 77 um from the log
+   * - Execute state, opcode bits 7:5 and 3 clear
+     - ``_30496_``
+   * - Opcode bits 2:0 equal to 010
+     - ``_29215_``
+   * - Opcode bit 4 clear
+     - ``_03666_``
+   * - Core reset inactive
+     - ``net10118``
+   * - Address bits 15:2 not all clear
+     - ``_29541_``
+   * - Address bits 1:0 not all clear
+     - ``_29261_``
+
+The flat netlist has no net for the configuration read multiplexer's output,
+and no single net carries a decode of address 0x0000, so the ``ID`` change
+is made at the D pins of the decoder's response registers ``data[8]`` and
+``data[9]``. The netlist keeps the log enable as two roots, one of each
+polarity, so the new enable drives both, and release 1.4's driver of the
+complement is left with its output on a net without loads.
+
+The gate change
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Gate, spare
+     - Farthest pin (um)
+   * - ``read_select`` toward the log
+     - ``BUFx2``, ``spare_north_24_buf``
+     - 61.65
+   * - ``held``: NOR of ``QN`` and ``read_select``
+     - ``NOR2xp33``, ``spare_copy_11_nor0``
+     - 61.65
+   * - ``~held`` to the feedback pin
+     - ``INVx2``, ``spare_copy_11_inv1``
+     - 11.98
+   * - Load allowed: NAND of ``held`` and ``~|uncorrectable``
+     - ``NAND2xp5``, ``spare_copy_11_nand1``
+     - 5.52
+   * - New enable: old enable AND load allowed
+     - ``AND2x2``, ``spare_copy_11_and``
+     - 8.63
+   * - Complement of the new enable
+     - ``INVx2``, ``spare_copy_11_inv0``
+     - 15.44
+   * - Execute, ``CFG_READ`` (two NAND2 and a NOR2)
+     - ``spare_north_9_nand1``, ``spare_north_9_nand0``, ``spare_north_9_nor0``
+     - 29.42
+   * - Address 0x0000 (NOR2)
+     - ``spare_north_23_nor0``
+     - 4.16
+   * - ``~id_read`` (NAND2)
+     - ``spare_north_27_nand0``
+     - 22.85
+   * - Buffers of the decode
+     - ``BUFx2``: ``spare_north_23_buf``, ``spare_north_9_buf``, ``spare_north_27_buf``
+     - 68.51
+   * - ``data[8]``: D AND ``~id_read``
+     - ``AND2x2``, ``spare_north_20_and``
+     - 36.87
+   * - ``data[9]``: D OR ``id_read``, as a NAND2 of ``~D``
+     - ``INVx2``, ``spare_north_21_inv1``, and ``NAND2xp5``, ``spare_north_21_nand0``
+     - 68.51
+
+That is 17 spare cells in seven modules (``spare_copy_11``, ``spare_north_9``,
+``_20``, ``_21``, ``_23``, ``_24`` and ``_27``), 49 pins connected and five
+pins of release 1.4's cells moved. The ECC part is the five cells of one
+module that the plan counted, with a buffer on the 62 um of the select. The
+``ID`` part needs eleven, because a weak spare NAND2 or NOR2 drives no
+more than the 15 um of its reach, so three decode outputs are buffered
+(without the buffers the decode took 14 cells, and one pin came within 20%
+of its slew limit). No spare flop is used, so no clock net and no chain
+changes. The spares are picked by name nearest the pins they connect, in
+the region of their loads, with a weak gate's wire counted twice and a late
+path's three times. Each inverter and buffer whose input a tie held now
+has it on a net of the function, and the tie nets that lose a load are
+routed again.
+
+The gate change is written into release 1.2's ECO netlist
+(``1_eco_synth.v`` of release 1.5), which is proven equal to the synthesis
+of the release 1.5 copy on all 12,196 next states and 857 output ports
+(ABC ``&cec``, 28 s). ``data[8]``, ``data[9]`` and ``status[2]`` agree only
+where a single state bit is set, as ``status[2]`` did in release 1.2, so
+they are compared with the state one-hot. The changed final netlist is
+proven equal to the changed ECO netlist on the 39 next states behind the
+change. With ``data[9]`` gated by an AND in place of the OR (``--fault
+d9_and``) the last proof fails at ``u_cmd.data[9]`` and the script stops.
+
+Slack of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement estimates read these paths 74 ps low, so the plan times them on
+release 1.4's extracted parasitics, kept for every net that the change
+does not touch. A changed net keeps its extracted wire and gains the
+Manhattan length of its new branches, and a new net gets a placement
+estimate, both with the spares' Liberty delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint, mode and corner
+     - Release 1.4 (ps)
+     - Plan (ps)
+   * - ``data[8]``, ``func`` SS
+     - +74.05
+     - +52.61
+   * - ``data[9]``, ``func`` SS
+     - +89.66
+     - +55.29
+   * - Log registers through the new enable, ``func`` SS
+     - +283.04
+     - +64.40
+   * - Worst of the block, ``func`` SS
+     - +6.84
+     - +6.84
+   * - Worst of the block, ``func`` FF hold
+     - +4.85
+     - +4.85
+
+No changed net is within 30 ps of setup at SS or 15 ps of hold at FF, or
+within 20% of a slew or load limit, and no endpoint outside the changed
+paths moves. On release 1.4 the enable ``eco_log_net_34338`` falls under
+the held nets by the slew and load rule alone (its paths have 283 ps of
+setup at SS and 129 ps of hold at FF), so it is the one held net that the
+plan routes again, now driven by a spare ``AND2x2``. A timed trial route of the plan, with the stage's held wires, came
+to +6.85 ps of setup at SS and +4.89 ps of hold at FF, and routed no net
+beyond the plan.
+
+The stage
+~~~~~~~~~
+
+``make ecc-priority`` (flow variant ``ecc_priority``) runs the plan and then
+``flow/ecc_priority.tcl`` on a copy of release 1.4's final database. The
+nets of the paths within 30 ps of setup at SS or 15 ps of hold at FF in
+any mode, and within 20% of a slew or load limit, found by the spares
+stage's own sessions (4,400 nets), and every clock net (1,732) are held.
+The stage moves the spare pins off their tie nets onto the plan's nets,
+destroys the wires of the plan's 41 nets, and routes them from a global
+route of the nets without wires while the router holds every other wire. A
+routing violation that needs a held net stops the stage, and any other net
+that a violation needs is routed again and listed. It adds, removes, moves
+or resizes no cell, takes no filler out and has no timing repair, since
+each would change a base layer. It times ``func``, ``shift`` and
+``capture`` at SS, TT and FF on its own extraction and stops on any miss.
+A miss is fixed in the plan, with other spares or a spare buffer. The flow
+then writes the GDS, and ``scripts/held_wires.py`` compares every held
+net's wires with release 1.4's DEF and fails on one that differs (``make
+held-wires-fault`` moves one clock segment and must fail it).
+
+``signoff/rme_ecc_priority.toml`` signs the result off in the three modes
+with the same limits and bump sources, reads the release 1.5 copy as its
+design with its coverage and mutants, and has a ``[frozen]`` table against
+release 1.4's final database that keeps ports, pins, pin order, outline,
+placement, base layers and clock tree, with no exception. Its goals follow
+from the plan: no cell added, removed, moved or resized, and at most the
+plan's 41 nets routed again. A used spare carries function from now on: a
+spare counts as used when its output drives a load (a tie cell when it
+holds a cell of the function or a used spare), and a used one joins the
+function in the hold-buffer share and the area report. ``make
+spares-inventory`` reports the free spares (module completeness and reach
+by type and region, with no bound).
+
 Protocol models
 ---------------
 
