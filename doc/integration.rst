@@ -419,6 +419,19 @@ The spare flops are scan flops on no chain, and the chain lengths stay as
 in the Scan table. A spare flop is clocked by nothing, so a pattern
 generator can leave it out.
 
+Release 1.5 takes 17 of the spares into use for its metal-only change
+(Remap engine specification, Metal-only change): five gates and a buffer in
+``spare_copy_11`` and ``spare_north_24`` for the ECC record priority, and
+eleven in ``spare_north_9``, ``_20``, ``_21``, ``_23`` and ``_27`` for the
+``ID`` revision. A used spare carries function and is counted with it in
+the size figures. No spare flop is used, so the chains and clock trees are
+those of release 1.4. The other 2,853 spares stay free. ``make
+spares-inventory`` lists them by region and type with the reach of each
+type. After release 1.5 seven modules are incomplete (one in the copy
+region, six in the north strip), and in the north strip the nearest free
+``BUFx2`` now lies up to 23.4 um from a cell, a ``NAND2xp5`` 14.9 um and an
+``AND2x2`` 15.6 um, against at most 14.0 um before (run ecc-priority-1).
+
 Hand-off views
 --------------
 
@@ -454,9 +467,12 @@ written out by the tool with every reference register resolved, so they
 need no helper script. The three SPEF files are equal, because the kit has
 one set of extraction rules.
 
-Release 1.4's views are built by ``make spares-views`` into
-``build/views/spares``, with the SDC of all three modes, and are read back
-in the same way.
+Release 1.5's views are built by ``make ecc-priority-views`` into
+``build/views/ecc_priority``, and release 1.4's by ``make spares-views`` into
+``build/views/spares``, each with the SDC of all three modes, and are read
+back in the same way. Release 1.5 keeps release 1.4's pins, outline and
+obstructions, so its LEF abstract equals 1.4's, and its timing models differ
+only where the ``ID`` and ECC paths changed.
 
 Release 1.3's views are built by ``make capture-views`` into
 ``build/views/capture`` (``VIEWS_MODES="func shift capture"``), with
@@ -493,12 +509,14 @@ run --early`` on the placed database for 1.1's configuration and for release
 1.3's (which reads the capture constraints), and the floorplan and scan
 check.
 
-``make signoff`` builds and signs off releases 1.1 to 1.4 with the stages
+``make signoff`` builds and signs off releases 1.1 to 1.5 with the stages
 and checks in the table below. Each release's sign-off and own checks run
-beside the next release's ECO stage, at most three jobs at once: a flow
-stage at 8 threads and up to two sign-off runs at 3 cores each
-(``SIGNOFF_CORES``). If an ECO stage fails, the releases before it are still
-signed off and the target fails. From an empty build folder release 1.1's
+beside the later releases' ECO stages, with a job slot for each of the five
+configurations. A sign-off becomes ready only when its stage has ended, so
+the next stage always finds a slot and never waits behind sign-offs. A flow
+stage runs at 8 threads and each sign-off at 3 cores (``SIGNOFF_CORES``).
+If an ECO stage fails, the releases before it are still signed off and the
+target fails. From an empty build folder release 1.1's
 part takes about 95 minutes at 8 threads.
 
 .. list-table::
@@ -545,6 +563,18 @@ part takes about 95 minutes at 8 threads.
      - ``make spares-checks``: the own checks on its database in three modes,
        the spares' reach, the exceptions report, and the planted faults of
        each
+   * - 1.5
+     - ``make ecc-priority``: the patched copy in ``build/ecc_priority`` and
+       its synthesis, the plan on release 1.4's final database (terms found
+       and proven, spares picked, the change proven against the synthesis),
+       the spares connected and the plan's nets routed with every other wire
+       held, timing checked in three modes at three corners, in the flow
+       variant ``ecc_priority``
+     - ``signoff run signoff/rme_ecc_priority.toml``, which also runs the
+       copy's coverage and mutants
+     - ``make ecc-priority-checks``: the own checks on its database in three
+       modes, the spare inventory, the exceptions report, the held wires,
+       the copy's planted faults and the planted faults of release 1.4
 
 The other targets are:
 
@@ -608,6 +638,25 @@ The other targets are:
    * - ``spares-views``, ``spares-picture``
      - Write release 1.4's views to ``build/views/spares``, and draw the
        spares over release 1.3's block
+   * - ``ecc-priority-tree``, ``ecc-priority-synth``
+     - Lay out the release 1.5 copy in ``build/ecc_priority`` and synthesize it
+   * - ``ecc-priority-plan``
+     - Writes release 1.5's plan on release 1.4's final database (terms,
+       spares, connections, nets to route, proofs and slack)
+   * - ``ecc-priority``
+     - Release 1.5's metal-only stage, with its GDS and held-wire report
+   * - ``ecc-priority-checks``
+     - The own checks on release 1.5's database with every planted fault
+   * - ``used-spare-fault``, ``held-wires-fault``
+     - Must count a planted used spare with the function, and fail on a
+       held clock net whose wire moved
+   * - ``spares-inventory``
+     - Reports the free spares by region and type with their reach
+   * - ``ecc-priority-faults``
+     - Runs the release 1.5 copy's bench against its planted faults
+   * - ``ecc-priority-views``, ``ecc-priority-picture``
+     - Write release 1.5's views to ``build/views/ecc_priority``, and draw the
+       used spares and their wires over release 1.4's block
 
 The project's own checks are listed in ``tests/cases/checks.mk``. Among them
 are ``bench-faults`` (four RTL faults the bench must catch) and

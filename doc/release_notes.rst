@@ -11,6 +11,53 @@ figures against the targets and their limits (rme: lease-based extent remap
 engine, section Targets and results). The figures of each earlier release
 are given in its own section below.
 
+Release 1.5: ECC record priority and ID revision 0x02
+-----------------------------------------------------
+
+Release 1.5 is the first change made in the metal and via layers alone,
+from the spares of release 1.4. A double error in ``ECC_ERROR_ADDRESS``
+now stays until the fabric manager reads it, a corrected word is recorded
+only while ``uncorrectable`` is clear, and a ``CFG_READ`` of the register
+clears ``uncorrectable`` first at its own edge (Remap engine interface,
+Configuration registers). ``ID`` reads 0x524D02ss, so software can tell
+which rule a part follows. The change is 17 spare cells in seven modules
+connected by wires alone: five gates and a buffer for the record priority,
+eleven cells for the revision byte (Remap engine specification, Metal-only
+change). Every cell, its master and place, and the fill are release 1.4's.
+Its copy is ``build/ecc_priority``, its stage ``make ecc-priority`` and its
+configuration ``signoff/rme_ecc_priority.toml``.
+
+Run ecc-priority-1 is the development run. The bench's new cases fail on
+release 1.4's RTL and pass on 1.5's with the planted fault caught. The plan
+found and proved every term on release 1.4's netlist, and its trial route
+met timing with no net beyond the plan. The stage routed the plan's 41
+nets with every other wire held, the 4,948 held clock and critical nets
+unchanged, and sign-off passes (SIGNOFF PASS, 29 checks, base layers
+frozen with no exception) with every own check. Its rows are recorded in
+``runs/signoff.csv``. Release 1.5 has not had its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (spares-2)
+     - Release 1.5 (ecc-priority-1)
+   * - Setup at SS, func
+     - +6.84 ps
+     - +6.85 ps
+   * - Hold at FF, func / shift and capture
+     - +4.85 / +5.93 ps
+     - +4.89 / +5.93 ps
+   * - Cells added, removed, moved, resized
+     - 2,870, 0, 0, 0
+     - 0, 0, 0, 0 (40 nets routed again)
+   * - Spares used, free
+     - 0, 2,870
+     - 17, 2,853
+   * - IR drop, power at TT
+     - 2.32%, 126.67 mW
+     - 2.32%, 126.67 mW
+
 Release 1.4: spare cells
 ------------------------
 

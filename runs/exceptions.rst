@@ -1,5 +1,5 @@
-exceptions: what each timing exception covers in releases 1.3 and 1.4
-======================================================================
+exceptions: what each timing exception covers in releases 1.3 to 1.5
+=====================================================================
 
 Release 1.3 is signed off in three modes, ``func``, ``shift`` and
 ``capture``, and every timing exception in their constraints carries a
@@ -10,7 +10,10 @@ release 1.3's final database with the SS parasitics that its sign-off
 extracted, and again inside ``make spares-checks`` on release 1.4's
 database (run spares-1, ``build/signoff/rme_spares/parasitics/SS.spef``),
 where the report is line for line the same apart from its first line: the
-spares add no endpoint to any exception. It covers 15 exception statements
+spares add no endpoint to any exception. Inside ``make ecc-priority-checks``
+on release 1.5's database (run ecc-priority-1) it is again the same apart
+from its first line: the metal-only change moves no endpoint into or out
+of an exception, and no class changes. It covers 15 exception statements
 over the three modes, and every covered endpoint lies in a declared class::
 
    Mode capture (constraints/capture.sdc), 4372 endpoints under an exception

@@ -259,3 +259,15 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - not measured (nets without wires routed from a global route)
      - sign-off passes
      - identical to capture-2 (1.1 to 1.3) and spares-1 (1.4)
+   * - `ecc-priority-1 <ecc-priority-1.rst>`_
+     - release 1.5 development: the bench's new cases failing on release
+       1.4, the plan of 17 spares proven on release 1.4's netlist, a trial
+       route of a 15-spare plan, the metal-only stage with every other wire
+       held, signed off in three modes with base layers frozen
+     - +6.9 (+54.7 shift, +2,618 capture)
+     - 0
+     - +4.9 (+5.9 shift, +5.9 capture)
+     - not measured (nets without wires routed from a global route)
+     - 0 router violations; 41 nets routed, 4,948 held nets unchanged;
+       sign-off passes
+     - 17 spares used (1.11 um2), counted with the function's 8,997.8 um2

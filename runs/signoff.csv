@@ -29,6 +29,21 @@ rme_capture,setup_slack_ns,0.006111
 rme_capture,synth_cells,51169
 rme_capture,timed_endpoints,90356
 rme_capture,wire_length_um,579424
+rme_ecc_priority,bench_copy_beats_per_kcycle,994
+rme_ecc_priority,bench_lookup_latency_cycles,5
+rme_ecc_priority,cell_area_um2,9250.76
+rme_ecc_priority,core_area_um2,33059.6
+rme_ecc_priority,die_area_um2,33861
+rme_ecc_priority,excepted_endpoints,22759
+rme_ecc_priority,exceptions,20
+rme_ecc_priority,hold_slack_ns,0.004891
+rme_ecc_priority,max_delays_ns,11.176
+rme_ecc_priority,period_ns,1.176
+rme_ecc_priority,power_mw,126.667
+rme_ecc_priority,setup_slack_ns,0.00685
+rme_ecc_priority,synth_cells,51182
+rme_ecc_priority,timed_endpoints,90356
+rme_ecc_priority,wire_length_um,581996
 rme_error_log,bench_copy_beats_per_kcycle,994
 rme_error_log,bench_lookup_latency_cycles,5
 rme_error_log,cell_area_um2,8996.71
