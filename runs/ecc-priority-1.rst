@@ -194,6 +194,24 @@ of a ps::
    views_check: func  FF setup   171.16 ps hold     4.89 ps
    views_check: capture FF setup  3845.90 ps hold     5.93 ps
 
+Weaknesses
+----------
+
+* The bench cannot see the decoder, so it infers the edge at which a read
+  takes its value from the read's last response beat (four cycles before
+  it). The alignment assertion of the same-edge cases rests on that, and
+  only ``+test=config``'s sweep of 7 and 8 cycles confirms it.
+* The plan's slack model lumps each changed net's added wire without its
+  resistance, and places spares by weighted wire length rather than by
+  timing. The routed slacks came out 1 to 14 ps below the plan's.
+* The ``ID`` decode takes the reset term from ``net10118``, a buffer net of
+  the core reset tree, which gains a load.
+* The ECO netlist for ``equiv`` holds the change without its four buffers,
+  which exist only in the layout.
+* The inventory counts a spare as free while its output drives nothing,
+  even when one of its inputs has been moved to a net of the function.
+  Release 1.5 leaves no such spare.
+
 Not run
 -------
 
