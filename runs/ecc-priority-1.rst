@@ -212,9 +212,13 @@ Weaknesses
   even when one of its inputs has been moved to a net of the function.
   Release 1.5 leaves no such spare.
 
+``signoff run -j 4 signoff/rme_ecc_priority.toml --release`` in the
+development build gives SIGNOFF PASS with 30 checks in 44 minutes, its
+record check passing 17 of 17 against the rows recorded above.
+
 Not run
 -------
 
-The release run, ``signoff run --release`` and ``make signoff`` over all
-five releases were not run, so the scheduling with a job slot for each
-configuration is untried.
+The release run and ``make signoff`` over all five releases were not run,
+so the scheduling with a job slot for each configuration is untried, and
+``--release`` has not run on a release build of 1.5.
