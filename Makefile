@@ -489,44 +489,46 @@ bumps: floorplan
 # 1.1 to 1.5 in turn. Each configuration's sign-off and own checks run beside
 # the later releases' ECO stages, and a configuration is signed off even when
 # a later stage fails. A sign-off becomes ready only once its stage has
-# ended, so with a job slot for each configuration the next stage always
-# finds one free and never waits behind sign-offs (in a run with three
-# slots, release 1.4's stage waited 24 minutes). The flow's own make runs one
-# goal at a time and stops at the first failure whatever the calling make's
-# options.
+# ended, and with a make job for each configuration the next stage never
+# waits behind sign-offs (in a run with three job slots, release 1.4's stage
+# waited 24 minutes). Only SIGNOFF_SLOTS sign-offs run at once while an ECO
+# stage may still run, and one more once release 1.5's stage has ended: a
+# sign-off holds 6 to 13 GB, and the spares stage's detailed route up to
+# 22 GB was killed for lack of memory beside four sign-offs. A release run
+# passes SIGNOFF_FLAGS=--release. The flow's own make runs one goal at a time
+# and stops at the first failure whatever the calling make's options.
 SIGNOFF_CORES ?= 3
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_FLAGS ?=
+SLOTS_DIR = build/signoff/slots
 signoff: eco bumps
+	rm -f $(SLOTS_DIR)/open
 	$(MAKE) --no-print-directory -k -j 5 signoff-rme signoff-error-log signoff-capture signoff-spares signoff-ecc-priority
 
+# Sign-off of configuration $(1), then its own checks ($(2)), in a sign-off slot
+define signoff_job
+scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SLOTS_DIR) sh -c '\
+  status=0; \
+  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(1) || status=1; \
+  $(MAKE) --no-print-directory $(2) || status=1; \
+  exit $$status'
+endef
+
 signoff-rme: eco bumps
-	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/rme.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	+$(call signoff_job,signoff/rme.toml,own-checks)
 
 signoff-error-log: error-log bumps
-	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/rme_error_log.toml || status=1; \
-	$(MAKE) --no-print-directory error-log-checks || status=1; \
-	exit $$status
+	+$(call signoff_job,signoff/rme_error_log.toml,error-log-checks)
 
 signoff-capture: capture bumps
-	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/rme_capture.toml || status=1; \
-	$(MAKE) --no-print-directory capture-checks || status=1; \
-	exit $$status
+	+$(call signoff_job,signoff/rme_capture.toml,capture-checks)
 
 signoff-spares: spares bumps
-	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/rme_spares.toml || status=1; \
-	$(MAKE) --no-print-directory spares-checks || status=1; \
-	exit $$status
+	+$(call signoff_job,signoff/rme_spares.toml,spares-checks)
 
 signoff-ecc-priority: ecc-priority bumps
-	status=0; \
-	signoff run -j $(SIGNOFF_CORES) signoff/rme_ecc_priority.toml || status=1; \
-	$(MAKE) --no-print-directory ecc-priority-checks || status=1; \
-	exit $$status
+	mkdir -p $(SLOTS_DIR) && touch $(SLOTS_DIR)/open
+	+$(call signoff_job,signoff/rme_ecc_priority.toml,ecc-priority-checks)
 
 # The own checks on the release 1.3 database, in three modes, and the
 # registers that capture's hold exception names, shown outside the chains

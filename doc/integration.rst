@@ -511,13 +511,21 @@ check.
 
 ``make signoff`` builds and signs off releases 1.1 to 1.5 with the stages
 and checks in the table below. Each release's sign-off and own checks run
-beside the later releases' ECO stages, with a job slot for each of the five
+beside the later releases' ECO stages, with a make job for each of the five
 configurations. A sign-off becomes ready only when its stage has ended, so
-the next stage always finds a slot and never waits behind sign-offs. A flow
-stage runs at 8 threads and each sign-off at 3 cores (``SIGNOFF_CORES``).
-If an ECO stage fails, the releases before it are still signed off and the
-target fails. From an empty build folder release 1.1's
-part takes about 95 minutes at 8 threads.
+the next stage always finds a job slot and never waits behind sign-offs.
+While an ECO stage may still run, only two sign-offs run at once
+(``SIGNOFF_SLOTS``), and a third once release 1.5's stage has ended; a
+waiting sign-off takes the next sign-off slot that comes free. A sign-off
+with its children holds 6 to 13 GB and the spares stage's detailed route up
+to 22 GB, and on a machine of 47 GB that route was killed for lack of
+memory beside four sign-offs (run ecc-priority-2). A flow stage runs at 8
+threads and each sign-off at 3 cores (``SIGNOFF_CORES``). A release run is
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with an empty
+build folder, so that every sign-off applies the release bars. If an ECO
+stage fails, the releases before it are still signed off and the target
+fails. From an empty build folder release 1.1's part takes about 95 minutes
+at 8 threads.
 
 .. list-table::
    :header-rows: 1
