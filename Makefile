@@ -21,6 +21,7 @@ DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*
   SDF* ICG* DFFHQx4*
 ORFS_SYNTH := $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE_SYNTH)'
 ORFS := $(MAKE) -j1 -S --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS='$(DONT_USE)'
+SLOTS_DIR := build/signoff/slots
 STAGE := scripts/flow_stage.sh
 OPENROAD := openroad -no_splash -threads 8 -exit
 
@@ -169,7 +170,8 @@ SPARES_RESULTS = build/flow/results/asap7/rme/$(SPARES_VARIANT)
 spares: capture
 	$(STAGE) spares stage:capture flow/spares.tcl flow/spare_regions.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
 	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
-	  $(MAKE) --no-print-directory spares-run
+	  $(MAKE) --no-print-directory spares-run; \
+	status=$$?; mkdir -p $(SLOTS_DIR); touch $(SLOTS_DIR)/wide; exit $$status
 
 spares-run:
 	mkdir -p $(SPARES_RESULTS)
@@ -491,18 +493,17 @@ bumps: floorplan
 # a later stage fails. A sign-off becomes ready only once its stage has
 # ended, and with a make job for each configuration the next stage never
 # waits behind sign-offs (in a run with three job slots, release 1.4's stage
-# waited 24 minutes). Only SIGNOFF_SLOTS sign-offs run at once while an ECO
-# stage may still run, and one more once release 1.5's stage has ended: a
-# sign-off holds 6 to 13 GB, and the spares stage's detailed route up to
-# 22 GB was killed for lack of memory beside four sign-offs. A release run
-# passes SIGNOFF_FLAGS=--release. The flow's own make runs one goal at a time
-# and stops at the first failure whatever the calling make's options.
+# waited 24 minutes). Only one sign-off runs until the spares stage has
+# ended, and SIGNOFF_SLOTS after: a sign-off with its children peaks at
+# about 14.5 GB and that stage's detailed route at 22 GB, and the route was
+# killed for lack of memory beside four sign-offs. A release run passes
+# SIGNOFF_FLAGS=--release. The flow's own make runs one goal at a time and
+# stops at the first failure whatever the calling make's options.
 SIGNOFF_CORES ?= 3
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_FLAGS ?=
-SLOTS_DIR = build/signoff/slots
 signoff: eco bumps
-	rm -f $(SLOTS_DIR)/open
+	rm -f $(SLOTS_DIR)/wide
 	$(MAKE) --no-print-directory -k -j 5 signoff-rme signoff-error-log signoff-capture signoff-spares signoff-ecc-priority
 
 # Sign-off of configuration $(1), then its own checks ($(2)), in a sign-off slot
@@ -527,7 +528,6 @@ signoff-spares: spares bumps
 	+$(call signoff_job,signoff/rme_spares.toml,spares-checks)
 
 signoff-ecc-priority: ecc-priority bumps
-	mkdir -p $(SLOTS_DIR) && touch $(SLOTS_DIR)/open
 	+$(call signoff_job,signoff/rme_ecc_priority.toml,ecc-priority-checks)
 
 # The own checks on the release 1.3 database, in three modes, and the

@@ -514,12 +514,12 @@ and checks in the table below. Each release's sign-off and own checks run
 beside the later releases' ECO stages, with a make job for each of the five
 configurations. A sign-off becomes ready only when its stage has ended, so
 the next stage always finds a job slot and never waits behind sign-offs.
-While an ECO stage may still run, only two sign-offs run at once
-(``SIGNOFF_SLOTS``), and a third once release 1.5's stage has ended; a
-waiting sign-off takes the next sign-off slot that comes free. A sign-off
-with its children holds 6 to 13 GB and the spares stage's detailed route up
-to 22 GB, and on a machine of 47 GB that route was killed for lack of
-memory beside four sign-offs (run ecc-priority-2). A flow stage runs at 8
+Only one sign-off runs until the spares stage has ended, and two after
+(``SIGNOFF_SLOTS``); a waiting sign-off takes the next sign-off slot that
+comes free. A sign-off with its children peaks at about 14.5 GB (the
+routing check) and the spares stage's detailed route at 22 GB, and on a
+machine of 47 GB that route was killed for lack of memory beside four
+sign-offs (run ecc-priority-2). A flow stage runs at 8
 threads and each sign-off at 3 cores (``SIGNOFF_CORES``). A release run is
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with an empty
 build folder, so that every sign-off applies the release bars. If an ECO

@@ -1,14 +1,15 @@
 #!/bin/sh
-# Runs a command while holding one of the sign-off slots (lock files in
-# DIR), waiting until one comes free:
+# Runs a command while holding a sign-off slot (a lock file in DIR), waiting
+# until one comes free:
 #
 #   scripts/signoff_slot.sh SLOTS DIR command...
 #
 # make signoff runs every configuration's sign-off as its own make job, so
 # that a later release's ECO stage never waits for a job slot. This bounds
-# how many of those sign-offs run at once: each holds 6 to 13 GB, and the
-# spares stage's detailed route (up to 22 GB) ran out of memory beside four.
-# Once DIR/open exists (the last ECO stage has ended) one slot more is used.
+# how many of those sign-offs run at once: one until DIR/wide exists (the
+# spares stage has ended), SLOTS after. A sign-off with its children peaks
+# at about 14.5 GB and the spares stage's detailed route at 22 GB, and that
+# route was killed for lack of memory beside four sign-offs.
 
 set -u
 slots=${1:?slots}
@@ -18,8 +19,8 @@ shift 2
 mkdir -p "$dir"
 busy=200
 while :; do
-  n=$slots
-  [ -e "$dir/open" ] && n=$((slots + 1))
+  n=1
+  [ -e "$dir/wide" ] && n=$slots
   i=1
   while [ $i -le $n ]; do
     flock -n -E $busy "$dir/slot$i" "$@"
