@@ -34,7 +34,17 @@ met timing with no net beyond the plan. The stage routed the plan's 41
 nets with every other wire held, the 4,948 held clock and critical nets
 unchanged, and sign-off passes (SIGNOFF PASS, 29 checks, base layers
 frozen with no exception) with every own check. Its rows are recorded in
-``runs/signoff.csv``. Release 1.5 has not had its release run.
+``runs/signoff.csv``.
+
+Release 1.5 has not had its release run. Run ecc-priority-2, one ``make
+signoff`` on a fresh clone of 5a21962 with an empty build folder, stopped
+when the kernel killed the spares stage's detailed route for lack of memory
+beside four sign-offs. The releases' stages and sign-offs that it had not
+reached were then run in the same clone: every DEF of 1.1 to 1.5 repeats
+its development run, all five configurations give SIGNOFF PASS with every
+own check, and ``signoff run --release`` passes on all five. ``make
+signoff`` now bounds the sign-offs that run beside the ECO stages, and a
+release run passes ``SIGNOFF_FLAGS=--release``.
 
 .. list-table::
    :header-rows: 1

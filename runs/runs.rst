@@ -271,3 +271,16 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 0 router violations; 41 nets routed, 4,948 held nets unchanged;
        sign-off passes
      - 17 spares used (1.11 um2), counted with the function's 8,997.8 um2
+   * - `ecc-priority-2 <ecc-priority-2.rst>`_
+     - release 1.5: ``make signoff`` on a fresh clone of 5a21962, empty
+       build folder; the spares stage's route killed for lack of memory
+       beside four sign-offs, so not a release run; the two missing stages
+       and sign-offs completed in the same clone; ``--release`` passes on
+       all five configurations
+     - +6.9 (+54.7 shift, +2,618 capture)
+     - 0
+     - +4.9 (+5.9 shift, +5.9 capture)
+     - not measured (nets without wires routed from a global route)
+     - sign-off passes on all five configurations after completion
+     - identical to capture-2 (1.1 to 1.3), spares-1 (1.4) and
+       ecc-priority-1 (1.5)
