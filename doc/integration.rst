@@ -524,8 +524,10 @@ threads and each sign-off at 3 cores (``SIGNOFF_CORES``). A release run is
 ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with an empty
 build folder, so that every sign-off applies the release bars. If an ECO
 stage fails, the releases before it are still signed off and the target
-fails. From an empty build folder release 1.1's part takes about 95 minutes
-at 8 threads.
+fails. A sign-off keeps its slot through its own checks. From an empty
+build folder release 1.1's part takes about 57 minutes to its ECO database
+at 8 threads, and the whole target took 310 minutes in run
+ecc-priority-3, the release run of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -691,7 +693,7 @@ Known limits and open items
    * - Release 1.4 (spare cells)
      - 205 spare modules, 2,870 LVT cells with every input tied and every output open, added to release 1.3's final database; ports, pins, pin order, outline, placement of every other cell and the clock trees' cells are kept, so the pin map holds. Sign-off ``rme_spares`` passes in the release run (spares-2, tag ``v1.4``), with setup +6.8 ps at SS and hold +4.8 ps at FF in ``func``. ``make spares-views`` writes its views
    * - Release 1.5 (ECC record priority, ``ID`` 0x02)
-     - A metal-only change from 17 spares on release 1.4's final database: every cell, master, place and fill, the pins, outline, pin order, clock trees and chains are release 1.4's, so the pin map and the LEF abstract hold. Sign-off ``rme_ecc_priority`` passes in the development run (ecc-priority-1) with setup +6.85 ps at SS and hold +4.89 ps at FF in ``func``, and ``signoff run --release`` passes on the same database built from an empty folder (run ecc-priority-2, completed after its release run stopped); the release run is still to come. ``make ecc-priority-views`` writes its views
+     - A metal-only change from 17 spares on release 1.4's final database: every cell, master, place and fill, the pins, outline, pin order, clock trees and chains are release 1.4's, so the pin map and the LEF abstract hold. Sign-off ``rme_ecc_priority`` passes with the release bars in the release run (ecc-priority-3, tag ``v1.5``), with setup +6.85 ps at SS and hold +4.89 ps at FF in ``func``. ``make ecc-priority-views`` writes its views
    * - Release 1.3 (scan capture)
      - Capture is timed at SS, FF and TT in the sign-off configuration ``rme_capture``, which passes in the release run (run capture-2, tag ``v1.3``); ``make capture-views`` writes release 1.3's views. On release 1.2's final database with sign-off's parasitics no path misses in capture (run capture-1). Worst hold is +25.7 ps at SS, +5.6 ps at FF and +12.5 ps at TT, on a scan hop inside a domain, the same path as in shift. Head to core has +91.2, +31.0 and +52.4 ps, core to head +90.1, +35.9 and +55.4 ps, and the scan-enable pins +996.9 ps of hold and +2,633 ps of setup at SS, so the capture ECO plans no delay cell
 

@@ -36,15 +36,21 @@ unchanged, and sign-off passes (SIGNOFF PASS, 29 checks, base layers
 frozen with no exception) with every own check. Its rows are recorded in
 ``runs/signoff.csv``.
 
-Release 1.5 has not had its release run. Run ecc-priority-2, one ``make
-signoff`` on a fresh clone of 5a21962 with an empty build folder, stopped
-when the kernel killed the spares stage's detailed route for lack of memory
-beside four sign-offs. The releases' stages and sign-offs that it had not
-reached were then run in the same clone: every DEF of 1.1 to 1.5 repeats
-its development run, all five configurations give SIGNOFF PASS with every
-own check, and ``signoff run --release`` passes on all five. ``make
-signoff`` now bounds the sign-offs that run beside the ECO stages, and a
-release run passes ``SIGNOFF_FLAGS=--release``.
+Run ecc-priority-2, a first release run on a fresh clone of 5a21962,
+stopped when the kernel killed the spares stage's detailed route for lack
+of memory beside four sign-offs; completed in the same clone, it repeated
+every DEF and passed every check, but as two make runs. ``make signoff``
+now bounds the sign-offs that run beside the ECO stages, and a release run
+passes ``SIGNOFF_FLAGS=--release``.
+
+Run ecc-priority-3 is the release run: one ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of f7037e8 (tag ``v1.5``) with
+an empty build folder. It took 310 minutes at 8 flow threads and used at
+most 34.6 GiB of memory. Every DEF repeats its development run, all five
+configurations give SIGNOFF PASS with the release bars and their record
+checks, every own check passes on all five databases with every planted
+fault caught, and ``make ecc-priority-views`` reads back sign-off's slacks
+in three modes at three corners.
 
 .. list-table::
    :header-rows: 1

@@ -284,3 +284,15 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - sign-off passes on all five configurations after completion
      - identical to capture-2 (1.1 to 1.3), spares-1 (1.4) and
        ecc-priority-1 (1.5)
+   * - `ecc-priority-3 <ecc-priority-3.rst>`_
+     - release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+       clone of f7037e8, empty build folder, all five configurations with
+       the release bars, 310 minutes at 8 flow threads, at most two
+       sign-offs at once
+     - +6.9 (+54.7 shift, +2,618 capture)
+     - 0
+     - +4.9 (+5.9 shift, +5.9 capture)
+     - not measured (nets without wires routed from a global route)
+     - sign-off passes on all five configurations
+     - identical to capture-2 (1.1 to 1.3), spares-1 (1.4) and
+       ecc-priority-1 (1.5)

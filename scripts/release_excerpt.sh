@@ -2,7 +2,7 @@
 # Excerpts of a release run for its run record, generated from the run's logs
 # and build folder:
 #
-#   scripts/release_excerpt.sh signoff RUN BUILD MAKE_LOG VIEWS_LOG RELEASE_LOG...
+#   scripts/release_excerpt.sh signoff RUN BUILD MAKE_LOG VIEWS_LOG [RELEASE_LOG...]
 #   scripts/release_excerpt.sh checks  RUN BUILD MAKE_LOG
 #
 # "signoff" prints the verdicts of make signoff and of each
@@ -42,10 +42,23 @@ signoff)
   n=$(grep -c '^SIGNOFF ' "$makelog" 2>/dev/null || true)
   [ "${n:-0}" -eq 5 ] || missing "five SIGNOFF verdicts in $makelog (found ${n:-0})"
   grep '^SIGNOFF ' "$makelog" 2>/dev/null | sort
-  echo "# signoff run --release, each with its own --out"
-  for log in "$@"; do last "$log" '^SIGNOFF '; done
-  echo "# record checks"
-  for log in "$@"; do last "$log" '^[A-Z/]+ +record '; done
+  if [ $# -gt 0 ]; then
+    echo "# signoff run --release, each with its own --out"
+    for log in "$@"; do last "$log" '^SIGNOFF '; done
+    echo "# record checks"
+    for log in "$@"; do last "$log" '^[A-Z/]+ +record '; done
+  else
+    # make signoff SIGNOFF_FLAGS=--release: the release bars were applied in
+    # make signoff itself, so its log holds the five record checks
+    echo "# record checks of make signoff SIGNOFF_FLAGS=--release"
+    n=$(grep -cE '^[A-Z/]+ +record ' "$makelog" 2>/dev/null || true)
+    [ "${n:-0}" -eq 5 ] || missing "five record checks in $makelog (found ${n:-0})"
+    grep -E '^[A-Z/]+ +record ' "$makelog" 2>/dev/null
+    if grep -E '^[A-Z/]+ +record ' "$makelog" 2>/dev/null | grep -qv '^PASS'; then
+      echo "FAIL a record check did not pass"
+      status=1
+    fi
+  fi
   echo "# DEF and netlist md5"
   results=$build/flow/results/asap7/rme
   for file in eco/6_final.def error_log/6_final.def capture/6_final.def \
@@ -97,7 +110,7 @@ checks)
   fi
   ;;
 *)
-  echo "usage: $0 signoff|checks RUN BUILD MAKE_LOG [VIEWS_LOG RELEASE_LOG...]"
+  echo "usage: $0 signoff RUN BUILD MAKE_LOG VIEWS_LOG [RELEASE_LOG...] | checks RUN BUILD MAKE_LOG"
   exit 2
   ;;
 esac
