@@ -142,21 +142,21 @@ error-log-run:
 # 1.2 are unchanged.
 CAPTURE_VARIANT ?= capture
 CAPTURE_RESULTS = build/flow/results/asap7/rme/$(CAPTURE_VARIANT)
-capture: error-log
-	$(STAGE) capture stage:error-log flow/capture.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
+capture: eco
+	$(STAGE) capture stage:eco flow/capture.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
 	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
 	  $(MAKE) --no-print-directory capture-run
 
 capture-run:
 	mkdir -p $(CAPTURE_RESULTS)
 	rm -f $(CAPTURE_RESULTS)/*
-	CAPTURE_START=$(ERROR_LOG_RESULTS)/6_final.odb \
+	CAPTURE_START=$(ECO_RESULTS)/6_final.odb \
 	  $(ORFS) FLOW_VARIANT=$(CAPTURE_VARIANT) run RUN_SCRIPT=flow/capture.tcl RUN_LOG_NAME_STEM=5_3_capture
 	ECO_ROUTE_UNWIRED=1 ECO_MODES="func shift capture" \
 	  $(ORFS) FLOW_VARIANT=$(CAPTURE_VARIANT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) FLOW_VARIANT=$(CAPTURE_VARIANT) do-6_final.sdc do-6_report do-gds
 	test -f $(CAPTURE_RESULTS)/6_final.gds
-	START=$(ERROR_LOG_RESULTS)/6_final.odb FINAL=$(CAPTURE_RESULTS)/6_final.odb OUT=$(CAPTURE_RESULTS)/capture_changes.txt \
+	START=$(ECO_RESULTS)/6_final.odb FINAL=$(CAPTURE_RESULTS)/6_final.odb OUT=$(CAPTURE_RESULTS)/capture_changes.txt \
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
 # Release 1.4: spare modules for later metal-only changes, as an ECO on

@@ -43,6 +43,7 @@ package rme_model_pkg;
   localparam int REG_TIME = 16'h0004;
   localparam int REG_WINDOW_BASE = 16'h0010;
   localparam int REG_ECC_CORRECTED = 16'h0020;
+  localparam int REG_ECC_ERROR_ADDRESS = 16'h0021;
   localparam int REG_NOTICES_DROPPED = 16'h0030;
   localparam int REG_ACKS_UNMATCHED = 16'h0034;
 
@@ -118,6 +119,54 @@ package rme_model_pkg;
     check[6] = ^(data & ECC_COVER[6]);
     check[7] = ^data ^ ^check[6:0];
     return check;
+  endfunction
+
+  // word check of a read beat
+  localparam int WORD_CLEAN = 0;
+  localparam int WORD_CORRECTED = 1;
+  localparam int WORD_DOUBLE = 2;
+
+  // core cycles from a handshake at the memory port to the read beat check
+  // and to the abort by an error write response
+  localparam int READ_CHECK_CYCLES = 3;
+  localparam int WRITE_ABORT_CYCLES = 2;
+
+  // core cycles from the edge at which the decoder takes a register's value
+  // to the last beat of the response, with the decoder idle and the
+  // response not held
+  localparam int READ_RESPONSE_CYCLES = 4;
+
+  // ECC_ERROR_ADDRESS from release 1.5: a word recorded at a core edge, or a
+  // read that clears uncorrectable there
+  typedef struct {
+    longint cycle;
+    longint handshake;
+    bit is_read;
+    logic [47:0] value;
+  } error_event_t;
+
+  typedef struct {
+    longint handshake;
+    longint check;
+    logic [37:0] address;
+    logic [1:0] response;
+    int double_word;
+    int corrected_word;
+    int corrected_count;
+  } checked_beat_t;
+
+  function automatic int ecc_word_check(logic [63:0] data, logic [7:0] check);
+    logic [7:0] expected;
+    int syndrome;
+    bit parity;
+    expected = ecc_encode(data);
+    syndrome = int'(expected[6:0] ^ check[6:0]);
+    parity = ^data ^ ^check;
+    if (syndrome == 0 && !parity)
+      return WORD_CLEAN;
+    if (parity && syndrome <= 71)
+      return WORD_CORRECTED;
+    return WORD_DOUBLE;
   endfunction
 
   function automatic logic [31:0] ecc_encode_beat(logic [255:0] data);
@@ -200,6 +249,19 @@ package rme_model_pkg;
     longint acks_unmatched [4];
     bit counters_known;
 
+    // ECC_ERROR_ADDRESS since the core reset, in edge order. A read is known
+    // only once its response is in, so the value at an edge is worked out
+    // again from these at every query.
+    error_event_t error_events [$];
+    logic [47:0] error_last_word;
+    longint error_last_handshake;
+
+    // read beats waiting for their check, and the first abort of the copy:
+    // beats checked from abort_cycle on are dropped, or -1 while none is known
+    checked_beat_t check_queue [$];
+    longint abort_cycle;
+    int abort_status;
+
     // time base: set to time_value at a core cycle within the window below,
     // with the phase of its tick divider unknown
     logic [47:0] time_value;
@@ -234,6 +296,11 @@ package rme_model_pkg;
       busy_slots = 0;
       ecc_corrected = 0;
       counters_known = 1;
+      error_events.delete();
+      error_last_word = 48'd0;
+      error_last_handshake = cycle;
+      check_queue.delete();
+      copy_begin();
       time_value = 48'd0;
       copy_waiting = 1;
       time_cycle_first = cycle;
@@ -312,7 +379,7 @@ package rme_model_pkg;
         return 1;
       if (register_address >= REG_WINDOW_BASE && register_address < REG_WINDOW_BASE + 4)
         return 1;
-      if (register_address == REG_ECC_CORRECTED)
+      if (register_address == REG_ECC_CORRECTED || register_address == REG_ECC_ERROR_ADDRESS)
         return 1;
       if (register_address >= REG_NOTICES_DROPPED && register_address < REG_NOTICES_DROPPED + 4)
         return 1;
@@ -374,7 +441,7 @@ package rme_model_pkg;
         return ST_BAD_ARG;
       case (register_address)
         REG_ID: begin
-          value = 64'h524D_0100 | 64'(slots);
+          value = 64'h524D_0200 | 64'(slots);
           known = slots > 0;
         end
         REG_EXTENT_SHIFT: value = 64'(extent_shift);
@@ -385,6 +452,7 @@ package rme_model_pkg;
           value = 64'(ecc_corrected);
           known = counters_known;
         end
+        REG_ECC_ERROR_ADDRESS: value = 64'(error_log_now());
         default: begin
           if (register_address >= REG_WINDOW_BASE && register_address < REG_WINDOW_BASE + 4)
             value = 64'(window_base[register_address - REG_WINDOW_BASE]);
@@ -398,6 +466,178 @@ package rme_model_pkg;
         end
       endcase
       return ST_OK;
+    endfunction
+
+    // error log
+    function void copy_begin();
+      abort_cycle = -1;
+      abort_status = ST_OK;
+    endfunction
+
+    // An AXI4 error wins over a double error that stops the copy from the
+    // same cycle.
+    function void abort_from(longint cycle, int status);
+      if (abort_cycle < 0 || cycle < abort_cycle) begin
+        abort_cycle = cycle;
+        abort_status = status;
+      end else if (cycle == abort_cycle && status == ST_AXI_ABORT) begin
+        abort_status = status;
+      end
+    endfunction
+
+    function int copy_status();
+      return abort_cycle < 0 ? ST_OK : abort_status;
+    endfunction
+
+    // A read beat taken at the memory port, checked READ_CHECK_CYCLES later
+    function void read_beat(longint cycle, logic [37:0] address, logic [1:0] response, logic [255:0] data,
+                            logic [31:0] user);
+      checked_beat_t beat;
+      int check;
+      beat.handshake = cycle;
+      beat.check = cycle + READ_CHECK_CYCLES;
+      beat.address = address;
+      beat.response = response;
+      beat.double_word = -1;
+      beat.corrected_word = -1;
+      beat.corrected_count = 0;
+      for (int w = 3; w >= 0; w--) begin
+        check = ecc_word_check(data[64*w +: 64], user[8*w +: 8]);
+        if (check == WORD_DOUBLE)
+          beat.double_word = w;
+        if (check == WORD_CORRECTED) begin
+          beat.corrected_word = w;
+          beat.corrected_count++;
+        end
+      end
+      check_queue.push_back(beat);
+    endfunction
+
+    // A write response with an error drops the beats checked from
+    // WRITE_ABORT_CYCLES after its handshake.
+    function void write_response(longint cycle, logic [1:0] response);
+      if (response != 2'b00)
+        abort_from(cycle + WRITE_ABORT_CYCLES, ST_AXI_ABORT);
+    endfunction
+
+    // Beats due for their check by this core cycle, called before the
+    // handshakes of the cycle. A beat checked before the copy stops is
+    // counted and recorded, the one whose double error stops it included.
+    function void check_beats(longint cycle);
+      checked_beat_t beat;
+      int word;
+      logic [37:0] word_address;
+      while (check_queue.size() > 0 && check_queue[0].check <= cycle) begin
+        beat = check_queue.pop_front();
+        if (abort_cycle >= 0 && beat.check >= abort_cycle)
+          continue;
+        if (beat.response != 2'b00) begin
+          abort_from(beat.check + 1, ST_AXI_ABORT);
+          continue;
+        end
+        ecc_corrected += beat.corrected_count;
+        word = beat.double_word >= 0 ? beat.double_word : beat.corrected_word;
+        if (word >= 0) begin
+          word_address = beat.address + 38'(8 * word);
+          error_record(beat.check, beat.handshake, {1'b1, beat.double_word >= 0, 8'd0, word_address[37:3], 3'd0});
+        end
+        if (beat.double_word >= 0)
+          abort_from(beat.check + 1, ST_ECC_ABORT);
+      end
+    endfunction
+
+    // A double error replaces any record. A corrected word replaces it only
+    // while uncorrectable is clear, and a read at the same edge goes first.
+    function logic [47:0] error_log_step(logic [47:0] log, error_event_t event_now);
+      if (event_now.is_read) begin
+        log[46] = 1'b0;
+        return log;
+      end
+      if (event_now.value[46] || !log[46])
+        return event_now.value;
+      return log;
+    endfunction
+
+    function void error_record(longint cycle, longint handshake, logic [47:0] value);
+      error_event_t event_now;
+      event_now.cycle = cycle;
+      event_now.handshake = handshake;
+      event_now.is_read = 0;
+      event_now.value = value;
+      error_events.push_back(event_now);
+      error_last_word = value;
+      error_last_handshake = handshake;
+    endfunction
+
+    // the value that a read taking it at this core edge gets
+    function logic [47:0] error_log_at(longint cycle);
+      logic [47:0] log;
+      log = 48'd0;
+      foreach (error_events[i])
+        if (error_events[i].cycle < cycle)
+          log = error_log_step(log, error_events[i]);
+      return log;
+    endfunction
+
+    function logic [47:0] error_log_now();
+      logic [47:0] log;
+      log = 48'd0;
+      foreach (error_events[i])
+        log = error_log_step(log, error_events[i]);
+      return log;
+    endfunction
+
+    function int error_read_insert(longint cycle);
+      error_event_t event_now;
+      int place;
+      event_now.cycle = cycle;
+      event_now.handshake = -1;
+      event_now.is_read = 1;
+      event_now.value = 48'd0;
+      place = error_events.size();
+      for (int i = error_events.size() - 1; i >= 0; i--)
+        if (error_events[i].cycle > cycle || (error_events[i].cycle == cycle && !error_events[i].is_read))
+          place = i;
+      error_events.insert(place, event_now);
+      return place;
+    endfunction
+
+    // A read of ECC_ERROR_ADDRESS that took its value at some edge from first
+    // to last and returned value. Returns 0 when that is possible, 1 when no
+    // edge gives the value, and 2 when the edges that give it leave different
+    // records behind. The read is placed in every case. Only the edge of a
+    // record and the one after it can differ from their neighbours.
+    function int error_read(logic [47:0] value, longint first, longint last);
+      longint candidates [$];
+      longint found;
+      logic [47:0] outcome;
+      bit ambiguous;
+      int place;
+      candidates.push_back(first);
+      foreach (error_events[i])
+        if (!error_events[i].is_read)
+          for (longint cycle = error_events[i].cycle; cycle <= error_events[i].cycle + 1; cycle++)
+            if (cycle > first && cycle <= last)
+              candidates.push_back(cycle);
+      found = -1;
+      ambiguous = 0;
+      foreach (candidates[j]) begin
+        if (error_log_at(candidates[j]) == value) begin
+          place = error_read_insert(candidates[j]);
+          if (found < 0)
+            outcome = error_log_now();
+          else if (error_log_now() != outcome)
+            ambiguous = 1;
+          found = candidates[j];
+          error_events.delete(place);
+        end
+      end
+      if (found < 0) begin
+        void'(error_read_insert(last));
+        return 1;
+      end
+      void'(error_read_insert(found));
+      return ambiguous ? 2 : 0;
     endfunction
 
     function logic [63:0] status_word(output logic [63:0] mask);

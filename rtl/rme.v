@@ -349,6 +349,8 @@ module rme #(
   wire [47:0] cfg_read_value;
   wire        cfg_read_bad;
   wire [2:0]  ecc_corrected;
+  wire [36:0] ecc_error_log;
+  wire        ecc_error_log_read_select;
   wire [7:0]  notices_dropped;
   wire [3:0]  acks_unmatched;
   wire [9:0]  valid_count;
@@ -435,6 +437,8 @@ module rme #(
     .cfg_write_needs_idle(cfg_write_needs_idle),
     .cfg_read_value(cfg_read_value),
     .cfg_read_bad(cfg_read_bad),
+    .error_log(ecc_error_log),
+    .error_log_read_select(ecc_error_log_read_select),
     .time_now(time_now),
     .time_minus_guard(time_minus_guard),
     .lease_head(client_head[2*SLOTS +: 2]),
@@ -639,6 +643,8 @@ module rme #(
     .done(copy_done),
     .result(copy_result),
     .ecc_corrected(ecc_corrected),
+    .error_log(ecc_error_log),
+    .error_log_read_select(ecc_error_log_read_select),
     .awvalid(m_axi_awvalid),
     .awready(m_axi_awready),
     .awaddr(m_axi_awaddr),

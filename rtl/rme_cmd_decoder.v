@@ -31,6 +31,8 @@ module rme_cmd_decoder #(
   input                  cfg_write_needs_idle,
   input  [47:0]          cfg_read_value,
   input                  cfg_read_bad,
+  input  [36:0]          error_log,
+  output                 error_log_read_select,
   input  [47:0]          time_now,
   input  [47:0]          time_minus_guard,
 
@@ -287,6 +289,12 @@ module rme_cmd_decoder #(
   end
 
   wire decoder_taken;
+
+  // ECC_ERROR_ADDRESS read
+  localparam [15:0] ADDRESS_ECC_ERROR_ADDRESS = 16'h0021;
+
+  wire error_log_read = (state == STATE_EXECUTE) && (opcode == OPCODE_CFG_READ)
+                        && (register_address == ADDRESS_ECC_ERROR_ADDRESS);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -575,6 +583,17 @@ module rme_cmd_decoder #(
             state <= STATE_HEADER;
         end
       endcase
+
+      // ECC_ERROR_ADDRESS is answered here, over the configuration read,
+      // so that the change to this register's next state is one select in
+      // front of each bit that the read sets. The configuration block still
+      // reports the address as unknown, and a write to it stays BAD_ARG.
+      if (error_log_read) begin
+        data[47:46] <= error_log[36:35];
+        data[37:3] <= error_log[34:0];
+        has_data <= 1'b1;
+        status[1:0] <= 2'b00;
+      end
     end
   end
 
@@ -626,6 +645,7 @@ module rme_cmd_decoder #(
   assign cfg_address = register_address;
   assign cfg_value = payload;
   assign cfg_write = cfg_write_r;
+  assign error_log_read_select = error_log_read;
 
   // slot start
   assign slot_start = start_r;

@@ -45,7 +45,7 @@ module rme_config #(
 
   localparam integer SLOT_COUNT_VALUE = SLOTS;
   localparam [7:0] SLOT_COUNT = SLOT_COUNT_VALUE[7:0];
-  localparam [31:0] ID_VALUE = {24'h524D01, SLOT_COUNT};
+  localparam [31:0] ID_VALUE = {24'h524D02, SLOT_COUNT};
 
   // address decode
   wire is_id;

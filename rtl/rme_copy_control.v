@@ -17,6 +17,8 @@ module rme_copy_control (
   output        done,
   output [1:0]  result,
   output [2:0]  ecc_corrected,
+  output [36:0] error_log,
+  input         error_log_read_select,
 
   // AXI4 control signals
   output        awvalid,
@@ -266,6 +268,51 @@ module rme_copy_control (
       ecc_q <= corrected_sum;
     else
       ecc_q <= 3'd0;
+  end
+
+  // Error address log. It records from the beats that the corrected-word count
+  // takes, an uncorrectable word ahead of a corrected one and the lowest word
+  // otherwise. Extents are aligned to their size, so the beat index fills the
+  // low bits of the source base without an adder. The ring position counts
+  // only 1,024 beats, so a page count above it gives the beat index.
+  //
+  // A double error stays recorded until the register is read, and until then
+  // only another double error replaces it. The read clears the hold at the
+  // edge at which the decoder takes the value, ahead of a word recorded there,
+  // so that word is kept and nothing is lost.
+  reg  [12:0] fill_page;
+  reg  [34:0] error_address;
+  reg         error_uncorrectable;
+  reg         error_recorded;
+
+  wire        error_counted = check2_valid & ~check2_error & ~abort_q;
+  wire        error_any = |(corrected | uncorrectable);
+  wire [3:0]  error_words = (|uncorrectable) ? uncorrectable : corrected;
+  wire [1:0]  error_word = error_words[0] ? 2'd0 : error_words[1] ? 2'd1 : error_words[2] ? 2'd2 : 2'd3;
+  wire [22:0] error_beat = {fill_page, fill_count};
+  wire        error_held = error_uncorrectable & ~error_log_read_select;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      fill_page <= 13'd0;
+    else if (launch)
+      fill_page <= 13'd0;
+    else if (check2_valid & (&fill_count))
+      fill_page <= fill_page + 13'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      error_address <= 35'd0;
+      error_uncorrectable <= 1'b0;
+      error_recorded <= 1'b0;
+    end else if (error_counted & error_any & ~(error_held & ~|uncorrectable)) begin
+      error_address <= {src_base[37:5] | {10'd0, error_beat}, error_word};
+      error_uncorrectable <= |uncorrectable;
+      error_recorded <= 1'b1;
+    end else begin
+      error_uncorrectable <= error_held;
+    end
   end
 
   // write address channel
@@ -572,6 +619,7 @@ module rme_copy_control (
   assign done = done_q;
   assign result = result_q;
   assign ecc_corrected = ecc_q;
+  assign error_log = {error_recorded, error_uncorrectable, error_address};
 
   assign awvalid = awvalid_q & rst_n;
   assign awaddr = awaddr_q;

@@ -3,7 +3,7 @@
 // are served once the synchronized head_confirm is high and the head's own
 // copy of the core reset is released, and answer NOT_READY otherwise. A reset
 // of either side holds the fences and both sides of the queue and the FIFO
-// in reset.
+// in reset. The time copy is cleared by the core reset only.
 module rme_head #(
   parameter CHANNELS = 9
 ) (
@@ -100,11 +100,14 @@ module rme_head #(
   end
 
   // time copy
+  // Cleared by the core reset alone. Its pipeline takes six head edges to
+  // fill, longer than serving takes to rise after a head reset, so a copy
+  // restarted with the head would serve the first lookups at T = 0.
   wire [47:0] time_guard;
 
   rme_time_rx u_time_rx (
     .clk(clk_head),
-    .rst_n(head_side_rst_n),
+    .rst_n(core_up_head),
     .time_gray(time_gray),
     .guard(guard),
     .time_guard(time_guard)

@@ -131,9 +131,14 @@ module rme_sequencer #(
 
       assign lower = (1 << slot) - 1;
 
+      // A slot that enters is younger than every slot already queued, so
+      // its bit is cleared in their rows. A bit left from an earlier visit
+      // would make two slots older than each other, and neither would go.
       always @(posedge clk) begin
         if (entering[slot])
           older <= queued | (entering & lower);
+        else
+          older <= older & ~entering;
       end
 
       assign oldest[slot] = queued[slot] && ((older & queued) == {SLOTS{1'b0}});

@@ -49,6 +49,18 @@ module rme_axi_memory
   // double errors and error responses end a copy
   bit inject_fatal [longint];
 
+  // The bench may hold the read data channel before a beat, and may send an
+  // error write response beside_offset cycles after a given beat is offered.
+  // For a negative offset the response goes first and the beat waits. Write
+  // responses wait while one is armed.
+  bit hold_at [longint];
+  longint held_beat;
+  longint beside_beat;
+  int beside_offset;
+  logic [1:0] beside_response;
+  longint beside_due;
+  longint beside_release;
+
   // statistics
   longint cycle;
   longint ar_bursts;
@@ -121,6 +133,7 @@ module rme_axi_memory
   logic [1:0] rresp_q;
   logic rlast_q;
   bit r_fatal_q;
+  longint r_beat_q;
 
   assign awready = awready_q & rst_n;
   assign wready = wready_q & rst_n;
@@ -158,6 +171,10 @@ module rme_axi_memory
     salt = 64'h1234_5678_9ABC_DEF1;
     trace = $test$plusargs("trace_injection");
     random_state = 64'h0DDB_1A5E_5BAD_5EED;
+    held_beat = -1;
+    beside_beat = -1;
+    beside_offset = 0;
+    beside_response = 2'b10;
     errors = 0;
     first_error = "";
     cycle = 0;
@@ -253,6 +270,11 @@ module rme_axi_memory
     read_next_valid = 0;
     write_next_valid = 0;
     r_fatal_q = 0;
+    hold_at.delete();
+    held_beat = -1;
+    beside_beat = -1;
+    beside_due = -1;
+    beside_release = -1;
     previous_arvalid = 1'b0;
     previous_awvalid = 1'b0;
     previous_wvalid = 1'b0;
@@ -318,6 +340,7 @@ module rme_axi_memory
     longint buffered;
     bit r_valid_next;
     bit b_valid_next;
+    bit r_beside_wait;
     cycle++;
     for (int i = host_writes.size() - 1; i >= 0; i--) begin
       if (cycle >= host_writes[i].due) begin
@@ -376,8 +399,20 @@ module rme_axi_memory
         end
         r_valid_next = 1'b0;
       end
-      if (!r_valid_next && read_queue.size() > 0 && cycle >= read_queue[0].ready_cycle &&
-          (r_gap_percent == 0 || random_percent() >= r_gap_percent)) begin
+      held_beat = -1;
+      if (!r_valid_next && read_queue.size() > 0 && hold_at.exists(read_queue[0].beat + read_index))
+        held_beat = read_queue[0].beat + read_index;
+      r_beside_wait = 0;
+      if (!r_valid_next && read_queue.size() > 0 && read_queue[0].beat + read_index == beside_beat &&
+          beside_offset < 0 && (beside_release < 0 || cycle < beside_release))
+        r_beside_wait = 1;
+      if (!r_valid_next && held_beat < 0 && read_queue.size() > 0 && cycle >= read_queue[0].ready_cycle &&
+          r_beside_wait && beside_release < 0) begin
+        beside_due = cycle;
+        beside_release = cycle - beside_offset;
+      end
+      if (!r_valid_next && held_beat < 0 && !r_beside_wait && read_queue.size() > 0 &&
+          cycle >= read_queue[0].ready_cycle && (r_gap_percent == 0 || random_percent() >= r_gap_percent)) begin
         longint beat;
         logic [255:0] data;
         logic [31:0] user;
@@ -406,6 +441,13 @@ module rme_axi_memory
         if (trace && (data != peek(beat) || user != ecc_encode_beat(peek(beat))))
           $display("[%0t] memory: beat 0x%08x given with data flips 0x%064x, check flips 0x%08x", $realtime,
                    beat, data ^ peek(beat), user ^ ecc_encode_beat(peek(beat)));
+        if (beat == beside_beat) begin
+          if (beside_offset >= 0)
+            beside_due = cycle + beside_offset;
+          beside_beat = -1;
+          beside_release = -1;
+        end
+        r_beat_q <= beat;
         rdata_q <= data;
         ruser_q <= user;
         rresp_q <= response;
@@ -463,7 +505,18 @@ module rme_axi_memory
         void'(response_queue.pop_front());
         b_valid_next = 1'b0;
       end
-      if (!b_valid_next && response_queue.size() > 0 && cycle >= response_queue[0].due) begin
+      if (beside_due >= 0 && cycle >= beside_due) begin
+        if (b_valid_next || response_queue.size() == 0) begin
+          fail("bench: no write response free to go beside the read beat");
+        end else begin
+          response_queue[0].response = beside_response;
+          response_queue[0].fatal = 1;
+          b_valid_next = 1'b1;
+          bresp_q <= beside_response;
+        end
+        beside_due = -1;
+      end else if (!b_valid_next && response_queue.size() > 0 && cycle >= response_queue[0].due &&
+                   beside_beat < 0 && beside_due < 0) begin
         b_valid_next = 1'b1;
         bresp_q <= response_queue[0].response;
       end

@@ -787,6 +787,7 @@ module rme_tb;
     bit has_data;
     logic [63:0] data;
     longint cycle;
+    longint last_cycle;
   } response_t;
 
   beat_t tx_queue [$];
@@ -807,6 +808,20 @@ module rme_tb;
   int id_next;
   bit id_busy [256];
 
+  // command port and memory port events in one process, so that their
+  // cycles compare exactly
+  longint monitored_copies;
+  bit in_ready_seen;
+  longint in_ready_cycle;
+  longint in_first_taken_cycle;
+  longint in_first_valid_cycle;
+  longint release_edge_cycle;
+
+  // handshakes of one read beat and of the first error write response
+  longint timed_beat;
+  longint timed_beat_cycle;
+  longint error_response_cycle;
+
   function automatic bit is_read_opcode(int opcode);
     return opcode == OP_CFG_READ || opcode == OP_LEASE_READ || opcode == OP_OWNER_READ || opcode == OP_STATUS;
   endfunction
@@ -817,6 +832,7 @@ module rme_tb;
 
   function automatic void response_complete(response_t packet);
     int found;
+    packet.last_cycle = core_cycle;
     packets_answered++;
     if (packet.status != ST_RESET_DISCARD && !is_slot_opcode(packet.opcode)) begin
       if (immediate_ids.size() == 0)
@@ -850,7 +866,40 @@ module rme_tb;
     if (!rst_core_n) begin
       rx_in_packet = 0;
       previous_out_valid = 0;
+      in_ready_seen = 0;
+      in_first_taken_cycle = -1;
+      in_first_valid_cycle = -1;
+      release_edge_cycle = -1;
     end else begin
+      // read beats and write responses, for the error log
+      if (model != null) begin
+        model.check_beats(core_cycle);
+        if (memory.copies != monitored_copies) begin
+          monitored_copies = memory.copies;
+          model.copy_begin();
+        end
+        if (m_axi_rvalid && m_axi_rready)
+          model.read_beat(core_cycle, 38'(memory.r_beat_q) << 5, m_axi_rresp, m_axi_rdata, m_axi_ruser);
+        if (m_axi_bvalid && m_axi_bready)
+          model.write_response(core_cycle, m_axi_bresp);
+        if (m_axi_rvalid && m_axi_rready && memory.r_beat_q == timed_beat)
+          timed_beat_cycle = core_cycle;
+        if (m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00 && error_response_cycle < 0)
+          error_response_cycle = core_cycle;
+      end
+
+      // first edges after a core reset
+      if (release_edge_cycle < 0)
+        release_edge_cycle = core_cycle;
+      if (cmd_in_valid && in_first_valid_cycle < 0)
+        in_first_valid_cycle = core_cycle;
+      if (cmd_in_ready && !in_ready_seen) begin
+        in_ready_seen = 1;
+        in_ready_cycle = core_cycle;
+      end
+      if (cmd_in_valid && cmd_in_ready && in_first_taken_cycle < 0)
+        in_first_taken_cycle = core_cycle;
+
       // input beats
       if (cmd_in_valid && cmd_in_ready) begin
         void'(tx_queue.pop_front());
@@ -1070,6 +1119,14 @@ module rme_tb;
     rx_in_packet = 0;
     previous_out_valid = 0;
     id_next = 1;
+    monitored_copies = 0;
+    in_ready_seen = 0;
+    in_first_taken_cycle = -1;
+    in_first_valid_cycle = -1;
+    release_edge_cycle = -1;
+    timed_beat = -1;
+    timed_beat_cycle = -1;
+    error_response_cycle = -1;
     config_settling = 0;
     config_settle_until = 0;
     lookup_out_of_window_percent = 8;

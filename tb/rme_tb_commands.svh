@@ -97,6 +97,31 @@
       config_settle_until = core_cycle + 60;
   endtask
 
+  // ECC_ERROR_ADDRESS gives a word whose read beat handshake came N core
+  // cycles or more before the last beat of the response, once the decoder is
+  // idle and the response is not held. The decoder then takes the value, and
+  // clears uncorrectable, READ_RESPONSE_CYCLES before that last beat. Any
+  // other read may take it anywhere from the cycle it is sent.
+  localparam int ERROR_LOG_CYCLES = 8;
+  bit error_log_exact = 0;
+  string error_log_case = "";
+  longint cfg_read_last_cycle;
+
+  function automatic void check_error_log(response_t packet, longint first);
+    logic [47:0] expected;
+    longint last;
+    int outcome;
+    last = packet.last_cycle - READ_RESPONSE_CYCLES;
+    expected = model.error_log_at(last);
+    outcome = model.error_read(packet.data[47:0], error_log_exact ? last : first, last);
+    if (packet.data[63:48] != 16'd0 || outcome == 1)
+      fail($sformatf("CFG_READ of ECC_ERROR_ADDRESS gave 0x%0x with its last beat at core cycle %0d, expected 0x%012x%s",
+                     packet.data, packet.last_cycle, expected, error_log_case == "" ? "" : {" after ", error_log_case}));
+    else if (outcome == 2)
+      fail($sformatf("bench: the read of ECC_ERROR_ADDRESS with its last beat at core cycle %0d may have taken its value before or after a record, which leave different values",
+                     packet.last_cycle));
+  endfunction
+
   task automatic do_cfg_read(input int address, output logic [63:0] value, input int expected = -1);
     int status;
     int id;
@@ -119,8 +144,11 @@
     time_high = model.time_high(core_cycle);
     check_status($sformatf("CFG_READ of address 0x%04x", address), packet.status, status);
     value = packet.data;
+    cfg_read_last_cycle = packet.last_cycle;
     if (packet.status == ST_OK && status == ST_OK) begin
-      if (address == REG_TIME) begin
+      if (address == REG_ECC_ERROR_ADDRESS) begin
+        check_error_log(packet, first);
+      end else if (address == REG_TIME) begin
         if (packet.data[63:48] != 16'd0 || (packet.data[47:0] - time_low) > (time_high - time_low))
           fail($sformatf("TIME read 0x%0x, expected %0d to %0d", packet.data, time_low, time_high));
       end else if (known && packet.data != expected_value) begin
@@ -564,10 +592,12 @@
     send_packet(beats, 0, 0, 0, accepted);
     wait_discard(3000);
     cfg_read(REG_ID, value);
-    if (value[63:8] != 56'h52_4D01 || value[7:0] < 4 || value[7:0] > 16)
+    if (value[63:16] != 48'h524D || value[7:0] < 4 || value[7:0] > 16)
       fail($sformatf("ID reads 0x%0x", value));
     else
       slots = int'(value[7:0]);
+    if (value[15:8] != 8'h02)
+      fail($sformatf("ID reads 0x%0x, revision 0x%02x, expected 0x02", value, value[15:8]));
     model.slots = slots;
     status_read();
     note($sformatf("%0d remap slots", slots));

@@ -48,6 +48,88 @@
       memory.inject_fatal[beat] = 1;
   endfunction
 
+  // ECC_ERROR_ADDRESS of word i of beat k of a copy from extent a
+  function automatic logic [47:0] error_log_value(int a, longint k, int word, bit uncorrectable);
+    logic [37:0] address;
+    address = 38'((longint'(a) << int'(model.extent_shift)) + k * 32 + longint'(word) * 8);
+    return {1'b1, uncorrectable, 8'd0, address[37:3], 3'd0};
+  endfunction
+
+  // the model is held to the test's own expectation, then the engine to the model
+  task automatic expect_error_log(logic [47:0] expected, string what = "");
+    logic [63:0] value;
+    if (model.error_log_now() != expected)
+      fail($sformatf("bench: the model holds ECC_ERROR_ADDRESS 0x%012x, the test expects 0x%012x",
+                     model.error_log_now(), expected));
+    error_log_case = what;
+    cfg_read(REG_ECC_ERROR_ADDRESS, value, ST_OK);
+    error_log_case = "";
+  endtask
+
+  // the read data channel stops before beat k of extent a until it is released
+  function automatic void hold_beat(int a, longint k);
+    memory.hold_at[extent_beat(a, k)] = 1;
+  endfunction
+
+  function automatic void release_beat(int a, longint k);
+    memory.hold_at.delete(extent_beat(a, k));
+  endfunction
+
+  task automatic wait_held(int a, longint k, longint timeout_cycles = 20000);
+    longint start;
+    start = core_cycle;
+    while (memory.held_beat != extent_beat(a, k)) begin
+      if (core_cycle - start > timeout_cycles) begin
+        fail($sformatf("bench: the copy of extent %0d never reached beat %0d", a, k));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // read the register while the copy waits before beat k
+  task automatic check_before_beat(int a, longint k, logic [47:0] expected);
+    wait_held(a, k);
+    wait_core(ERROR_LOG_CYCLES + 4);
+    expect_error_log(expected);
+    release_beat(a, k);
+  endtask
+
+  // A read whose value is taken at the edge at which beat k is checked. A
+  // read sent in the cycle in which the held beat is let go ends exactly
+  // ERROR_LOG_CYCLES - 1 cycles after the beat's handshake, which puts the two
+  // on one edge. The edges are compared afterwards, because a change of
+  // latency on either side would otherwise leave the case passing unseen.
+  task automatic read_at_check(int a, longint k, logic [47:0] expected, string what);
+    logic [63:0] value;
+    longint check_edge;
+    longint read_edge;
+    wait_held(a, k);
+    wait_core(ERROR_LOG_CYCLES + 4);
+    if (model.error_log_now() != expected)
+      fail($sformatf("bench: the model holds ECC_ERROR_ADDRESS 0x%012x, the test expects 0x%012x",
+                     model.error_log_now(), expected));
+    timed_beat = extent_beat(a, k);
+    timed_beat_cycle = -1;
+    error_log_exact = 1;
+    error_log_case = what;
+    fork
+      cfg_read(REG_ECC_ERROR_ADDRESS, value, ST_OK);
+      release_beat(a, k);
+    join
+    error_log_case = "";
+    error_log_exact = 0;
+    check_edge = timed_beat_cycle + READ_CHECK_CYCLES;
+    read_edge = cfg_read_last_cycle - READ_RESPONSE_CYCLES;
+    timed_beat = -1;
+    if (timed_beat_cycle < 0 || check_edge != read_edge)
+      fail($sformatf("bench: beat %0d of extent %0d was checked at core edge %0d and the read took its value at %0d, not at one edge",
+                     k, a, check_edge, read_edge));
+    else
+      note($sformatf("beat %0d of extent %0d checked at core edge %0d, where the read takes 0x%012x", k, a, check_edge,
+                     value[47:0]));
+  endtask
+
   task automatic queue_packet(logic [63:0] beats [$], int last_at, bit ordered, int id);
     if (ordered)
       immediate_ids.push_back(id);
@@ -812,11 +894,24 @@
   //--------------------------------------------------------------------
   // ecc: single errors corrected and counted, double errors abort
   //--------------------------------------------------------------------
+  function automatic void clear_injections();
+    memory.inject_data.delete();
+    memory.inject_user.delete();
+    memory.inject_rresp.delete();
+    memory.inject_fatal.delete();
+  endfunction
+
   task automatic test_ecc();
     int singles;
     int triple [$];
     longint beat;
-    watchdog_ns = 60000;
+    slot_job job;
+    longint beats [$];
+    int words [$];
+    logic [47:0] recorded;
+    int expected_status;
+    string outcome;
+    watchdog_ns = 200000;
     set_lookups(50);
     memory.read_latency = 40;
     start_up();
@@ -859,12 +954,14 @@
     singles += 3;
     remap_now(200, 300, far_expiry());
     check_counter(REG_ECC_CORRECTED, singles);
+    expect_error_log(error_log_value(200, 2047, 2, 0));
     lease_read(0, 1);
     lease_read(1, 2);
 
     // two data bits in one word
     inject_data_bits(extent_beat(300, 1000), 2, '{17, 50}, 1);
     remap_now(300, 301, far_expiry(), ST_ECC_ABORT);
+    expect_error_log(error_log_value(300, 1000, 2, 1));
     lease_read(0, 1);
     lease_read(1, 2);
     lease_read(2, 3);
@@ -876,20 +973,228 @@
     inject_data_bits(extent_beat(300, 5), 0, '{3}, 1);
     inject_check_bit(extent_beat(300, 5), 0, 2, 0);
     remap_now(300, 302, far_expiry(), ST_ECC_ABORT);
+    expect_error_log(error_log_value(300, 5, 0, 1));
 
     // three bits whose syndrome names no position
     triple = '{data_bit_at(65), data_bit_at(9), data_bit_at(3)};
     inject_data_bits(extent_beat(300, 1500), 1, triple, 1);
     remap_now(300, 303, far_expiry(), ST_ECC_ABORT);
+    expect_error_log(error_log_value(300, 1500, 1, 1));
     lease_read(0, 1);
     owner_read(300);
 
     remap_now(300, 304, far_expiry());
     check_counter(REG_ECC_CORRECTED, singles);
+    expect_error_log(error_log_value(300, 1500, 1, 0));
     lease_read(0, 1);
     lease_read(1, 2);
     lease_read(2, 3);
     owner_read(304);
+
+    // Each word alone, then two, four, two and three corrected words in one
+    // beat, each read while the copy waits before the next beat. Extent
+    // 1023 sets every extent bit of the address, and the last beat of the
+    // copy has the last word.
+    inject_data_bits(extent_beat(1023, 3), 0, '{17}, 0);
+    inject_check_bit(extent_beat(1023, 10), 1, 4, 0);
+    inject_check_bit(extent_beat(1023, 17), 2, 7, 0);
+    inject_data_bits(extent_beat(1023, 24), 3, '{63}, 0);
+    inject_data_bits(extent_beat(1023, 40), 1, '{2}, 0);
+    inject_data_bits(extent_beat(1023, 40), 3, '{40}, 0);
+    for (int word = 0; word < 4; word++)
+      inject_data_bits(extent_beat(1023, 41), word, '{word * 9}, 0);
+    inject_check_bit(extent_beat(1023, 42), 2, 0, 0);
+    inject_data_bits(extent_beat(1023, 42), 3, '{5}, 0);
+    inject_data_bits(extent_beat(1023, 1500), 1, '{33}, 0);
+    inject_data_bits(extent_beat(1023, 1500), 2, '{34}, 0);
+    inject_check_bit(extent_beat(1023, 1500), 3, 6, 0);
+    inject_data_bits(extent_beat(1023, 2047), 3, '{0}, 0);
+    singles += 16;
+    beats = '{3, 10, 17, 24, 40, 41, 42, 1500};
+    words = '{0, 1, 2, 3, 1, 0, 2, 1};
+    foreach (beats[i])
+      hold_beat(1023, beats[i] + 1);
+    remap_send(1023, 1021, far_expiry(), ST_OK, job);
+    foreach (beats[i])
+      check_before_beat(1023, beats[i] + 1, error_log_value(1023, beats[i], words[i], 0));
+    job_finish(job);
+    expect_error_log(error_log_value(1023, 2047, 3, 0));
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // A double error beside a corrected word is recorded, the beat before it
+    // too, and no corrected word after the abort. Extent 682 is 1010101010.
+    inject_check_bit(extent_beat(682, 99), 2, 3, 0);
+    inject_data_bits(extent_beat(682, 100), 0, '{12}, 0);
+    inject_data_bits(extent_beat(682, 100), 3, '{20, 21}, 1);
+    inject_data_bits(extent_beat(682, 101), 0, '{1}, 0);
+    inject_data_bits(extent_beat(682, 102), 1, '{2}, 0);
+    inject_check_bit(extent_beat(682, 103), 0, 7, 0);
+    inject_data_bits(extent_beat(682, 130), 2, '{9}, 0);
+    singles += 2;
+    hold_beat(682, 100);
+    remap_send(682, 683, far_expiry(), ST_ECC_ABORT, job);
+    check_before_beat(682, 100, error_log_value(682, 99, 2, 0));
+    job_finish(job);
+    clear_injections();
+    expect_error_log(error_log_value(682, 100, 3, 1));
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // A beat with an error response is not recorded, nor are the beats
+    // after it. The corrected record clears the uncorrectable bit.
+    inject_data_bits(extent_beat(341, 20), 3, '{44}, 0);
+    memory.inject_rresp[extent_beat(341, 50)] = 2'b10;
+    memory.inject_fatal[extent_beat(341, 50)] = 1;
+    inject_data_bits(extent_beat(341, 50), 1, '{7}, 0);
+    inject_data_bits(extent_beat(341, 51), 0, '{3}, 0);
+    inject_check_bit(extent_beat(341, 52), 3, 1, 0);
+    singles += 1;
+    remap_now(341, 342, far_expiry(), ST_AXI_ABORT);
+    clear_injections();
+    expect_error_log(error_log_value(341, 20, 3, 0));
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // upper address bits: a whole copy at S = 18 and an aborted one at S = 28
+    revoke_now(0, 1);
+    revoke_now(1, 2);
+    revoke_now(2, 3);
+    cfg_write(REG_EXTENT_SHIFT, 18, ST_OK);
+    inject_data_bits(extent_beat(1023, 8191), 1, '{50}, 0);
+    singles += 1;
+    remap_now(1023, 0, far_expiry());
+    expect_error_log(error_log_value(1023, 8191, 1, 0));
+    cfg_write(REG_EXTENT_SHIFT, 28, ST_OK);
+    inject_data_bits(extent_beat(1023, 2), 1, '{3, 4}, 1);
+    remap_now(1023, 1, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    expect_error_log(error_log_value(1023, 2, 1, 1));
+    check_counter(REG_ECC_CORRECTED, singles);
+    cfg_write(REG_EXTENT_SHIFT, 16, ST_OK);
+
+    // A write response error taken from 2 cycles before to 4 cycles after
+    // the handshake of a beat with a corrected word 0 and an uncorrectable
+    // word 2. The beat is checked 3 cycles after its handshake and the error
+    // stops the copy 2 cycles after its own, so the beat is counted and
+    // recorded from +2 on. At +2 both errors are found in one cycle and the
+    // AXI4 error is reported.
+    recorded = model.error_log_now();
+    for (int offset = -2; offset <= 4; offset++) begin
+      beat = 300 + 20 * (offset + 2);
+      inject_data_bits(extent_beat(1023, beat), 0, '{30}, 0);
+      inject_data_bits(extent_beat(1023, beat), 2, '{10, 11}, 1);
+      memory.beside_response = 2'b10;
+      memory.beside_offset = offset;
+      memory.beside_beat = extent_beat(1023, beat);
+      timed_beat = extent_beat(1023, beat);
+      timed_beat_cycle = -1;
+      error_response_cycle = -1;
+      expected_status = offset <= 2 ? ST_AXI_ABORT : ST_ECC_ABORT;
+      remap_now(1023, 1020, far_expiry(), expected_status);
+      clear_injections();
+      if (timed_beat_cycle < 0 || error_response_cycle < 0)
+        fail($sformatf("bench: beat %0d or the write response error for offset %0d never came", beat, offset));
+      else if (error_response_cycle - timed_beat_cycle != offset)
+        fail($sformatf("bench: the write response error came %0d cycles after beat %0d, not %0d",
+                       error_response_cycle - timed_beat_cycle, beat, offset));
+      if (model.copy_status() != expected_status)
+        fail($sformatf("bench: the model ends the copy with %s at offset %0d, the test expects %s",
+                       status_name(model.copy_status()), offset, status_name(expected_status)));
+      outcome = "dropped";
+      if (offset >= 2) begin
+        singles += 1;
+        recorded = error_log_value(1023, beat, 2, 1);
+        outcome = "counted and recorded";
+      end
+      note($sformatf("write response error %0d cycles after the double error beat: %s, beat %s", offset,
+                     status_name(expected_status), outcome));
+      expect_error_log(recorded);
+      recorded[46] = 1'b0;
+      check_counter(REG_ECC_CORRECTED, singles);
+    end
+    timed_beat = -1;
+
+    // Release 1.5: a double error stays until it is read, and a corrected
+    // word in a later copy is counted but not recorded
+    inject_data_bits(extent_beat(500, 7), 1, '{5, 6}, 1);
+    remap_now(500, 501, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    inject_data_bits(extent_beat(502, 30), 2, '{9}, 0);
+    singles += 1;
+    remap_now(502, 503, far_expiry());
+    expect_error_log(error_log_value(500, 7, 1, 1), "a double error then a corrected word in a later copy");
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // The read clears uncorrectable alone, and the next corrected word is
+    // recorded again
+    expect_error_log(error_log_value(500, 7, 1, 0), "a read of a double error");
+    inject_check_bit(extent_beat(504, 2047), 0, 7, 0);
+    singles += 1;
+    remap_now(504, 505, far_expiry());
+    expect_error_log(error_log_value(504, 2047, 0, 0), "a double error, a read and a corrected word");
+    expect_error_log(error_log_value(504, 2047, 0, 0), "a second read of a corrected word");
+
+    // a corrected word then a double error, and two double errors
+    inject_data_bits(extent_beat(506, 1), 3, '{62}, 0);
+    singles += 1;
+    remap_now(506, 507, far_expiry());
+    inject_data_bits(extent_beat(508, 16), 0, '{0, 63}, 1);
+    remap_now(508, 509, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    expect_error_log(error_log_value(508, 16, 0, 1), "a corrected word then a double error");
+    inject_check_bit(extent_beat(510, 3), 2, 1, 1);
+    inject_data_bits(extent_beat(510, 3), 2, '{33}, 1);
+    remap_now(510, 511, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    inject_data_bits(extent_beat(512, 40), 3, '{1, 2}, 1);
+    remap_now(512, 513, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    expect_error_log(error_log_value(512, 40, 3, 1), "two double errors");
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // A corrected word checked at the read's own edge is recorded as if
+    // uncorrectable were already clear, and the read returns the double
+    // error before it. The corrected word of beat 5 comes while it is set.
+    inject_data_bits(extent_beat(540, 9), 0, '{40, 41}, 1);
+    remap_now(540, 541, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    inject_data_bits(extent_beat(550, 5), 3, '{2}, 0);
+    inject_check_bit(extent_beat(550, 60), 1, 5, 0);
+    singles += 2;
+    hold_beat(550, 60);
+    remap_send(550, 551, far_expiry(), ST_OK, job);
+    read_at_check(550, 60, error_log_value(540, 9, 0, 1), "a corrected word at the read's own edge");
+    job_finish(job);
+    expect_error_log(error_log_value(550, 60, 1, 0), "a corrected word recorded at the read's own edge");
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // A double error checked at the read's own edge keeps uncorrectable set,
+    // so a corrected word in a later copy is not recorded over it
+    inject_data_bits(extent_beat(560, 3), 0, '{11}, 0);
+    inject_data_bits(extent_beat(560, 80), 2, '{7, 8}, 1);
+    singles += 1;
+    hold_beat(560, 80);
+    remap_send(560, 561, far_expiry(), ST_ECC_ABORT, job);
+    read_at_check(560, 80, error_log_value(560, 3, 0, 0), "a double error at the read's own edge");
+    job_finish(job);
+    clear_injections();
+    inject_data_bits(extent_beat(570, 12), 1, '{3}, 0);
+    singles += 1;
+    remap_now(570, 571, far_expiry());
+    expect_error_log(error_log_value(560, 80, 2, 1), "a double error recorded at the read's own edge");
+    check_counter(REG_ECC_CORRECTED, singles);
+
+    // A core reset clears the record and its uncorrectable bit, so the first
+    // corrected word after it is recorded
+    inject_data_bits(extent_beat(580, 4), 3, '{1, 2}, 1);
+    remap_now(580, 581, far_expiry(), ST_ECC_ABORT);
+    clear_injections();
+    pulse_core_reset(40);
+    recover_core(0);
+    wait_heads_ready();
+    set_time(48'd1000);
+    inject_data_bits(extent_beat(590, 21), 0, '{6}, 0);
+    remap_now(590, 591, far_expiry());
+    expect_error_log(error_log_value(590, 21, 0, 0), "a double error, a core reset and a corrected word");
+    check_counter(REG_ECC_CORRECTED, 1);
     notices_drained();
     check_no_responses("ecc");
   endtask
@@ -1097,7 +1402,7 @@
       wait_response(ids[i], packet, 5000);
       id_busy[ids[i]] = 0;
       case (kinds[i])
-        0: if (packet.status != ST_OK || packet.data != (64'h524D_0100 | 64'(slots)))
+        0: if (packet.status != ST_OK || packet.data != (64'h524D_0200 | 64'(slots)))
              fail($sformatf("pipelined CFG_READ of ID: %s 0x%0x", status_name(packet.status), packet.data));
         1: check_status("pipelined STATUS", packet.status, ST_OK);
         2: if (packet.status != ST_OK || packet.data != 64'(model.owner[1023]))
@@ -1121,10 +1426,18 @@
     slot_job job;
     int beats;
     int values [$];
-    watchdog_ns = 70000;
+    logic [63:0] words [$];
+    int registers [$];
+    longint beat;
+    longint distance;
+    int measured;
+    bit seen_before;
+    bit seen_at;
+    watchdog_ns = 80000;
     set_lookups(40);
     memory.read_latency = 12;
     start_up();
+    cfg_read(REG_ECC_ERROR_ADDRESS, value, ST_OK);
     check_tick_period();
     set_time(48'd1000);
     cfg_write(REG_GUARD, 1, ST_OK);
@@ -1140,6 +1453,7 @@
       cfg_write(REG_WINDOW_BASE + n, 64'h1000_0000, ST_LOCKED);
     cfg_write(REG_BURST_BEATS, 32, ST_OK);
     cfg_write(REG_BURST_BEATS, 16, ST_OK);
+    cfg_write(REG_ECC_ERROR_ADDRESS, 64'h8000_0000_0000, ST_BAD_ARG);
 
     // the remap has invalidated the only lease, and its slot is busy
     ack_auto[0] = 0;
@@ -1178,6 +1492,68 @@
     foreach (values[i])
       cfg_write(REG_BURST_BEATS, values[i], ST_BAD_ARG);
     cfg_read(REG_BURST_BEATS, value, ST_OK);
+
+    // A read of ECC_ERROR_ADDRESS meets the recording of an error. The copy
+    // waits before each error beat, which is let go from 8 cycles after the
+    // read is sent to 8 cycles before, so that the response leaves from
+    // before the beat to well after it.
+    for (int j = 0; j < 17; j++) begin
+      inject_data_bits(extent_beat(90, 100 + 40 * j), j % 4, '{j * 3}, 0);
+      hold_beat(90, 100 + 40 * j);
+    end
+    remap_send(90, 91, far_expiry(), ST_OK, job);
+    measured = -1;
+    seen_before = 0;
+    seen_at = 0;
+    error_log_exact = 1;
+    for (int j = 0; j < 17; j++) begin
+      beat = 100 + 40 * j;
+      wait_held(90, beat);
+      wait_core(ERROR_LOG_CYCLES + 4);
+      fork
+        begin
+          if (j > 8)
+            wait_core(j - 8);
+          cfg_read(REG_ECC_ERROR_ADDRESS, value, ST_OK);
+        end
+        begin
+          if (j < 8)
+            wait_core(8 - j);
+          release_beat(90, beat);
+        end
+      join
+      wait_core(8);
+      if (model.error_log_now() != error_log_value(90, beat, j % 4, 0))
+        fail($sformatf("bench: beat %0d of extent 90 was not recorded", beat));
+      distance = cfg_read_last_cycle - model.error_last_handshake;
+      note($sformatf("ECC_ERROR_ADDRESS response %0d core cycles after the error beat: %s value", distance,
+                     value[47:0] == model.error_log_now() ? "new" : "old"));
+      if (value[47:0] == model.error_log_now() && (measured < 0 || distance < measured))
+        measured = int'(distance);
+      if (distance == ERROR_LOG_CYCLES - 1)
+        seen_before = 1;
+      if (distance == ERROR_LOG_CYCLES)
+        seen_at = 1;
+    end
+    error_log_exact = 0;
+    job_finish(job);
+    note($sformatf("ECC_ERROR_ADDRESS gives the new value from %0d core cycles after the error beat", measured));
+    if (!seen_before || !seen_at)
+      fail($sformatf("bench: no response left %0d or %0d cycles after the error beat", ERROR_LOG_CYCLES - 1,
+                     ERROR_LOG_CYCLES));
+
+    // ECC_ERROR_ADDRESS is read-only: writes are refused and change nothing
+    words = '{64'd0, 64'd17, 64'd64, 64'hFFFF_FFFF_FFFF_FFFF, 64'(model.error_log_now() ^ 48'h4000_0000_0008)};
+    foreach (words[i])
+      cfg_write(REG_ECC_ERROR_ADDRESS, words[i], ST_BAD_ARG);
+    registers = '{REG_EXTENT_SHIFT, REG_GUARD, REG_BURST_BEATS, REG_WINDOW_BASE, REG_WINDOW_BASE + 1,
+                  REG_WINDOW_BASE + 2, REG_WINDOW_BASE + 3, REG_ECC_CORRECTED, REG_ECC_ERROR_ADDRESS};
+    foreach (registers[i])
+      cfg_read(registers[i], value, ST_OK);
+    check_counter(REG_ECC_CORRECTED, 17);
+    cfg_write(16'h0022, 64'd0, ST_BAD_ARG);
+    cfg_read(16'h0022, value, ST_BAD_ARG);
+    cfg_read(16'h0023, value, ST_BAD_ARG);
 
     // an unlocked engine takes the other writes
     cfg_write(REG_EXTENT_SHIFT, 17, ST_OK);
@@ -1479,6 +1855,35 @@
     remap_now(402, 401, far_expiry());
     lease_read(0, 1);
     owner_read(401);
+
+    // A core reset during a copy that has recorded an error, which a head
+    // reset left in place. The first packet after the release is offered
+    // from the first cycle, taken once cmd_in_ready rises and discarded.
+    inject_check_bit(extent_beat(420, 5), 1, 3, 0);
+    hold_beat(420, 6);
+    remap_send(420, 421, far_expiry(), ST_OK, job);
+    check_before_beat(420, 6, error_log_value(420, 5, 1, 0));
+    pulse_head_reset(2, 20);
+    wait_heads_ready();
+    expect_error_log(error_log_value(420, 5, 1, 0));
+    while (memory.copy_write_beats < 300)
+      @(posedge clk_core);
+    pulse_core_reset(20);
+    beats.delete();
+    beats.push_back(header(OP_CFG_READ, 0, 0, 0, 0, 0, 0, REG_ECC_ERROR_ADDRESS));
+    queue_packet(beats, 0, 0, 0);
+    wait_discard(4000);
+    note($sformatf("first packet after the core reset taken at core edge %0d after the release, the first with cmd_in_ready high",
+                   in_first_taken_cycle - release_edge_cycle + 1));
+    if (in_first_valid_cycle != release_edge_cycle + 1)
+      fail("bench: the first packet after the core reset was not offered in the first cycle");
+    if (in_first_taken_cycle != (in_ready_cycle > in_first_valid_cycle ? in_ready_cycle : in_first_valid_cycle))
+      fail($sformatf("first packet after the core reset taken at core cycle %0d, cmd_in_ready rose at %0d",
+                     in_first_taken_cycle, in_ready_cycle));
+    cfg_read(REG_ECC_ERROR_ADDRESS, value, ST_OK);
+    if (value != 64'd0)
+      fail($sformatf("ECC_ERROR_ADDRESS reads 0x%0x after the core reset", value));
+    wait_heads_ready();
     wait_core(300);
     notices_drained();
     check_no_responses("reset_core");
