@@ -143,11 +143,18 @@ longest handshake that a reset must clear (7.4 ns). No order is required.
 A reset may be asserted at any time and in any cycle of a transfer, alone
 or with the others, and released at any time after its minimum.
 
-Every valid and ready output falls as soon as its reset pin falls. After a
-head reset ends, the head answers ``NOT_READY`` for at most 16 head cycles.
-After a core reset ends, the core clears the lease copies and the owner
-table (about 300 core cycles), and ``cmd_in_ready`` stays low and every
-head answers ``NOT_READY`` until then. The first packet after the release is
+Every valid and ready output falls as soon as its reset pin falls. Requests
+sampled on the first three head edges after ``rst_hN_n`` rises may get no
+response. The lookup port has no ready, so the host's link layer must hold
+its requests back for those three cycles. Every later request is answered,
+``NOT_READY`` until the core has confirmed the head, and a request sampled
+16 or more head cycles after ``rst_hN_n`` rises is answered normally. A head
+reset leaves the head's copy of the time base running, and only a core reset
+clears it. After a core reset ends, the core clears the lease copies and the
+owner table, and ``cmd_in_ready`` stays low and every head answers
+``NOT_READY`` until then. ``cmd_in_ready`` rises at the 261st core edge
+after ``rst_core_n`` rises (the 262nd when the rise falls within the setup
+window of a core edge). The first packet after the release is
 discarded and answered ``RESET_DISCARD``, so the fabric manager should send
 a ``STATUS`` packet first. ``GUARD`` resets to 0 and must be written before
 the first ``REMAP``. The AXI4 interconnect must be reset by ``rst_core_n``

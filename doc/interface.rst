@@ -224,11 +224,10 @@ A lease notice on the revocation channel:
 
 An acknowledgment carries the tag of a revoke notice in ``hN_ack_data[23:0]``;
 bits 31:24 are ignored. Each head numbers its notices with its own 24-bit
-counter, which starts at 0 after a reset of either side of the head's queue
-and counts every notice that the core offers to that head, dropped ones too.
-A host acknowledges each revoke notice once it has no access to the extent in
-flight, and must do so before 2^23 further notices have been offered to its
-head, or not at all. The tag counter restarts only after a core reset. A
+counter, which starts at 0 after a core reset and counts every notice that
+the core offers to that head, dropped ones too. A host acknowledges each
+revoke notice once it has no access to the extent in flight, and must do so
+before 2^23 further notices have been offered to its head, or not at all. A
 head reset clears the head's queue, so a slot that was waiting on that head
 ignores its acknowledgments from then on and waits for the expiry plus the
 guard band. A host drops the notices it holds, and owes no acknowledgment for
@@ -242,9 +241,16 @@ that offered it waits for the lease's expiry plus the guard band instead.
 The fabric manager must set ``GUARD`` to at least the longest time a host
 keeps a translated access in flight, because the expiry fallback relies on
 it.
-Notices leave in the order they were offered. An acknowledgment whose tag no
-waiting slot expects, or that arrives after the slot stopped waiting, is
-ignored and counted in ``ACKS_UNMATCHED_N``.
+Notices leave in the order they were offered. A slot stops waiting for a
+head when it takes that head's acknowledgment, or at its own expiry check of
+that head, which comes at most 10 core cycles after T reaches the lease's
+expiry plus ``GUARD`` (or at the slot's first check, if T reached it before
+the slot began to wait). An acknowledgment whose tag no waiting slot
+expects is ignored and counted in ``ACKS_UNMATCHED_N``, and so is one that
+arrives after the slot has stopped waiting for that head, also while the
+slot still waits for other heads or queues for the copy engine. An
+acknowledgment taken in the cycles of that check may end the wait or be
+counted.
 
 Command port
 ------------
@@ -366,9 +372,10 @@ Bits not used by an opcode are ignored.
 
 Response header beat: ``opcode`` and ``id`` as received in bits 63:56 and
 55:48, the slot that served a ``REMAP`` or ``REVOKE`` in bits 11:8 (zero
-otherwise), and the status in bits 7:0. All other bits are zero. A read whose
-status is ``OK`` sends its data beat after the header, with ``last`` on the
-data beat; every other response is the header alone, with ``last`` set.
+otherwise), and the status in bits 7:0. All other bits are zero. Bits of a
+response data beat that no field names are zero. A read whose status is
+``OK`` sends its data beat after the header, with ``last`` on the data beat;
+every other response is the header alone, with ``last`` set.
 
 Command status codes:
 
@@ -674,7 +681,8 @@ acknowledges that notice or until T reaches the lease's expiry plus
 ``GUARD`` (``(T - (expiry + GUARD)) mod 2^48`` below 2^47). It then clears
 byte h of owner entry e if that byte names x, and answers ``OK``. The
 invalidation takes effect at once, so lookups answer ``NO_LEASE`` from the
-fence on.
+fence on. From its start until its response the slot holds e, so any other
+command that names e is refused with ``BUSY``.
 
 Remap
 -----
@@ -770,9 +778,12 @@ OKAY, aborts the copy. An aborted copy issues no new bursts, takes every beat
 and response still owed by the interconnect, and then reports the abort.
 
 Throughput: the engine moves one beat a cycle in each direction. On a 1 MB
-copy against a memory that never holds ready low, with 64 to 200 cycles of
-read latency, it writes at least 990 beats per 1,000 core cycles between its
-first read request and its last write response.
+copy against a memory that never holds ready low, with up to 200 cycles of
+read latency (from the AR handshake to the first R handshake), bursts of up
+to 32 beats and up to 64 cycles of write-response latency (from the last W
+handshake of a burst to its B handshake), it writes at least 990 beats per
+1,000 core cycles between its first read request and its last write
+response.
 
 Concurrency and order
 ---------------------
@@ -789,7 +800,11 @@ Concurrency and order
    * - ``GRANT`` onto a host extent with a lease on another extent that is not released
      - ``CONFLICT``. A released one is cleared from its owner entry first
    * - ``GRANT`` or ``REVOKE`` of an entry that a busy slot has invalidated
-     - ``BUSY`` until that slot answers
+     - ``BUSY`` until the slot frees, with its held extents, marks and
+       ``STATUS`` bit, when the response path takes its response, which can
+       be a response or two before that response's handshake. A command
+       answered before the slot's response finds the slot busy, and one
+       answered after it may or may not
    * - A second ``GRANT`` of one device extent to one head on another host extent
      - ``CONFLICT`` while the first lease is valid
    * - A notice offered to a full queue or a head in reset
@@ -798,8 +813,10 @@ Concurrency and order
      - The copy waits until T has reached 2 x ``GUARD``
    * - An acknowledgment with an unknown or stale tag
      - Ignored and counted in ``ACKS_UNMATCHED_N``
-   * - An acknowledgment and the expiry in one cycle
-     - Either ends the wait; the outcome is the same
+   * - An acknowledgment and the expiry check in one cycle
+     - Either ends the wait, and the response is the same. The acknowledgment
+       is counted in ``ACKS_UNMATCHED_N`` if the slot takes it after the
+       check, and not if it takes it before or in the same cycle
    * - A configuration write during a remap or with a valid lease
      - ``LOCKED`` (``BURST_BEATS``: only while a slot is busy)
    * - Several slots ready to copy
@@ -821,9 +838,9 @@ Resets
    * - Reset
      - What it does
    * - ``rst_hN_n`` alone
-     - Head N's lookup pipeline, fences, revocation queue (both sides) and acknowledgment FIFO (both sides) are cleared. Lookups in flight get no response. ``hN_rsp_valid``, ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Queued notices are lost, not counted, and no notice is ever replayed. The lease tables keep their content, and the core goes on writing the head copy without fences. After release the head answers every request, ``NOT_READY`` until the core has confirmed that no unfenced write is in progress (at most 16 head cycles), then normally. The core, other heads and busy slots carry on. A slot waiting on head N ignores that head's acknowledgments from the reset on and waits for the expiry plus ``GUARD``, because the notice it waits for was lost with the queue. The head's tag counter does not restart.
+     - Head N's lookup pipeline, fences, revocation queue (both sides) and acknowledgment FIFO (both sides) are cleared. Lookups in flight get no response. ``hN_rsp_valid``, ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Queued notices are lost, not counted, and no notice is ever replayed. The lease tables keep their content, and the core goes on writing the head copy without fences. The head's time copy runs on. Requests sampled on the first three head edges after ``rst_hN_n`` rises may get no response. Every later request is answered, ``NOT_READY`` until the core has confirmed the head, which it does once no unfenced write is in progress. A request sampled 16 or more head cycles after ``rst_hN_n`` rises is answered normally. The core, other heads and busy slots carry on. A slot waiting on head N ignores that head's acknowledgments from the reset on and waits for the expiry plus ``GUARD``, because the notice it waits for was lost with the queue. The head's tag counter does not restart.
    * - ``rst_core_n`` alone
-     - Every core register, slot, counter and configuration register is reset, the time base goes to 0, and both sides of all four queues and acknowledgment FIFOs are cleared. ``cmd_in_ready``, ``cmd_out_valid``, every AXI4 valid and ready output, and every ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Responses not yet sent are lost. Every head answers ``NOT_READY`` from the reset until the core has cleared all lease copies and the owner table (about 300 core cycles after release) and confirmed the head. The first packet after release, or the rest of a packet cut by the reset, is discarded up to its ``last`` and answered ``RESET_DISCARD``. No copy starts until T has reached 2 x ``GUARD`` (Remap). The AXI4 interconnect must be reset by the same pin.
+     - Every core register, slot, counter and configuration register is reset, the time base and every head's time copy go to 0, and both sides of all four queues and acknowledgment FIFOs are cleared. ``cmd_in_ready``, ``cmd_out_valid``, every AXI4 valid and ready output, and every ``hN_rvk_valid`` and ``hN_ack_ready`` fall at once with the reset. Responses not yet sent are lost. Every lookup response registered from the second head edge after ``rst_core_n`` falls is ``NOT_READY``, until the core has cleared all lease copies and the owner table and confirmed the head. The core confirms the heads at the edge at which ``cmd_in_ready`` rises, the 261st core edge after ``rst_core_n`` rises (the 262nd when the rise falls within the setup window of a core edge). The first packet after release, or the rest of a packet cut by the reset, is discarded up to its ``last`` and answered ``RESET_DISCARD``. For the rest of a packet cut by the reset, the response's opcode and id are bits 63:48 of the first beat taken after the reset. No copy starts until T has reached 2 x ``GUARD`` (Remap). The AXI4 interconnect must be reset by the same pin.
    * - All resets together
      - As the core reset, with every head also as in its own reset.
 

@@ -190,10 +190,12 @@ core edges after its ``head_up`` register falls (channel, port pick, two port
 phases, the write register and the macro's own edge), more than 5.8 ns after
 that head edge. The term keeps the rule from resting on that latency. A
 head serves when its synchronized ``head_confirm`` is high and its own copy of
-``rst_core_n`` is released. That copy is asserted asynchronously and forces
-``NOT_READY`` at the response register too, so every response registered
-after a core reset asserts is ``NOT_READY``, whatever stage its request had
-reached.
+``rst_core_n`` is released. That copy asserts asynchronously with the pin and
+clears ``serving`` at the next head edge. The response register takes
+``NOT_READY`` from the registered ``serving``, so the response registered at
+the first head edge after ``rst_core_n`` falls carries its normal result, and
+every response registered from the second edge on is ``NOT_READY``, whatever
+stage its request had reached.
 
 Lease fences
 ------------
@@ -297,8 +299,12 @@ most 2^46 ahead and ``GUARD`` below 2^32, ``expiry + GUARD`` stays less than
 2^47 ahead, so a wait can never end early by wrapping.
 
 The count crosses to each head as a Gray code through a three-stage
-synchronizer, is converted back, and has ``GUARD`` added. The head's copy lags
-the core by at most 8 head cycles plus one tick. A lookup is served while
+synchronizer, is converted back, and has ``GUARD`` added. This time receiver
+is cleared by the head's synchronized ``rst_core_n`` alone and runs on
+through a head reset, because its six stages would take longer to fill again
+than the head takes to serve. The head's copy lags the core by at most 8 head
+cycles plus one tick. Lookups never see the head's copy go back, except after
+a ``TIME`` write or a core reset. A lookup is served while
 ``T_head + GUARD`` is short of the expiry, and the expiry wait ends at
 ``T >= expiry + GUARD``. An access translated just before its lease was
 fenced therefore has at least (2 x ``GUARD`` - 1) ticks less 8 head cycles to
@@ -322,22 +328,40 @@ buffer takes a read beat while the other gives a write beat. Together they
 hold a ring of 512 beats. Each buffer is 256 bits wide as a ``lo`` and a
 ``hi`` macro (bits 127:0 and 255:128).
 
-A read burst is issued once all of its beats have room in the ring, and a
-ring slot is freed when its beat is accepted on the W channel. At one beat a
-cycle the ring holds the read latency L, the engine's own pipeline P (about 8
-cycles from the R port registers through the check, the buffer, the encoder
-and the W register) and the burst being reserved. Full rate therefore holds
+A read burst is issued once all of its beats have room in the ring. A burst
+gets its write address only once all its beats have passed the check, and a
+ring slot is freed when its beat is read out of the ring into the three
+drain slots ahead of the W registers, once that write address is in the AW
+port register. Up to 516 beats (the ring, the drain slots and the W
+register) can therefore lie between their AR handshake and their W
+handshake.
+
+Because a burst is written only after all its beats are checked, the
+engine's own pipeline P, from a burst's first R handshake to its first W
+handshake, is BURST_BEATS + 9 cycles: three to the ring write (the R port
+register and two check stages), BURST_BEATS - 1 until the last beat is
+written and the burst commits, and seven through the write address staging
+and port register, the ring read, the drain slot and the W register. That
+is 25 cycles at the reset value of 16 and 137 at 128. With L the read
+latency from the AR handshake to the first R handshake, at one beat a cycle
+the ring holds L, P and the burst being reserved. Full rate therefore holds
 while::
 
-   L + P + BURST_BEATS <= 512
-   L <= 512 - 8 - 128 = 376 cycles at 128-beat bursts
-   L <= 512 - 8 - 16  = 488 cycles at the reset value of 16
+   L + P + BURST_BEATS = L + 2 x BURST_BEATS + 9 <= 512
+   L <= 512 - 9 - 256 = 247 cycles at 128-beat bursts
+   L <= 512 - 9 - 32  = 471 cycles at the reset value of 16
 
 The bench figure ``copy_beats_per_kcycle`` counts a 1 MB copy (32,768 beats)
-from the first read request to the last write response. With a write response
-latency B it is 1,000 x 32,768 / (32,768 + L + P + B), which at L = B = 64
-gives 1,000 x 32,768 / 32,904 = 996 against the goal of 990. Fill and drain
-alone push it under 990 once L + B exceeds about 320 cycles.
+from the first read request to the last write response. With B the
+write-response latency from a burst's last W handshake to its B handshake,
+the copy takes 32,767 + L + P + B cycles at full rate, and the figure is
+1,000 x 32,768 / (32,767 + L + P + B). It meets the goal of 990 while::
+
+   32,767 + L + BURST_BEATS + 9 + B <= 1,000 x 32,768 / 990 = 33,098
+   L + BURST_BEATS + B <= 322
+
+For example, at L = 200, 32-beat bursts and B = 64 it is
+1,000 x 32,768 / 33,072 = 990.8.
 
 Bursts are ``BURST_BEATS`` long, which must be a power of two from 1 to 128.
 A copy starts on an extent boundary (at least 64 KB), and a power-of-two burst
@@ -389,9 +413,10 @@ rules need more than one table read.
   busy slot has invalidated that lease. The core copy then reads invalid, so
   no extent check catches it, and a remap would later overwrite a new lease
   with its own. A ``REVOKE`` slot is treated the same way, which keeps the
-  rule the same for every slot. Each slot
-  marks a head when it finds that head's lease valid on the source and goes
-  on to invalidate it, and clears its marks when its response is taken. The
+  rule the same for every slot. Each slot marks a head when it finds that
+  head's lease valid on the source and goes on to invalidate it, and clears
+  its marks when the response path takes its response, which can be a
+  response or two before that response's handshake on the command port. The
   slot compares the command's head and host extent, which it already sees
   on its start inputs, with its marked holders and registers the result. The
   decoder ORs these registered hits into a flag that it clears when the
@@ -893,11 +918,14 @@ scan flop (which ignores D while ``scan_en`` is high) or a synchronizer stage
 that no scan register samples. The functional crossing exceptions therefore
 stay in ``shift``, and a scan shift simulation through every chain checks it.
 
-Hold is repaired with a margin of 5 ps over the 8 ps hold uncertainty. The
-scan hops between neighbouring flops have almost no logic, so a larger
-margin puts a buffer on nearly every one of the 11,000 hops. The ``HB`` delay
-cells are allowed after synthesis (the platform bars every ``xp`` cell), as
-they give more delay per cell than ``BUFx2``.
+Hold is repaired with a margin of 10 ps over the 8 ps hold uncertainty
+(``HOLD_SLACK_MARGIN``), because route-2 lost 12 ps of hold between its last
+repair and sign-off's extraction (run record cts-2). The margin is kept
+well under the flow's stock 20 ps, because the scan hops between
+neighbouring flops have almost no logic, and at 20 ps nearly every one of
+the 11,000 hops missed hold before repair (run record cts-1). The ``HB``
+delay cells are allowed after synthesis (the platform bars every ``xp``
+cell), as they give more delay per cell than ``BUFx2``.
 
 Hold buffers must stay under 10% of standard-cell area in both modes at both
 corners, because the outline is fixed at freeze. On the estimate that is
