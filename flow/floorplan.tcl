@@ -1,4 +1,7 @@
-# Outline from the synthesized netlist: 53% utilization, cells plus macros over the core, 1.4:1
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 53%
+# utilization in a 1.4:1 core on the site grid, with the rows starting 1.08 um
+# in from the die edge, so that 2.16 um steps from the die origin meet both
+# the rows and the M4 tracks (217.35 x 155.79 um die)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -15,22 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core on the site grid, with the rows starting 1.08 um in from the die edge,
-# so that 2.16 um steps from the die origin meet both the rows and the M4 tracks.
-set utilization 0.53
-set aspect 1.4
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} {
-    set site [$lib findSite $::env(PLACE_SITE)]
-  }
-}
-set site_width [expr {double([$site getWidth]) / $units}]
-set row_height [expr {double([$site getHeight]) / $units}]
 set margin 1.08
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width 215.19
+set core_height 153.63
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
