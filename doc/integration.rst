@@ -12,8 +12,10 @@ straps that the chip's bumps feed from above.
 These notes give what the chip team must provide and what it can rely on.
 What each port carries, and what each reset does at the ports, is defined
 in the Remap engine interface. The budgets are derived in the Remap engine
-specification. Figures come from run route-7, whose database passes every
-check of sign-off (see Known limits and open items for what remains).
+specification. Unless another run is named, figures come from run route-7,
+a layout of release 1.1's RTL whose database passes every check of
+sign-off. The same figures of the final database are TBD(run release-2-2),
+and Known limits and open items lists what remains.
 
 Pins
 ----
@@ -28,8 +30,9 @@ chains 0 to 3 are on the north edge, east of the command port.
 The table gives each bus, or each group of its bits, with the span of its
 pins along the edge, measured from the die's south-west corner (y on the
 west and east edges, x on the south and north edges). It is generated from
-the final database by ``scripts/pin_map.tcl`` and was last written from
-route-7. Exact pin shapes are in the LEF abstract.
+the final database by ``scripts/pin_map.tcl``. The copy below is route-7's,
+and that of the final database is TBD(run release-2-2). Exact pin shapes
+are in the LEF abstract.
 
 .. include:: pin_map.rst
 
@@ -258,15 +261,15 @@ sit halfway between the ``VDD`` rows:
      - 6.48, 49.68, 92.88, 136.08, 179.28
      - 33.47, 76.67, 119.87
 
-With these bumps the worst drop inside the block was 16.3 mV on ``VSS`` and
+With these bumps the worst drop inside the block is 16.3 mV on ``VSS`` and
 14.7 mV on ``VDD`` in route-7 (2.32% and 2.10% of the 0.70 V that sign-off
 solves at), against the specification's 18.9 mV (3% of 0.63 V) per rail.
 The chip's own drop to the bumps comes on top of that. Sign-off's power
 figure for the whole block in the sustained workload of route-7 is 126.6 mW
 at TT, or 181 mA at 0.70 V. The 20 macros take 102.8 mW of it, the 74.8 mW
 that their models draw and the 28 mW that the sign-off configuration adds
-(3 mW for each ``fakeram_256x128`` and 1 mW for each other macro). Release
-1.2 draws 126.7 mW with the same drop (error-log-3).
+(3 mW for each ``fakeram_256x128`` and 1 mW for each other macro). The
+power and worst drop of the final database are TBD(run release-2-2).
 
 Scan
 ----
@@ -281,15 +284,15 @@ Scan
      - Output
    * - 0 to 3
      - Core
-     - 1,984 each; in release 1.2 chain 1 has 2,034 (the 50 registers of
-       the error log)
+     - TBD(run release-2-2), with the 50 registers of the
+       ``ECC_ERROR_ADDRESS`` log (1,984 each in route-7)
      - North edge
-     - As shifted in
+     - TBD(run release-2-2) (as shifted in at 1,984)
    * - 4+N
      - Head N
-     - 797 each
+     - TBD(run release-2-2) (797 each in route-7)
      - Head N's edge
-     - Inverted
+     - TBD(run release-2-2) (inverted at 797)
 
 The scan flop has only an inverting output, so a chain of an odd number of
 registers returns its data inverted. Each ``scan_out`` is ANDed with
@@ -326,19 +329,20 @@ runs along the south edge and up each side to that edge's head multiplexers.
 The Remap engine specification, section Clock trees and scan, gives the
 structure and its estimated insertion.
 
-In route-7 the core tree reached 277 to 328 ps at SS in shift and the heads
-up to 288 ps, under the specification's 350 ps, and every tree stayed under
+In route-7 the core tree reaches 277 to 328 ps at SS in shift and the heads
+up to 288 ps, under the specification's 350 ps, and every tree stays under
 213 ps at FF. Hold inside each domain is met in shift at every corner.
 
 Scan test
 ~~~~~~~~~
 
-Release 1.3 times capture as well, and the patterns are stuck-at patterns
-applied at the scan clock. There is no at-speed capture, because
-``test_mode`` selects ``clk_scan`` on every tree and no functional clock
-pulse reaches a register. ``test_mode`` stays high through load, capture and
-unload. The multiplexers pass neither ``clk_core`` nor ``clk_h0`` to
-``clk_h3`` in test, and the tester should hold those pins quiet.
+Capture is timed as well (Remap engine specification, Scan capture), and the
+patterns are stuck-at patterns applied at the scan clock. There is no
+at-speed capture, because ``test_mode`` selects ``clk_scan`` on every tree
+and no functional clock pulse reaches a register. ``test_mode`` stays high
+through load, capture and unload. The multiplexers pass neither ``clk_core``
+nor ``clk_h0`` to ``clk_h3`` in test, and the tester should hold those pins
+quiet.
 
 The reset synchronizers are bypassed in test mode, so the reset pins
 (``rst_core_n`` and ``rst_h0_n`` to ``rst_h3_n``) reach the registers
@@ -361,12 +365,13 @@ above.
 ``scan_en`` may change only inside a window of the tester cycle. The
 capture constraints give it an input delay of 1.0 ns (minimum) to 4.0 ns
 (maximum) after the core's mean clock arrival, which keeps it clear of the
-rising edge (0 and 10 ns) and the falling edge (5 ns) of ``clk_scan``. On
-release 1.2's database, whose clock trees release 1.3 keeps, the core's
-mean arrival is 283.6 ps at SS (run capture-1), against route-7's 282.3 ps
-in the shift table above, and it is smaller at FF and TT. Counted at the
-``clk_scan`` pin, a tester that moves ``scan_en`` between 1.3 and 4.0 ns
-after the rising edge therefore stays inside the window at every corner.
+rising edge (0 and 10 ns) and the falling edge (5 ns) of ``clk_scan``.
+Counted at the ``clk_scan`` pin, a tester that moves ``scan_en`` between
+1.3 and 4.0 ns after the rising edge stays inside the window at every
+corner while the core's mean arrival stays under 300 ps at SS, since it is
+smaller at FF and TT. In run capture-1 it is 283.6 ps at SS, against
+route-7's 282.3 ps in the shift table above. On the final database it is
+TBD(run release-2-2).
 Every other input and output is timed in capture as in shift, with 2,500 ps
 of input and output delay and 0 ps of hold from the mean arrival of its
 domain.
@@ -389,9 +394,9 @@ capture constraints' hold exception lies on no chain.
    * - Reset synchronizer stages
      - ``DFFASRHQNx1``
      - 26
-   * - Spare flops (release 1.4), clock pin tied low
+   * - Spare flops, clock pin tied low
      - ``SDFHx1``
-     - 205
+     - One in each spare module (Spare cells)
 
 The clock pins of every macro hang on its domain's tree, so the capture
 pulse also clocks the 20 macros, with whatever enables, addresses and write
@@ -407,48 +412,43 @@ can also change what a macro holds.
 Spare cells
 -----------
 
-From release 1.4 the block holds 205 spare modules for later metal-only
-changes, 2,870 LVT cells in all. A module is two ``INVx2``, a ``BUFx2``, two
-``NAND2xp5``, two ``NOR2xp33``, an ``AOI21xp5``, an ``OAI21xp5``, an
-``XOR2xp5``, an ``AND2x2`` and an ``SDFHx1``, held by a ``TIELOx1`` and a
-``TIEHIx1``. Every spare carries no function: its inputs are tied to its
-module's tie cells, its outputs are open, and the flop's clock pin is tied
-low. The spares are named ``spare_<region>_<index>_<cell>`` and spread over
-the block so that every cell lies within 15 um of a spare of each type in
-its own region (Remap engine specification, Spare cells).
+The block holds TBD(run release-2-2) spare modules for later metal-only
+changes, TBD(run release-2-2) LVT cells in all, and every spare is free. A
+module is two ``INVx2``, a ``BUFx2``, two ``NAND2xp5``, two ``NOR2xp33``, an
+``AOI21xp5``, an ``OAI21xp5``, an ``XOR2xp5``, an ``AND2x2`` and an
+``SDFHx1``, held by a ``TIELOx1`` and a ``TIEHIx1``. Every spare carries no
+function: its inputs are tied to its module's tie cells, its outputs are
+open, and the flop's clock pin is tied low. The spares are named
+``spare_<region>_<index>_<cell>`` and spread over the block so that every
+cell lies within 15 um of a spare of each type in its own region (Remap
+engine specification, Spare cells).
 
-The spares are ordinary cells of the netlist (``rme.v``) and of the GDS. The
-LEF abstract only gains obstructions where they sit, and the pins, outline
-and pin order stay those of release 1.3, so the pin map holds. The timing
-models do not change, since no spare is on a path. The tie nets
+The spares are ordinary cells of the netlist (``rme.v``) and of the GDS. They
+add obstructions to the LEF abstract where they sit, and the spares stage
+keeps the capture stage's pins, outline and pin order. No spare is on a
+path, so the timing models have no arc through one. The tie nets
 ``spare_<region>_<index>_lo`` and ``_hi`` appear in the netlist and the SPEF.
-The spare flops are scan flops on no chain, and the chain lengths stay as
-in the Scan table. A spare flop is clocked by nothing, so a pattern
+The spare flops are scan flops on no chain, and the chain lengths are those
+of the Scan table. A spare flop is clocked by nothing, so a pattern
 generator can leave it out.
 
-Release 1.5 takes 17 of the spares into use for its metal-only change
-(Remap engine specification, Metal-only change): five gates and a buffer in
-``spare_copy_11`` and ``spare_north_24`` for the ECC record priority, and
-eleven in ``spare_north_9``, ``_20``, ``_21``, ``_23`` and ``_27`` for the
-``ID`` revision. A used spare carries function and is counted with it in
-the size figures. No spare flop is used, so the chains and clock trees are
-those of release 1.4. The other 2,853 spares stay free. ``make
-spares-inventory`` lists them by region and type with the reach of each
-type. After release 1.5 seven modules are incomplete (one in the copy
-region, six in the north strip), and in the north strip the nearest free
-``BUFx2`` now lies up to 23.4 um from a cell, a ``NAND2xp5`` 14.9 um and an
-``AND2x2`` 15.6 um, against at most 14.0 um before (run ecc-priority-1).
+A spare counts as used when its output drives a load, and a tie cell when it
+holds a cell of the function or a used spare. A used spare is counted with
+the function in the size figures and the hold-buffer share. ``make
+spares-inventory`` lists the free spares by region and type with the reach
+of each type, and ``make spares-picture`` draws them over the capture
+stage's database (``build/reports/spares.png``).
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into
-``build/views`` and then reads them back with ``make views-check``. It runs
-the flow first if the final database is not yet built, and ``FINAL`` can
-name another results folder. None of the views is committed. Each corner and
-each mode is written in an OpenROAD session of its own, because a timing
-model written with several corners loaded can take the slow corner's
-clock-to-output delays at the fast one.
+``make views`` builds the views from the final database (the spares stage's,
+``VIEWS_FINAL``) into ``build/views`` and then reads them back with ``make
+views-check``. It runs the flow first if the final database is not yet
+built. None of the views is committed. Each corner and each mode is written
+in an OpenROAD session of its own, because a timing model written with
+several corners loaded can take the slow corner's clock-to-output delays at
+the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -465,28 +465,14 @@ clock-to-output delays at the fast one.
      - Timing model of the functional mode at each corner
    * - ``rme_SS.spef``, ``rme_TT.spef``, ``rme_FF.spef``
      - Parasitics extracted from the routing
-   * - ``rme_func_SS.sdc`` and so on
-     - Constraints of each mode (``func`` and ``shift``, and ``capture`` from
-       release 1.3) at each corner
+   * - ``rme_func_SS.sdc`` to ``rme_capture_FF.sdc``
+     - Constraints of each mode (``func``, ``shift`` and ``capture``) at each
+       corner
 
 The SDC files are in ps and fF, the units of the kit's Liberty. They are
 written out by the tool with every reference register resolved, so they
 need no helper script. The three SPEF files are equal, because the kit has
 one set of extraction rules.
-
-Release 1.5's views are built by ``make ecc-priority-views`` into
-``build/views/ecc_priority``, and release 1.4's by ``make spares-views`` into
-``build/views/spares``, each with the SDC of all three modes, and are read
-back in the same way. Release 1.5 keeps release 1.4's pins, outline and
-obstructions, so its LEF abstract equals 1.4's, and its timing models differ
-only where the ``ID`` and ECC paths changed.
-
-Release 1.3's views are built by ``make capture-views`` into
-``build/views/capture`` (``VIEWS_MODES="func shift capture"``), with
-``rme_capture_SS.sdc``, ``rme_capture_TT.sdc`` and ``rme_capture_FF.sdc``
-beside the files of the other two modes, and are read back in the same way.
-The views of releases 1.1 and 1.2 have ``func`` and ``shift`` only. In every
-release the timing models are those of the functional mode.
 
 The timing models are written without the ports' driving cells, so the
 chip times its own drivers into the model's pins. They hold ``test_mode``
@@ -500,186 +486,190 @@ shift mode the ICG cells' ``SE`` is held high, and the kit's Liberty then
 passes no clock through them in OpenSTA, because of the condition
 ``(ENA) + (!ENA * SE)`` on their clock arc. Read the sequential Liberty from
 a copy without that condition, as ``scripts/views_check.tcl`` does. With it,
-the views gave the same worst setup and hold slack as sign-off in both modes
-at all three corners, to within 0.01 ps (run record views: hand-off views
-of route-3).
+the views gave the same worst setup and hold slack as sign-off in ``func``
+and ``shift`` at all three corners, to within 0.01 ps (run record views:
+hand-off views of route-3). ``make views-check`` prints the worst slack of
+every mode and corner for that comparison. On the final database, in the
+three modes, the comparison is TBD(run release-2-2).
 
 Make targets
 ------------
 
-Every target writes its results under ``build/``. The test command, which CI
-runs, is ``make ci``. It runs ``signoff run signoff/rme.toml --only
-lock,design,bench,coverage,mutants``, lays out the release 1.2 copy and runs
-``signoff run signoff/rme_error_log.toml --only lock,design,bench`` on it,
-runs ``cases-cones``, then synthesis through detailed placement, ``signoff
-run --early`` on the placed database for 1.1's configuration and for release
-1.3's (which reads the capture constraints), and the floorplan and scan
-check.
+Every target writes its results under ``build/``, except ``bumps``, which
+writes the committed ``signoff/rme.bumps.toml``. Each flow stage keeps a key
+of its inputs' content beside its results and runs again only when its own
+inputs or an earlier stage's key change. A flow stage runs at 8 threads.
 
-``make signoff`` builds and signs off releases 1.1 to 1.5 with the stages
-and checks in the table below. Each release's sign-off and own checks run
-beside the later releases' ECO stages, with a make job for each of the five
-configurations. A sign-off becomes ready only when its stage has ended, so
-the next stage always finds a job slot and never waits behind sign-offs.
-Only one sign-off runs until the spares stage has ended, and two after
-(``SIGNOFF_SLOTS``); a waiting sign-off takes the next sign-off slot that
-comes free. A sign-off with its children peaks at about 14.5 GB (the
-routing check) and the spares stage's detailed route at 22 GB, and on a
-machine of 47 GB that route was killed for lack of memory beside four
-sign-offs (run ecc-priority-2). A flow stage runs at 8
-threads and each sign-off at 3 cores (``SIGNOFF_CORES``). A release run is
-``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone with an empty
-build folder, so that every sign-off applies the release bars. If an ECO
-stage fails, the releases before it are still signed off and the target
-fails. A sign-off keeps its slot through its own checks. From an empty
-build folder release 1.1's part takes about 57 minutes to its ECO database
-at 8 threads, and the whole target took 310 minutes in run
-ecc-priority-3, the release run of release 1.5.
+``make signoff`` lays the block out from synthesis in one chain: synthesis,
+floorplan, placement, clock tree, routing, the timing ECO in ``func`` and
+``shift`` (flow variant ``eco``), the capture stage on the timing ECO's
+database (flow variant ``capture``) and the spares stage on the capture
+stage's database (flow variant ``spares``, the final database), with the
+bump sources written from the floorplan. It then runs ``signoff run -j 8
+signoff/rme_release_2.toml`` (``SIGNOFF_CORES``), every check in ``func``,
+``shift`` and ``capture`` at every corner, and then ``make release-checks``
+on the same database, which runs even when sign-off fails. The target fails
+when either fails. The sign-off starts only once the flow has ended, so it
+never shares the machine with a detailed route (22.1 GB in the spares stage,
+run ecc-priority-2). A release run is ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone with an empty build folder, so
+that sign-off applies the release bars. Its time from an empty build folder
+is TBD(run release-2-2).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Release
-     - Stage
-     - Sign-off
-     - Own checks
-   * - 1.1
-     - Synthesis to the routed database, then ``make eco``: timing of every
-       mode and corner with sign-off's constraints, faster Vt for setup,
-       delay cells for hold, larger drivers for slew, an incremental route
-       and the final GDS, in the flow variant ``eco``. The bump sources are
-       then written from the floorplan.
-     - ``signoff run signoff/rme.toml``, every check in both modes at every
-       corner on the ECO's database
-     - ``make own-checks``: scan shift, reset X check, clock, area, hold and
-       floorplan reports
-   * - 1.2
-     - ``make error-log``: the patched copy in ``build/error_log``, its
-       synthesis, the patch built and proven against it, the insertion of
-       the new logic into 1.1's final database, its sizing, routing and
-       timing repair, in the flow variant ``error_log``
-     - ``signoff run signoff/rme_error_log.toml``, which also runs the copy's
-       coverage and mutants
-     - ``make error-log-checks``: the own checks on that database with the
-       copy's planted faults
-   * - 1.3
-     - ``make capture``: capture timed at FF, TT and SS on release 1.2's
-       final database, a delay cell on the branch of each crossing that
-       misses hold, and the timing repair in all three modes, in the flow
-       variant ``capture``
-     - ``signoff run signoff/rme_capture.toml``
-     - ``make capture-checks``: the own checks on its database with the hold
-       report in three modes, and the check that capture's hold exception
-       names no register of a chain
-   * - 1.4
-     - ``make spares``: 205 spare modules placed on free sites of release
-       1.3's final database in each unit region, the tie nets and the held
-       nets over spares routed, and the timing checked in all three modes,
-       in the flow variant ``spares``
-     - ``signoff run signoff/rme_spares.toml``
-     - ``make spares-checks``: the own checks on its database in three modes,
-       the spares' reach, the exceptions report, and the planted faults of
-       each
-   * - 1.5
-     - ``make ecc-priority``: the patched copy in ``build/ecc_priority`` and
-       its synthesis, the plan on release 1.4's final database (terms found
-       and proven, spares picked, the change proven against the synthesis),
-       the spares connected and the plan's nets routed with every other wire
-       held, timing checked in three modes at three corners, in the flow
-       variant ``ecc_priority``
-     - ``signoff run signoff/rme_ecc_priority.toml``, which also runs the
-       copy's coverage and mutants
-     - ``make ecc-priority-checks``: the own checks on its database in three
-       modes, the spare inventory, the exceptions report, the held wires,
-       the copy's planted faults and the planted faults of release 1.4
-
-The other targets are:
+The test command, which CI runs, is ``make ci``. It runs ``signoff run
+signoff/rme_release_2.toml --only lock,design,bench,coverage,mutants``, then
+the cone builder's case (``cases-cones`` below), then ``make ci-flow``.
 
 .. list-table::
    :header-rows: 1
 
    * - Make target
      - What it does
-   * - ``views``
-     - Writes the hand-off views (GDS, netlist, LEF, and SPEF, Liberty and
-       the SDC of each mode for each corner) to ``build/views`` and reads
-       them back (``make views-check``)
-   * - ``hold-report``
-     - Writes the hold report alone
+     - What it reads
+   * - ``signoff``
+     - The flow to the final database, sign-off in three modes, then
+       ``release-checks``
+     - RTL, ``flow/``, ``constraints/``, ``signoff/rme_release_2.toml``
+   * - ``release-checks``
+     - ``own-checks`` with the hold report in three modes,
+       ``capture-outside-fault``, ``hold-report-fault``,
+       ``used-spare-fault``, ``spare-clock-fault``, ``spares-reach-fault``,
+       ``spares-inventory``, ``exceptions-report-fault`` and
+       ``bench-faults``, each reported even when another fails, into
+       ``build/checks/release``
+     - The final database, sign-off's parasitics of it
+       (``build/signoff/rme_release_2/parasitics``), the synthesized netlist
+   * - ``own-checks``
+     - Scan shift through every chain, reset X check, clock report, area
+       report, hold report and floorplan check
+     - ``FINAL``, ``SIGNOFF_OUT``, ``SYNTH_ODB`` (the final database, its
+       sign-off and the synthesized netlist by default)
+   * - ``ci``
+     - Sign-off's lock, design, bench, coverage and mutants checks,
+       ``cases-cones``, then ``ci-flow``
+     - RTL, bench, ``signoff/rme_release_2.toml``, and the flow's inputs
+       through placement
+   * - ``ci-flow``
+     - The flow through detailed placement, ``signoff run
+       signoff/rme_release_2.toml --early`` and the floorplan and scan check
+     - The placed database
    * - ``bench``
-     - Runs the bench on the RTL through ``signoff``
-   * - ``place``
-     - Runs the flow from synthesis through detailed placement
-   * - ``check-floorplan``
-     - Checks the floorplan and scan targets on a placed database
-   * - ``check-floorplan-fault``
-     - Passes only if the floorplan check catches a planted fault
-   * - ``area-growth``
-     - Reports standard-cell area by class and stage
-   * - ``exceptions-report``
-     - Reports the endpoints of every timing exception in the three modes
-       on the latest release's database
+     - ``signoff run signoff/rme_release_2.toml --only lock,design,bench``
+     - RTL and bench
    * - ``model``
-     - Runs the protocol models (outside CI)
-   * - ``error-log-faults``
-     - Runs the release 1.2 copy's bench against its planted faults
-   * - ``error-log-paths``
-     - Reports the release 1.2 ECO's slack by path class
-   * - ``error-log-views``
-     - Writes release 1.2's hand-off views to ``build/views/error_log``
-   * - ``error-log-picture``
-     - Draws the release 1.2 ECO's added and resized cells over 1.1's block
-       (``build/reports/error_log.png``)
-   * - ``capture-paths``
-     - Reports slack by path class in one mode at every corner (capture on
-       release 1.2's database by default)
-   * - ``capture-outside``, ``capture-outside-fault``
-     - Show the registers of capture's hold exception off every chain, and
-       must catch a planted scan register
-   * - ``capture-views``
-     - Writes the views with the capture SDC to ``build/views/capture``
-   * - ``capture-picture``
-     - Draws the cells that the capture ECO added
+     - The protocol models (outside CI)
+     - ``model/``
+   * - ``synth``, ``floorplan``, ``global-place``, ``place``, ``cts``,
+       ``global-route``, ``route``
+     - The flow stages up to detailed route, each on the one before (flow
+       variant ``base``)
+     - RTL, ``flow/``, ``constraints/``
+   * - ``finish``
+     - Fill and GDS of the routed database in the variant ``base``, outside
+       the chain of ``signoff``
+     - The routed database
+   * - ``eco``
+     - The timing ECO, with setup, hold, slew and load repair in ``func``
+       and ``shift`` at every corner, and its GDS (flow variant ``eco``)
+     - The routed database, ``constraints/func.sdc`` and ``shift.sdc``
+   * - ``capture``
+     - The capture stage, with capture timed at FF, TT and SS, a delay cell
+       on each crossing that misses hold, repair in three modes and its GDS
+       (flow variant ``capture``)
+     - The timing ECO's database, ``constraints/capture.sdc``
+   * - ``spares``
+     - The spares stage, with the spare modules placed and their nets
+       routed, timing checked in three modes and its GDS (flow variant
+       ``spares``, the final database)
+     - The capture stage's database
    * - ``spares-plan``
-     - Places the spare modules on release 1.3's final database without
-       routing and writes the plan (counts by region, reach by type, nets to
-       route)
+     - The modules placed without routing, and the plan (counts by region,
+       reach by type, nets to route)
+     - The capture stage's database
+   * - ``bumps``
+     - Writes the bump sources into ``signoff/rme.bumps.toml``
+     - The floorplan database
+   * - ``views``, ``views-check``
+     - The hand-off views into ``build/views``, and their read-back
+     - The final database (``VIEWS_FINAL``)
+   * - ``hold-report``
+     - Hold slack by mode, corner and path class, with the hold-buffer share
+       (``HOLD_MODES``, ``func`` and ``shift`` by default)
+     - The final database and sign-off's parasitics
+   * - ``hold-report-fault``
+     - Must count a planted capture delay cell as one hold buffer more,
+       leave a planted spare out of the standard cells, and still time the
+       copy in ``func``
+     - The final database and sign-off's parasitics
+   * - ``used-spare-fault``
+     - Must count a planted used spare, with the tie cell that holds its
+       input, with the function
+     - The final database
+   * - ``spare-clock-fault``
+     - The floorplan check and the scan shift check must both fail on a
+       spare flop clocked from the core tree and left off every chain
+     - The final database, the synthesized netlist
    * - ``spares-reach``, ``spares-reach-fault``
-     - Report the worst distance from a cell to a spare of each type in its
-       region, and must fail with one region's spares left out
-   * - ``hold-report-fault``, ``spare-clock-fault``
-     - Must see a planted capture delay cell counted and a spare left out of
-       the hold-buffer share, and catch a clocked spare flop off every chain
-   * - ``exceptions-report-fault``
-     - Must catch an undeclared exception added to the capture constraints
-   * - ``spares-views``, ``spares-picture``
-     - Write release 1.4's views to ``build/views/spares``, and draw the
-       spares over release 1.3's block
-   * - ``ecc-priority-tree``, ``ecc-priority-synth``
-     - Lay out the release 1.5 copy in ``build/ecc_priority`` and synthesize it
-   * - ``ecc-priority-plan``
-     - Writes release 1.5's plan on release 1.4's final database (terms,
-       spares, connections, nets to route, proofs and slack)
-   * - ``ecc-priority``
-     - Release 1.5's metal-only stage, with its GDS and held-wire report
-   * - ``ecc-priority-checks``
-     - The own checks on release 1.5's database with every planted fault
-   * - ``used-spare-fault``, ``held-wires-fault``
-     - Must count a planted used spare with the function, and fail on a
-       held clock net whose wire moved
+     - The worst distance from a cell to a spare of each type in its region,
+       which must fail with one region's spares left out (``REGION``)
+     - The final database
    * - ``spares-inventory``
-     - Reports the free spares by region and type with their reach
-   * - ``ecc-priority-faults``
-     - Runs the release 1.5 copy's bench against its planted faults
-   * - ``ecc-priority-views``, ``ecc-priority-picture``
-     - Write release 1.5's views to ``build/views/ecc_priority``, and draw the
-       used spares and their wires over release 1.4's block
+     - The free spares by region and type, with their reach and no bound
+     - The final database
+   * - ``spares-picture``
+     - Draws the spares over the capture stage's database
+       (``build/reports/spares.png``)
+     - The final and the capture stage's databases
+   * - ``capture-picture``
+     - Draws the cells that the capture stage added
+       (``build/reports/capture.png``)
+     - The capture stage's and the timing ECO's databases
+   * - ``capture-paths``
+     - Slack by path class in one mode (``MODE``, ``capture`` by default) at
+       SS, FF and TT, with every endpoint under ``CP_MARGIN_PS`` listed
+     - The final database and sign-off's parasitics (``ODB``, ``SPEF_DIR``
+       for others)
+   * - ``capture-outside``, ``capture-outside-fault``
+     - Shows every register of capture's hold exception off every chain, and
+       must fail on the last register of chain 1 planted in the list
+     - The capture stage's database (``ODB``), the final one in
+       ``release-checks``
+   * - ``exceptions-report``, ``exceptions-report-fault``
+     - The endpoints of every timing exception in the three modes, each held
+       to its declared class, and a run that must fail on an undeclared
+       exception added to the capture constraints
+     - The final database and sign-off's SS parasitics
+   * - ``check-floorplan``, ``check-floorplan-fault``
+     - The floorplan and scan targets, and a run that must catch each planted
+       fault (macro orientation, pin side, scan clock)
+     - The placed database (``ODB``), the synthesized netlist
+   * - ``place-report``
+     - Placed timing by clock at both corners, cell counts by unit and a
+       picture
+     - The placed database
+   * - ``area-growth``
+     - Standard-cell area by class and stage
+     - The stage databases of the variant ``base``
 
-The project's own checks are listed in ``tests/cases/checks.mk``. Among them
-are ``bench-faults`` (four RTL faults the bench must catch) and
-``cases-cones``, which CI also runs (the release 1.2 patch builder's proof
-must fail on a planted join that agrees with the copied cone on every
-sample, and reject it when simulation proposes it).
+``eco-run``, ``capture-run`` and ``spares-run`` are the bodies of those three
+stages, and run them without looking at the stage's key.
+
+The checks of the project's own scripts on small cases are in
+``tests/cases/checks.mk``. ``checks-cases`` runs the scan shift, reset X,
+clock report and area report scripts each on a good and a bad case.
+``bench-faults``, which ``release-checks`` runs, applies each planted RTL
+fault of ``tests/cases/faults`` (six) to a copy of the RTL and must see its
+bench run fail, where the same run passes on the unchanged RTL.
+``cases-cones``, which ``make ci`` runs, holds the cone builder
+``scripts/error_log_cones.py`` to its proof. A planted join that agrees with
+the copied cone on every sample must fail the proof, and the builder must
+reject it when simulation proposes it.
+
+The ECO stages of releases 1.2 and 1.5 (``flow/error_log.tcl``,
+``flow/ecc_priority.tcl``, their scripts and the patches in ``eco/``) have no
+target. They build those releases at commit 196a318, and the sign-off
+configurations of releases 1.1 to 1.5 are in ``signoff/releases/`` (Remap
+engine release notes).
 
 Known limits and open items
 ---------------------------
@@ -688,21 +678,30 @@ Known limits and open items
    :header-rows: 1
 
    * - Item
-     - Figure (route-7)
+     - Figure
+   * - Sign-off of the final database
+     - TBD(run release-2-2) for ``signoff run signoff/rme_release_2.toml``
+       and ``make release-checks`` on the final database
    * - Setup slack at SS, functional mode
-     - +6.1 ps after the ECO, on the ``u_cmd.head`` to ``u_owner.bank_wdata`` paths
+     - TBD(run release-2-2). In route-7, +6.1 ps after the ECO, on the
+       ``u_cmd.head`` to ``u_owner.bank_wdata`` paths
    * - Memories
      - Typical-only timing views, so every path through a macro is an estimate
    * - Memory layout
      - The kit ships none, so the GDS holds the four macro types as empty cells
-   * - Release 1.2 (``ECC_ERROR_ADDRESS``)
-     - Its ECO database passes sign-off in the release run (run error-log-3, tag ``v1.2``) and keeps 1.1's ports, pins, outline, pin order and placement, so the pin map holds for both releases; chain 1 grows to 2,034 registers and, with an even count, its ``scan_out`` still returns the data as shifted in. ``make views`` writes 1.1's views and ``make error-log-views`` writes 1.2's
-   * - Release 1.4 (spare cells)
-     - 205 spare modules, 2,870 LVT cells with every input tied and every output open, added to release 1.3's final database; ports, pins, pin order, outline, placement of every other cell and the clock trees' cells are kept, so the pin map holds. Sign-off ``rme_spares`` passes in the release run (spares-2, tag ``v1.4``), with setup +6.8 ps at SS and hold +4.8 ps at FF in ``func``. ``make spares-views`` writes its views
-   * - Release 1.5 (ECC record priority, ``ID`` 0x02)
-     - A metal-only change from 17 spares on release 1.4's final database: every cell, master, place and fill, the pins, outline, pin order, clock trees and chains are release 1.4's, so the pin map and the LEF abstract hold. Sign-off ``rme_ecc_priority`` passes with the release bars in the release run (ecc-priority-3, tag ``v1.5``), with setup +6.85 ps at SS and hold +4.89 ps at FF in ``func``. ``make ecc-priority-views`` writes its views
-   * - Release 1.3 (scan capture)
-     - Capture is timed at SS, FF and TT in the sign-off configuration ``rme_capture``, which passes in the release run (run capture-2, tag ``v1.3``); ``make capture-views`` writes release 1.3's views. On release 1.2's final database with sign-off's parasitics no path misses in capture (run capture-1). Worst hold is +25.7 ps at SS, +5.6 ps at FF and +12.5 ps at TT, on a scan hop inside a domain, the same path as in shift. Head to core has +91.2, +31.0 and +52.4 ps, core to head +90.1, +35.9 and +55.4 ps, and the scan-enable pins +996.9 ps of hold and +2,633 ps of setup at SS, so the capture ECO plans no delay cell
+   * - Scan capture
+     - Timed at SS, FF and TT by sign-off on the final database. Worst
+       hold in capture and the capture stage's delay cells are
+       TBD(run release-2-2). In run capture-1 no path misses in capture,
+       and the worst hold is +25.7 ps at SS, +5.6 ps at FF and +12.5 ps at
+       TT, on a scan hop inside a domain, the same path as in shift
+   * - Spare cells
+     - Every spare is free, with every input tied and every output open
+       (count in section Spare cells). The final database keeps the capture stage's
+       ports, pins, pin order, outline, placement and clock trees, which
+       sign-off's ``frozen`` check holds
 
-Two mutants survive (15, a slot's tag-register clock inverted at its gate,
-and 102 of the lease store, which no reachable state shows).
+In the mutant draws of runs error-log-1 and ecc-priority-1 two mutants
+survive (15, a slot's tag-register clock inverted at its gate, and 102 of
+the lease store, which no reachable state shows). The draw of ``make ci``
+on the whole RTL is TBD(run release-2-2).

@@ -72,10 +72,12 @@ decoder's extent compares. The block came to 40,040 cells at 4 slots,
 48,889 at 8 and 66,439 at 16 in that count. The netlist that is laid out is
 the flow's own synthesis, whose cell mix and tie cells give more: 53,922
 cells at 8 slots, including the 20 macros. By that count 6 slots come
-nearest 50,000, so ``REMAP_SLOTS`` is 6. The frozen RTL synthesizes to
+nearest 50,000, so ``REMAP_SLOTS`` is 6. Release 1.1's RTL synthesizes to
 50,902 cells and 17,319 um2, of which 7,321 um2 are standard cells and
 9,998 um2 the macros by their Liberty areas (their LEF outlines cover
 10,206 um2; run records Slot count and frozen netlist, and Area growth).
+The netlist that ``make signoff`` lays out, with the error address log,
+comes to TBD(run release-2-2) cells and TBD(run release-2-2) um2.
 
 .. list-table::
    :header-rows: 1
@@ -385,6 +387,28 @@ encoded afresh from the corrected data. The check and correction logic for
 bits 127:0 sits between the two ``lo`` macros and that for bits 255:128 between
 the two ``hi`` macros, right above their AXI4 pins.
 
+The copy control also keeps the log behind ``ECC_ERROR_ADDRESS`` (Remap
+engine interface, Configuration registers). Its 50 registers are the 35-bit
+word address, the ``uncorrectable`` and ``recorded`` flags, and a 13-bit page
+count above the 10-bit ring position, because a 256 MB extent has 2^23 beats
+and the ring position counts only 1,024. They load in the cycle after a beat
+leaves the check pipeline, under the same condition as the corrected-word
+count (a checked beat with an OKAY response and no abort). Extents are
+aligned to their size, so the beat index fills the low bits of the source
+base without an adder.
+
+The command decoder answers a ``CFG_READ`` of 0x0021 itself. In the execute
+state it loads ``data`` 47:46 and 37:3 from the log, sets ``has_data`` and
+clears ``status`` 1:0, over what the configuration read multiplexer gives.
+The configuration block treats 0x0021 as an unknown address, which gives the
+``BAD_ARG`` of a ``CFG_WRITE`` to it. The decoder also passes the decode of
+that read (``read_select``) to the copy control, where
+``held = uncorrectable & ~read_select``. A corrected word loads the log only
+while ``held`` is clear, a double error always loads it, and ``uncorrectable``
+takes ``held`` when nothing is recorded. The read therefore clears the flag
+at the edge at which the decoder takes the value, and a word recorded at that
+same edge is kept.
+
 Commands, grants and remaps
 ---------------------------
 
@@ -486,7 +510,7 @@ gated.
      - 1
      - 1
      - ``clk_scan`` on every domain
-   * - ``capture`` (from release 1.3)
+   * - ``capture``
      - 1
      - Free, inside the tester's window
      - ``clk_scan`` on every domain, paths between domains included
@@ -851,9 +875,9 @@ stages as slew allows, and a ``BUFx12f`` drives these long wires 14 ps faster
 than a ``BUFx12``. We first ran a single trunk to all five multiplexers, but
 it loaded each branch with the wire of the others.
 
-The estimated insertion at SS is given below, first from the database after
-the tree with M5 wire resistance, then at global route with the clock nets
-routed alone, as the flow routes them.
+The estimated insertion at SS in run route-7 is given below, first from the
+database after the tree with M5 wire resistance, then at global route with
+the clock nets routed alone, as the flow routes them.
 
 .. list-table::
    :header-rows: 1
@@ -981,14 +1005,14 @@ estimated the load as follows:
      -
      - 38 mW, 60 mA at 0.63 V
 
-The standard-cell figure was mainly the clock (about 15 pF switched each
-cycle, 15 pF x 0.63^2 x 850 MHz = 5 mW). At 60 mA the plan bounded the
+The plan's standard-cell figure is mainly the clock (about 15 pF switched each
+cycle, 15 pF x 0.63^2 x 850 MHz = 5 mW). At 60 mA the plan bounds the
 effective grid resistance from the bumps at 18.9 mV / 60 mA = 0.31 ohm per
 rail.
 
 Sign-off computes the power at TT from the activity of the sustained workload
-(the bench's ``workload`` test) and measured 126.6 mW in route-7, which
-route-8 and error-log-3 repeated exactly. The split below is from sign-off's
+(the bench's ``workload`` test) and measures 126.6 mW in run route-7, which
+run route-8 repeats exactly. The split below is from sign-off's
 power report of release 1.1's final database in the development build, whose
 total and drop equal route-7's. For each macro, sign-off adds the power that
 its configuration gives (3 mW for each ``fakeram_256x128`` and 1 mW for each
@@ -1045,13 +1069,14 @@ Standard cells take 23.7 mW against the planned 10 mW, and the clock network
 alone 8.5 mW against 5 mW. The macros take 102.8 mW against 28 mW. Their
 models charge 1.345 pJ on each edge of every clock pin whatever the access,
 so a register file (read and write clock) draws 4.6 to 4.7 mW and a RAM
-2.4 mW. Release 1.2 measures 126.7 mW (error-log-2, repeated by
-error-log-3), 0.1 mW more in the registers, clock network and logic, with
-the macros unchanged.
+2.4 mW. A layout with the error address log measures 126.7 mW (run
+error-log-2), 0.1 mW more in the registers, clock network and logic, with
+the macros unchanged. The power and drop of the final database are given in
+the Remap engine integration notes, section Power.
 
 Sign-off solves each rail at 0.70 V, the TT supply of the power figure, so
 the block draws 126.6 mW / 0.70 V = 181 mA and the percentage it reports is
-of 0.70 V. The worst drop is on VSS:
+of 0.70 V. The worst drop in run route-7 is on VSS:
 
 .. list-table::
    :header-rows: 1
@@ -1084,187 +1109,26 @@ the added power) in a fifth or a sixth of its area. Head 3's notice queue in
 the south-east corner is the worst, then head 2's and core lease copy 1
 (15.5 and 14.8 mV on VSS).
 
-Release 1.2 ECO
----------------
-
-Release 1.2 adds ``ECC_ERROR_ADDRESS`` (Remap engine interface,
-Configuration registers) as a functional ECO on release 1.1's final
-database. The RTL, bench, scripts and flow of 1.1 stay as they are, so
-``make`` still builds 1.1. The change is a set of patches in ``eco/``, which
-``make error-log-tree`` applies to a copy of the RTL, bench, reference model
-and scripts in ``build/error_log``. ``make error-log`` synthesizes that copy
-with 1.1's synthesis settings and runs the ECO stage on a copy of 1.1's final
-database, and ``signoff/rme_error_log.toml`` signs the result off with 1.1's
-limits and a ``[frozen]`` table of its own.
-
-The copy control gains 50 registers: the 35-bit word address, the
-``uncorrectable`` and ``recorded`` flags, and a 13-bit page count above the
-10-bit ring position, since a 256 MB extent has 2^23 beats and the ring
-counts only 1,024. They load in the cycle after a beat leaves the check
-pipeline, under the same condition as the corrected-word count (a checked
-beat with an OKAY response and no abort).
-
-The read of 0x0021 is answered in the command decoder, not in the
-configuration read multiplexer: after the state machine, a ``CFG_READ`` of
-0x0021 in the execute state sets ``data`` 47:46 and 37:3 from the log,
-``has_data`` and ``status`` 1:0, in the branch where the reset is inactive.
-The configuration block keeps 1.1's logic, so it still calls 0x0021 unknown
-and a ``CFG_WRITE`` to it stays ``BAD_ARG``. The patched next state of those
-40 decoder registers is then ``select ? value : next`` of 1.1 in every
-state, reachable or not, which the netlist can copy exactly. In the flat
-netlist the read multiplexer has no output nets of its own (ABC maps each of
-its bits into the decoder's next state), so a read term taken there was
-exact only in the states that the decoder can reach (run error-log-1).
-
-The patch
-~~~~~~~~~
-
-``scripts/error_log_cones.py`` builds the patch from both synthesized
-netlists and 1.1's final netlist:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Joins 1.1 at
-   * - 50 new registers and their recording logic, copied from the patched
-       synthesis without its buffers
-     - 196
-     - 56 register outputs (``src_base``, ``fill_count``, the check
-       pipeline's valid, error and abort registers, the single and double
-       flags of the four check stages) and ``core_reset_n``
-   * - One inverter for the complement of ``core_reset_n``
-     - 1
-     - ``core_reset_n``
-   * - Select: the one-hot ``EXECUTE`` bit (``u_cmd.state[18]``),
-       ``opcode`` = 0x02, ``register_address`` = 0x0021 and
-       ``core_reset_n``, its last AND repeated so that no copy drives more
-       than 16 pins
-     - 12
-     - 25 register outputs and ``core_reset_n``
-   * - In front of each changed D pin: a NAND2 and an OA21 for each of the
-       37 data bits, an OR2 for ``has_data``, an AND2 with the inverted
-       select for each ``status`` bit
-     - 78
-     - the 40 nets that fed those D pins, which keep their load
-
-Simulation only proposes: it finds the added registers and those whose
-next state changes (exactly the 40), the state bit that stands for
-``EXECUTE``, and the nets of the recording cones that carry the core reset
-or its complement. The patched synthesis folds the reset synchronizer's
-bypass into the new registers' reset term, so without those joins the copy
-reads the synchronizer's output and the ``rst_core_n`` and ``test_mode``
-buffers; in a trial that slowed 1.1's whole reset tree by about 70 ps
-(-73 ps at SS on ``u_seq`` registers). A join stands only if the proof below
-passes with it; otherwise the cones are copied back to registers. The script then writes the ECO's synthesized netlist
-(``1_eco_synth.v``: 1.1's synthesized netlist with the patch) and proves it
-equal to the patched synthesis on every next state and output port, with
-registers, ports and macro outputs as free inputs (ABC ``&cec`` on one
-miter, 30 s); a proof that fails or does not finish within 600 s stops the
-stage. ``u_cmd.status[2]`` is the one register that the two syntheses give
-differently, and only where several one-hot state bits are set, so it keeps
-1.1's logic and is proven with the state one-hot. With a join forced
-between two nets that agree on all 4,096 samples and differ in one state,
-the proof fails, and the same join proposed by simulation is rejected and
-the cone copied instead (``make -f tests/cases/checks.mk cases-cones``). Sign-off's
-``equiv`` compares the layout with ``1_eco_synth.v``, since the patched
-synthesis restructures XOR trees of the SEC-DED logic that the change does
-not touch, and ``rtl`` compares the layout with the patched RTL.
-
-Floorplan, wires and timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The recording logic takes its inputs from the copy control and the check
-stages (x 88 to 182 um, y 17 to 94 um), the select and multiplexers sit with
-the decoder's data registers (x 78 to 137 um, y 100 to 150 um), and the log
-runs between the two, about 100 um. Each new cell starts at the mean of the
-pins that it connects to, with every 1.1 cell locked, and then goes to the
-nearest free sites (``flow/free_sites.tcl``). A free site under a held wire
-on M1, V1 or M2 costs 6 um of displacement, since that wire is routed again
-to give the new pins access, so cells go to clear sites where there are
-any within reach.
-
-The stage then sizes and buffers the new logic at SS in the functional mode
-on parasitics estimated from the placement, with every cell and net of 1.1
-held, and routes the changed nets once: their wires and those of the held
-nets over the new cells or over a moved D pin are removed, a global route
-of the nets without wires gives their guides, and the detailed router runs
-with every other net held. A violation that the router cannot clear has the
-nets it names routed again, and a new cell in it moves to other free sites.
-
-The new registers hang on the nearest leaf of the core tree that no clock
-gate feeds, with no new tree level and no leaf over the sinks of 1.1's
-largest leaf, so 1.1's sinks on those leaves see new arrivals. They are
-stitched into the core chain whose flop lies nearest to them, in a path
-that takes the nearest next, and their count is even, so that chain's
-``scan_out`` keeps its polarity (chain 1 grows from 1,984 to 2,034). Their
-scan enables take the nearest leaves of 1.1's scan-enable tree: on one net
-of their own, or on its shallow nets, the 50 loads took a driver of that
-tree to its slew limit.
-
-The timing ECO of 1.1 (``flow/eco.tcl``) then repairs setup, hold and slew
-in both modes at SS, TT and FF on extracted parasitics. With
-``ECO_ROUTE_UNWIRED``, which only this stage sets, every cell that it adds
-or grows goes to free sites by the same rule, and its nets are routed from
-a global route of the nets without wires; a driver of 1.1 that would grow
-out of its sites gets a buffer for its loads instead, so no cell of 1.1
-moves; the incremental global route that
-stopped the detailed router in run error-log-1 (DRT-0218) is not used on
-this database. The stage writes its fill, final database and GDS, and the
-list of changes that the frozen comparison judges
-(``error_log_changes.txt``).
-
-Plan and goals
-~~~~~~~~~~~~~~
-
-The frozen comparison counts a net as routed again when its wires differ
-from the start database's, new nets included (in run error-log-1: 1,425
-nets of 1.1 and all 604 new nets, against the stage's own list of 1,499
-nets of 1.1). The insertion's placement on 1.1's database, before sizing
-and routing, gives the plan (``error_log_plan.txt``, written by the stage):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Plan
-   * - Cells inserted
-     - 287
-   * - New nets
-     - 287
-   * - Nets of 1.1 whose pins change (122 boundary nets, among them the 40
-       old D nets, 37 clock leaves, the scan link and scan-enable leaves)
-     - 177
-   * - Other held nets over new cells or over a moved D pin
-     - 45 (a half-micron margin round the 40 decoder registers, as in run
-       error-log-1, took 647 in a trial)
-
-With up to 160 cells from the sizing and the repairs and their nets, the
-goals are at most 450 cells added, none removed, at most 10 moved and at
-most 900 nets routed again. The clock tree's only planned change is the 50
-new sinks, which ``[frozen] except`` names; no clock-tree cell changes.
-
 Scan capture
 ------------
 
-Release 1.3 times scan capture. The patterns are stuck-at patterns at the
-scan clock: the tester loads the chains with ``scan_en`` high, drops
-``scan_en``, measures the outputs, gives one pulse of ``clk_scan`` and raises
-``scan_en`` again to unload. There is no at-speed capture, because
-``test_mode`` selects ``clk_scan`` on every tree and nothing passes the
-functional clocks. ``test_mode`` stays high and the reset pins stand still
-from the first load to the last unload. The pin procedure is given in the
-Remap engine integration notes, section Scan.
+Scan capture is timed in a third mode, ``capture``. The patterns are
+stuck-at patterns at the scan clock: the tester loads the chains with
+``scan_en`` high, drops ``scan_en``, measures the outputs, gives one pulse of
+``clk_scan`` and raises ``scan_en`` again to unload. There is no at-speed
+capture, because ``test_mode`` selects ``clk_scan`` on every tree and nothing
+passes the functional clocks. ``test_mode`` stays high and the reset pins
+stand still from the first load to the last unload. The pin procedure is
+given in the Remap engine integration notes, section Scan.
 
 In capture the clock multiplexers, gates and trees are those of shift, but
 the D input of every scan register is live. The five trees come from one
 pin, so the crossings of ``func`` become synchronous paths between domains
 that arrive at different times. The worst case is a head register clocked
-early launching into a late core register. In release 1.2 the core reaches
-330 ps at SS against a head mean of 244 ps, so with 5% derates on the
-unshared clock paths and 8 ps of hold uncertainty such a path needs about
-86 + 29 + 8 = 123 ps of data delay. The measurement below decides.
+early launching into a late core register. In run capture-1 the core
+reaches 330 ps at SS against a head mean of 244 ps, so with 5% derates on
+the unshared clock paths and 8 ps of hold uncertainty such a path needs
+about 86 + 29 + 8 = 123 ps of data delay. The measurement below decides.
 
 Constraints
 ~~~~~~~~~~~
@@ -1309,14 +1173,14 @@ Two exceptions stay, and each is true for a reason of its own:
        a chain (it fails on the last register of chain 1 planted in the list,
        ``make capture-outside-fault``).
 
-Measurement on release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Measurement
+~~~~~~~~~~~
 
-``make capture-paths`` times ``capture`` on release 1.2's final database with
-the parasitics that its sign-off extracted, one corner a session, and takes
-the worst path of each endpoint for each pair of clocks, so that a crossing
-shows at an endpoint whose worst path is of its own domain (run capture-1).
-No class misses at any corner:
+``make capture-paths`` times one mode on a database with the parasitics
+that its sign-off extracted (``capture`` on the final database by default),
+one corner a session, and takes the worst path of each endpoint for each
+pair of clocks, so that a crossing shows at an endpoint whose worst path is
+of its own domain. In run capture-1 no class misses at any corner:
 
 .. list-table::
    :header-rows: 1
@@ -1385,50 +1249,58 @@ synchronizer stages, which the hold exception takes. The core-to-head paths
 start late and end early, so they have room. The worst hold in capture is a
 scan hop inside a domain, the same path and slack as in shift.
 
-The fix chosen for every class is therefore none, and the ECO's ceilings
-follow from that before the first ECO run: no cell added, removed or moved
-and no net routed again. Had a crossing missed, its fix was planned as a
-delay cell on the branch that only the crossing's paths pass, within the
-setup room at SS of all three modes. A class that such a cell could not fix
-stops the stage with its figures.
+A crossing that misses hold in capture is fixed with a delay cell on the
+branch that only the crossing's paths pass, within the setup room at SS of
+all three modes. A class that such a cell cannot fix stops the stage with
+its figures.
 
-The ECO stage
-~~~~~~~~~~~~~
+The capture stage
+~~~~~~~~~~~~~~~~~
 
-``make capture`` (flow variant ``capture``) starts from a copy of release
-1.2's final database. ``flow/capture.tcl`` times capture at FF, TT and SS on
-its own extraction, lists every crossing under the ECO's hold margin
-(3 ps) with the input pin nearest its endpoint that no path from the
-endpoint's own domain passes, checks the setup room through that pin at SS
-in all three modes, and puts the smallest HB cell that covers the shortfall
-at every corner in front of it. The cells go to free sites away from held
-wires, and their nets are routed from a global route of the nets without
-wires with every other net held, as in the release 1.2 stage. A capture
-miss that is not a crossing, or a crossing without such a pin, stops the
-stage. The timing ECO's script then repairs in ``func``, ``shift`` and
-``capture`` at SS, FF and TT (``ECO_MODES``, which only this stage sets). It
-stops on a hold miss that only capture has, because a delay cell at a D pin
-would also slow the same-domain paths into it.
+``make capture`` (flow variant ``capture``) starts from a copy of the timing
+ECO's final database (flow variant ``eco``). ``flow/capture.tcl`` times
+capture at FF, TT and SS on its own extraction, lists every crossing under
+the stage's hold margin (3 ps) with the input pin nearest its endpoint that
+no path from the endpoint's own domain passes, checks the setup room through
+that pin at SS in all three modes, and puts the smallest HB cell that covers
+the shortfall at every corner in front of it. A capture miss that is not a
+crossing, or a crossing without such a pin, stops the stage.
 
-``signoff/rme_capture.toml`` signs the result off in the three modes with
-the same limits and bump sources, a ``[frozen]`` table against release 1.2's
-final database that keeps ports, pins, pin order, outline, placement, clock
-tree and logic, and the ceilings above as goals. Every figure of release 1.2
-is kept: setup at SS in ``func``, the crossing bounds, the hold-buffer share
-under 10% in every mode and corner, skew and insertion per tree, IR drop and
-the scan shift through every chain.
+Each delay cell goes to free sites near its pin, with every placed cell
+locked (``flow/free_sites.tcl``). A free site under a held wire on M1, V1 or
+M2 costs 6 um of displacement, since that wire is routed again to give the
+new pins access, so cells go to clear sites where there are any within
+reach. The new nets are routed from a global route of the nets without
+wires, with every other net held.
+
+The timing ECO's script (``flow/eco.tcl``) then repairs setup, hold and slew
+in ``func``, ``shift`` and ``capture`` at SS, FF and TT on extracted
+parasitics (``ECO_MODES``). It stops on a hold miss that only capture has,
+because a delay cell at a D pin would also slow the same-domain paths into
+it. With ``ECO_ROUTE_UNWIRED`` every cell that it adds or grows goes to free
+sites by the same rule and its nets are routed from a global route of the
+nets without wires, and a driver that would grow out of its sites gets a
+buffer for its loads instead, so no placed cell moves. The capture and
+spares stages set both variables. The incremental global route is not used
+on these databases, because it stopped the detailed router in run
+error-log-1 (DRT-0218). The stage writes its fill, final database and GDS,
+and the list of its changes (``capture_changes.txt``).
+
+The capture stage's database is not signed off on its own. The spares stage
+keeps its placement, clock tree and logic, and sign-off times ``capture``
+with ``func`` and ``shift`` on the final database (Spare cells).
 
 Spare cells
 -----------
 
-Release 1.4 adds spare cells to release 1.3's final database, so that a
-later logic change can be made in the metal and via layers alone. The spares
-carry no function. Release 1.5 is planned as the first such change, and its
-GDS must then match release 1.4's in every layer below M1. A metal-only
-change cannot swap a cell's threshold voltage either, since the implants lie
-below M1, so the spares are LVT from the start. A NAND2 at SS is 32.9 ps in
-LVT against 40.9 ps in RVT at 5.8 fF, and release 1.2's change closed only
-after 15 swaps to SLVT.
+The spares stage adds spare cells to the capture stage's database, so that
+a later logic change can be made in the metal and via layers alone. The
+spares carry no function. The GDS of such a change must match the final
+database's in every layer below M1. A metal-only change cannot swap a cell's
+threshold voltage either, since the implants lie below M1, so the spares are
+LVT from the start. A NAND2 at SS is 32.9 ps in LVT against 40.9 ps in RVT
+at 5.8 fF, and the ECO of run error-log-2, about 300 cells inserted into a
+routed database, met setup only after 15 swaps to SLVT.
 
 Module
 ~~~~~~
@@ -1500,8 +1372,8 @@ A metal-only change uses a spare as follows. The wire from the tie net to
 each input that the change needs is cut, the input is wired to its new net,
 and the inputs it does not need stay tied. A used flop's ``CLK`` goes to the
 nearest leaf net of its domain's tree (``clk_core`` or ``clk_h0`` to
-``clk_h3``, whichever domain the changed logic is in), which makes that
-release a clock-tree change. Its ``SE`` goes to the nearest scan-enable leaf,
+``clk_h3``, whichever domain the changed logic is in), which makes the
+change a clock-tree change. Its ``SE`` goes to the nearest scan-enable leaf,
 and ``SI`` and ``QN`` are spliced into a chain of the same domain (chains 0
 to 3 for the core, chain 4+N for head N) between two neighbouring
 registers. ``SDFHx1`` has only ``QN``, so the splice inverts the chain's
@@ -1509,14 +1381,27 @@ data from that point, and the pattern generator must be given the new
 order. The scan checks leave a flop out only while its clock pin is tied
 off, so a used flop that is clocked but left off its chain fails them.
 
+A metal-only change adds, removes, moves or resizes no cell, takes no
+filler out and has no timing repair, because each would change a base
+layer. A miss is fixed with other spares or a spare buffer. A spare
+``NAND2xp5`` or ``NOR2xp33`` drives no more than the 15 um of its reach, so
+a longer net takes a spare ``BUFx2`` (run ecc-priority-1).
+
+A spare counts as used when its output drives a load, and a tie cell when it
+holds a cell of the function or a used spare. A used spare is counted with
+the function in the hold-buffer share and the area report. ``make
+spares-inventory`` reports the free spares (module completeness and reach by
+type and region, with no bound).
+
 Regions
 ~~~~~~~
 
 Every cell of the function must have a spare of each of the 11 types within
 15 um Manhattan distance, inside its own unit region, so that a change in a
 head is made from that head's own spares and never across a macro. The
-regions follow the Floorplan section and are cut along the macros' halos
-(``flow/spare_regions.tcl`` derives them from the macros):
+regions follow the Floorplan section and are cut along the macros' halos.
+``flow/spare_regions.tcl`` derives them from the macros, and the table gives
+them on the outline of run spares-1:
 
 .. list-table::
    :header-rows: 1
@@ -1579,36 +1464,40 @@ region's south-west corner gets a module 4 um north and east of it (on the
 cell itself where that is inside a macro or leaves it uncovered), and so on
 until no such cell is left.
 
-Each cell goes to the cheapest free site near its place, as in the release
-1.2 stage. A site under a held M2 wire costs 2 um for a small cell. For the
-flop it costs only 0.3 um, because runs of 25 free sites without a wire are
-rare in the dense regions (7% of the copy region's sites are free of cells
-and wires). With the release 1.2 cost of 6 um a site, flops went up to 15 um
-from their cell and no placement met the bound. The held nets over the
-spares are then routed again. In a trial without further care, setup at SS
-fell from +6.11 to +1.38 ps on the ``u_cmd.head`` to ``u_owner.bank_wdata``
-paths, whose own nets were not routed again but gained about 0.3 fF each
-from the new wires beside them. A path through a held net routed again lost
-5.1 ps, and another net came within 3% of its slew limit. The stage
-therefore times release 1.3's database first and keeps the sites under the
-wires of 4,402 nets free of spares: every net of a path within 30 ps of
-setup at SS or 15 ps of hold at FF, in any of the three modes, and every net
-within 20% of its slew or load limit at SS.
+Each cell goes to the cheapest free site near its place, by the rule of the
+capture stage's delay cells (``flow/free_sites.tcl``), at a lower cost. A
+site under a held M2 wire costs 2 um for a small cell. For the flop it costs
+only 0.3 um, because runs of 25 free sites without a wire are rare in the
+dense regions (7% of the copy region's sites are free of cells and wires in
+run spares-1). At 6 um a site, flops land up to 15 um from their cell and no
+placement meets the bound (run spares-1). The held nets over the spares are
+then routed again. In a trial route of run spares-1 without further care,
+setup at SS falls from +6.11 to +1.38 ps on the ``u_cmd.head`` to
+``u_owner.bank_wdata`` paths, whose own nets are not routed again but gain
+about 0.3 fF each from the new wires beside them. A path through a held net
+routed again loses 5.1 ps, and another net comes within 3% of its slew
+limit. The stage therefore times the capture stage's database first and
+keeps the sites under the wires of the critical nets free of spares: every
+net of a path within 30 ps of setup at SS or 15 ps of hold at FF, in any of
+the three modes, and every net within 20% of its slew or load limit at SS
+(4,402 nets in run spares-1).
 
 The flop's ``D``, ``SE`` and ``SI`` pins are on M2, and an M2 wire end needs
 31 nm of clear track ahead of it (the end-of-line keep-out). The router
 keeps it against the wires it routes, but not between a held wire and a new
-cell, and the first run ended with 15 such markers at five flops. A held
-wire that ends on the site next to a flop is therefore routed again as well,
-and the sites kept for the critical nets reach one site past each end of
-their wires.
-The plan below is the placement on release 1.3's final database without
-routing (``make spares-plan``, file ``spares_plan.txt``). The checkerboard
-alone gives 105 modules and the cells left short take 100 more. The plan's
-estimate of 60 to 75 modules assumed open area. The copy and north regions
-are mostly macros with channels of 17 um and strips of 2 to 12 um, and a
-channel of 17 um needs a module every 8 um of its length, so those two
-regions take 80 modules.
+cell, which leaves 15 such markers at five flops in the first stage run
+of spares-1. A held wire that ends on the site next to a flop is therefore
+routed again as well, and the sites kept for the critical nets reach one
+site past each end of their wires.
+
+``make spares-plan`` places the modules on the capture stage's database
+without routing and writes the plan (``spares_plan.txt``, with counts by
+region, reach by type and nets to route). The table gives the plan of run
+spares-1. There the checkerboard alone gives 105 modules and the cells left
+short take 100 more. On open area 60 to 75 modules would do, but the copy
+and north regions are mostly macros with channels of 17 um and strips of 2
+to 12 um, and a channel of 17 um needs a module every 8 um of its length, so
+those two regions take 80 modules.
 
 .. list-table::
    :header-rows: 1
@@ -1654,253 +1543,40 @@ regions take 80 modules.
      - 205 (105 + 100)
      - 13.99
 
-The 205 modules are 2,870 cells and 254.1 um2, 2.8% of the function's
-8,996.7 um2 of standard cells, and utilization rises from 58.1% by 0.8
-points. The spares are counted apart from the function everywhere: the size
-figures keep the function's count and show the spares on a line of their
-own, and the hold-buffer share is taken over the function's area alone.
+In run spares-1 the 205 modules are 2,870 cells and 254.1 um2, 2.8% of the
+function's 8,996.7 um2 of standard cells, and raise utilization from 58.1%
+by 0.8 points. The count on the final database is given in the Remap engine
+integration notes, section Spare cells. The spares are counted apart from
+the function everywhere: the size figures keep the function's count and
+show the spares on a line of their own, and the hold-buffer share is taken
+over the function's area alone.
 
-The stage routes the 410 tie nets and the 795 held nets whose M2 wires run
-over a spare or end on the site beside a flop. The sign-off goals follow
-from the plan: 2,870 cells added, none removed or moved, and at most 1,600
-nets routed again (the plan's 1,205 with a third more for the nets that the
-router's retries take, as in release 1.2).
+The stage routes the tie nets and the held nets whose M2 wires run over a
+spare or end on the site beside a flop (410 and 795 nets in run spares-1).
 
 The stage
 ~~~~~~~~~
 
-``make spares`` (flow variant ``spares``) starts from a copy of release
-1.3's final database and takes the fill out. ``flow/spares.tcl`` places the
-modules as above, with no cell of 1.3 moved, routes the tie nets and the
+``make spares`` (flow variant ``spares``) starts from a copy of the capture
+stage's database and takes the fill out. ``flow/spares.tcl`` places the
+modules as above, with no placed cell moved, routes the tie nets and the
 held nets over spares from a global route of the nets without wires with
 every other net held, and moves a spare to other free sites of its region
 when the router cannot reach its pins. The timing ECO's script then checks
-``func``, ``shift`` and ``capture`` at SS, FF and TT (``ECO_MODES``) and
-puts the fill back, and the flow writes the GDS. No path of the function
-gains a cell, so every timing figure should repeat release 1.3's within the
+``func``, ``shift`` and ``capture`` at SS, FF and TT and puts the fill back,
+and the flow writes the GDS. This is the final database, which sign-off,
+the hand-off views and the own checks read. No path of the function gains a
+cell, so every timing figure should repeat the capture stage's within the
 noise of extraction.
 
-``signoff/rme_spares.toml`` signs the result off in the three modes with the
-same limits and bump sources and a ``[frozen]`` table against release 1.3's
-final database that keeps ports, pins, pin order, outline, placement, clock
-tree and logic. Sign-off counts any new cell with a clock pin as a change of
-the clock tree and any new flop as a change of the logic, so ``spare_*`` is
-listed under ``except``. ``make spares-reach`` measures the distance for
-each type and region on the final database, and fails with one region's
-spares left out (``make spares-reach-fault``).
-
-Metal-only change
------------------
-
-Release 1.5 is the block's first change made in the metal and via layers
-alone, from the spares of release 1.4. Every cell, its master and its place,
-and the fill stay exactly release 1.4's, and only wires, vias and the
-connections of spare pins change. It changes two things (Remap engine
-interface, Configuration registers). A double error in
-``ECC_ERROR_ADDRESS`` now stays until the fabric manager reads it, a
-corrected word is recorded only while ``uncorrectable`` is clear, and a
-``CFG_READ`` of the register clears ``uncorrectable`` at the edge at which
-the decoder takes the value, ahead of any word recorded at that edge. The
-revision byte of ``ID`` reads 0x02.
-
-In RTL terms, with ``held = error_uncorrectable & ~read_select``, where
-``read_select`` is release 1.2's decode of a ``CFG_READ`` of 0x0021 in the
-execute state, the log's load enable ``error_counted & error_any`` gains
-the term ``~(held & ~|uncorrectable)``, and ``error_uncorrectable`` takes
-``held`` when nothing is recorded. The decoder passes ``read_select`` to the
-copy control as a new port. The change is a copy of its own,
-``build/ecc_priority`` (``make ecc-priority-tree``), laid out from release
-1.2's patches and the patch set in ``eco/ecc_priority`` (RTL, bench and
-model, and the planted fault ``error_log_read_second``). The release 1.2
-copy never reads that folder, so releases 1.2 to 1.4 rebuild as released.
-
-Terms in the netlist
-~~~~~~~~~~~~~~~~~~~~
-
-``scripts/ecc_priority_plan.py`` finds the net of each term on release
-1.4's final netlist. Simulation of the netlist from its registers and ports
-proposes the nets, and each is then proven equal to its term with ABC
-``&cec``, with registers, ports and macro outputs as free inputs. A proof
-that fails or is undecided within 600 s stops the stage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Net or pin on release 1.4's netlist
-   * - Log load enable, 27 loads
-     - ``eco_log_net_34338`` (driver ``eco_log_69984``)
-   * - Its complement, 10 loads
-     - ``eco_log_net_34314`` (driver ``eco_log_69951``)
-   * - ``~|uncorrectable`` of the beat
-     - ``_36634_``
-   * - Feedback of ``error_uncorrectable``
-     - pin ``eco_log_84365/A``, which reads its ``QN``
-   * - ``read_select``
-     - ``eco_log_net_read_select_3``, 77 um from the log
-   * - Execute state, opcode bits 7:5 and 3 clear
-     - ``_30496_``
-   * - Opcode bits 2:0 equal to 010
-     - ``_29215_``
-   * - Opcode bit 4 clear
-     - ``_03666_``
-   * - Core reset inactive
-     - ``net10118``
-   * - Address bits 15:2 not all clear
-     - ``_29541_``
-   * - Address bits 1:0 not all clear
-     - ``_29261_``
-
-The flat netlist has no net for the configuration read multiplexer's output,
-and no single net carries a decode of address 0x0000, so the ``ID`` change
-is made at the D pins of the decoder's response registers ``data[8]`` and
-``data[9]``. The netlist keeps the log enable as two roots, one of each
-polarity, so the new enable drives both, and release 1.4's driver of the
-complement is left with its output on a net without loads.
-
-The gate change
-~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Gate, spare
-     - Farthest pin (um)
-   * - ``read_select`` toward the log
-     - ``BUFx2``, ``spare_north_24_buf``
-     - 61.65
-   * - ``held``: NOR of ``QN`` and ``read_select``
-     - ``NOR2xp33``, ``spare_copy_11_nor0``
-     - 61.65
-   * - ``~held`` to the feedback pin
-     - ``INVx2``, ``spare_copy_11_inv1``
-     - 11.98
-   * - Load allowed: NAND of ``held`` and ``~|uncorrectable``
-     - ``NAND2xp5``, ``spare_copy_11_nand1``
-     - 5.52
-   * - New enable: old enable AND load allowed
-     - ``AND2x2``, ``spare_copy_11_and``
-     - 8.63
-   * - Complement of the new enable
-     - ``INVx2``, ``spare_copy_11_inv0``
-     - 15.44
-   * - Execute, ``CFG_READ`` (two NAND2 and a NOR2)
-     - ``spare_north_9_nand1``, ``spare_north_9_nand0``, ``spare_north_9_nor0``
-     - 29.42
-   * - Address 0x0000 (NOR2)
-     - ``spare_north_23_nor0``
-     - 4.16
-   * - ``~id_read`` (NAND2)
-     - ``spare_north_27_nand0``
-     - 22.85
-   * - Buffers of the decode
-     - ``BUFx2``: ``spare_north_23_buf``, ``spare_north_9_buf``, ``spare_north_27_buf``
-     - 68.51
-   * - ``data[8]``: D AND ``~id_read``
-     - ``AND2x2``, ``spare_north_20_and``
-     - 36.87
-   * - ``data[9]``: D OR ``id_read``, as a NAND2 of ``~D``
-     - ``INVx2``, ``spare_north_21_inv1``, and ``NAND2xp5``, ``spare_north_21_nand0``
-     - 68.51
-
-That is 17 spare cells in seven modules (``spare_copy_11``, ``spare_north_9``,
-``_20``, ``_21``, ``_23``, ``_24`` and ``_27``), 49 pins connected and five
-pins of release 1.4's cells moved. The ECC part is the five cells of one
-module that the plan counted, with a buffer on the 62 um of the select. The
-``ID`` part needs eleven, because a weak spare NAND2 or NOR2 drives no
-more than the 15 um of its reach, so three decode outputs are buffered
-(without the buffers the decode took 14 cells, and one pin came within 20%
-of its slew limit). No spare flop is used, so no clock net and no chain
-changes. The spares are picked by name nearest the pins they connect, in
-the region of their loads, with a weak gate's wire counted twice and a late
-path's three times. Each inverter and buffer whose input a tie held now
-has it on a net of the function, and the tie nets that lose a load are
-routed again.
-
-The gate change is written into release 1.2's ECO netlist
-(``1_eco_synth.v`` of release 1.5), which is proven equal to the synthesis
-of the release 1.5 copy on all 12,196 next states and 857 output ports
-(ABC ``&cec``, 28 s). ``data[8]``, ``data[9]`` and ``status[2]`` agree only
-where a single state bit is set, as ``status[2]`` did in release 1.2, so
-they are compared with the state one-hot. The changed final netlist is
-proven equal to the changed ECO netlist on the 39 next states behind the
-change. With ``data[9]`` gated by an AND in place of the OR (``--fault
-d9_and``) the last proof fails at ``u_cmd.data[9]`` and the script stops.
-
-Slack of the changed paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Placement estimates read these paths 74 ps low, so the plan times them on
-release 1.4's extracted parasitics, kept for every net that the change
-does not touch. A changed net keeps its extracted wire and gains the
-Manhattan length of its new branches, and a new net gets a placement
-estimate, both with the spares' Liberty delays.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoint, mode and corner
-     - Release 1.4 (ps)
-     - Plan (ps)
-   * - ``data[8]``, ``func`` SS
-     - +74.05
-     - +52.61
-   * - ``data[9]``, ``func`` SS
-     - +89.66
-     - +55.29
-   * - Log registers through the new enable, ``func`` SS
-     - +283.04
-     - +64.40
-   * - Worst of the block, ``func`` SS
-     - +6.84
-     - +6.84
-   * - Worst of the block, ``func`` FF hold
-     - +4.85
-     - +4.85
-
-No changed net is within 30 ps of setup at SS or 15 ps of hold at FF, or
-within 20% of a slew or load limit, and no endpoint outside the changed
-paths moves. On release 1.4 the enable ``eco_log_net_34338`` falls under
-the held nets by the slew and load rule alone (its paths have 283 ps of
-setup at SS and 129 ps of hold at FF), so it is the one held net that the
-plan routes again, now driven by a spare ``AND2x2``. A timed trial route of the plan, with the stage's held wires, came
-to +6.85 ps of setup at SS and +4.89 ps of hold at FF, and routed no net
-beyond the plan.
-
-The stage
-~~~~~~~~~
-
-``make ecc-priority`` (flow variant ``ecc_priority``) runs the plan and then
-``flow/ecc_priority.tcl`` on a copy of release 1.4's final database. The
-nets of the paths within 30 ps of setup at SS or 15 ps of hold at FF in
-any mode, and within 20% of a slew or load limit, found by the spares
-stage's own sessions (4,400 nets), and every clock net (1,732) are held.
-The stage moves the spare pins off their tie nets onto the plan's nets,
-destroys the wires of the plan's 41 nets, and routes them from a global
-route of the nets without wires while the router holds every other wire. A
-routing violation that needs a held net stops the stage, and any other net
-that a violation needs is routed again and listed. It adds, removes, moves
-or resizes no cell, takes no filler out and has no timing repair, since
-each would change a base layer. It times ``func``, ``shift`` and
-``capture`` at SS, TT and FF on its own extraction and stops on any miss.
-A miss is fixed in the plan, with other spares or a spare buffer. The flow
-then writes the GDS, and ``scripts/held_wires.py`` compares every held
-net's wires with release 1.4's DEF and fails on one that differs (``make
-held-wires-fault`` moves one clock segment and must fail it).
-
-``signoff/rme_ecc_priority.toml`` signs the result off in the three modes
-with the same limits and bump sources, reads the release 1.5 copy as its
-design with its coverage and mutants, and has a ``[frozen]`` table against
-release 1.4's final database that keeps ports, pins, pin order, outline,
-placement, base layers and clock tree, with no exception. Its goals follow
-from the plan: no cell added, removed, moved or resized, and at most the
-plan's 41 nets routed again. A used spare carries function from now on: a
-spare counts as used when its output drives a load (a tie cell when it
-holds a cell of the function or a used spare), and a used one joins the
-function in the hold-buffer share and the area report. ``make
-spares-inventory`` reports the free spares (module completeness and reach
-by type and region, with no bound).
+``signoff/rme_release_2.toml`` signs the final database off in the three
+modes, with a ``[frozen]`` table against the capture stage's database that
+keeps ports, pins, pin order, outline, placement, clock tree and logic.
+Sign-off counts any new cell with a clock pin as a change of the clock tree
+and any new flop as a change of the logic, so ``spare_*`` is listed under
+``except``. ``make spares-reach`` measures the distance for each type and
+region on the final database, and fails with one region's spares left out
+(``make spares-reach-fault``).
 
 Protocol models
 ---------------
