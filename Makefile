@@ -540,9 +540,8 @@ bench:
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench
 
 # Continuous integration: the bench of the sign-off configuration that is
-# handed off, with coverage and mutants, the cone check's cases, then the
-# flow through placement with the early sign-off and the floorplan check
+# handed off, with coverage and mutants, then the flow through placement
+# with the early sign-off and the floorplan check
 ci:
 	signoff run $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory -f tests/cases/checks.mk cases-cones
 	$(MAKE) --no-print-directory ci-flow

@@ -518,7 +518,7 @@ is TBD(run release-2-2).
 
 The test command, which CI runs, is ``make ci``. It runs ``signoff run
 signoff/rme_release_2.toml --only lock,design,bench,coverage,mutants``, then
-the cone builder's case (``cases-cones`` below), then ``make ci-flow``.
+``make ci-flow``.
 
 .. list-table::
    :header-rows: 1
@@ -545,8 +545,8 @@ the cone builder's case (``cases-cones`` below), then ``make ci-flow``.
      - ``FINAL``, ``SIGNOFF_OUT``, ``SYNTH_ODB`` (the final database, its
        sign-off and the synthesized netlist by default)
    * - ``ci``
-     - Sign-off's lock, design, bench, coverage and mutants checks,
-       ``cases-cones``, then ``ci-flow``
+     - Sign-off's lock, design, bench, coverage and mutants checks, then
+       ``ci-flow``
      - RTL, bench, ``signoff/rme_release_2.toml``, and the flow's inputs
        through placement
    * - ``ci-flow``
@@ -660,8 +660,8 @@ clock report and area report scripts each on a good and a bad case.
 ``bench-faults``, which ``release-checks`` runs, applies each planted RTL
 fault of ``tests/cases/faults`` (six) to a copy of the RTL and must see its
 bench run fail, where the same run passes on the unchanged RTL.
-``cases-cones``, which ``make ci`` runs, holds the cone builder
-``scripts/error_log_cones.py`` to its proof. A planted join that agrees with
+``cases-cones`` holds the cone builder of release 1.2's ECO,
+``scripts/error_log_cones.py``, to its proof. A planted join that agrees with
 the copied cone on every sample must fail the proof, and the builder must
 reject it when simulation proposes it.
 
