@@ -282,9 +282,11 @@ module rme_tb;
   bit core_released;
 
   longint ready_rise_cycle;
+  realtime core_edge_time;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_time = $realtime;
     if (!rst_core_n)
       ready_rise_cycle = -1;
     else if (cmd_in_ready && ready_rise_cycle < 0)

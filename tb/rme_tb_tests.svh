@@ -590,20 +590,124 @@
   endtask
 
   //--------------------------------------------------------------------
-  // remap: concurrent remaps with acknowledgments, refusals, all slots busy
+  // remap: concurrent remaps with acknowledgments, refusals, all slots
+  // busy, and the copy order when a slot is taken again
   //--------------------------------------------------------------------
+  function automatic longint copy_started(slot_job job);
+    if (!memory.first_read_of_extent.exists(job.source))
+      return -1;
+    return memory.first_read_of_extent[job.source];
+  endfunction
+
+  // Each REMAP must be answered, and the copies must have started in the
+  // order of the list and after core cycle after. The start of a copy is
+  // taken as soon as its REMAP is answered, because a later copy may read
+  // the same source again.
+  task automatic finish_in_order(input slot_job jobs [$], input string what, input longint after,
+                                 output longint last);
+    longint started [$];
+    longint start;
+    started.push_back(after);
+    for (int i = 0; i < jobs.size(); i++) begin
+      start = core_cycle;
+      while (!response_waiting(jobs[i].id) && core_cycle - start < 20000)
+        @(posedge clk_core);
+      if (!response_waiting(jobs[i].id)) begin
+        fail($sformatf("%s: REMAP %0d to %0d never answered, copy queue stuck; %s", what, jobs[i].source,
+                       jobs[i].destination, memory.describe()));
+        finish_run();
+      end
+      job_finish(jobs[i]);
+      started.push_back(copy_started(jobs[i]));
+    end
+    for (int i = 0; i < jobs.size(); i++)
+      if (started[i + 1] <= started[i])
+        fail($sformatf("%s: REMAP %0d to %0d copied from core cycle %0d, not after the copy before it in the order of the waits (cycle %0d)",
+                       what, jobs[i].source, jobs[i].destination, started[i + 1], started[i]));
+    last = started[jobs.size()];
+  endtask
+
+  // The case needs a slot taken again while older slots still queue
+  function automatic void expect_slot(slot_job job, int slot, string what);
+    if (job.slot != slot)
+      fail($sformatf("bench: %s: REMAP %0d to %0d ran in slot %0d, the case needs slot %0d", what, job.source,
+                     job.destination, job.slot, slot));
+  endfunction
+
+  // A REMAP that takes the slot of an answered one while older slots still
+  // wait to copy. Extents without holders finish waiting at once, so a slot
+  // joins the copy queue as soon as its REMAP arrives. Just after the core
+  // reset, GUARD = 1 holds every copy until T reaches 2.
+  task automatic copy_queue_reuse();
+    slot_job jobs [$];
+    slot_job job;
+    string what;
+    longint last;
+    int percent;
+    what = "slot reuse behind the copy wait";
+    percent = lookup_percent[0];
+    set_lookups(0);
+    cfg_write(REG_GUARD, 1, ST_OK);
+
+    // three queue before T reaches 2, and a fourth takes slot 0 once the
+    // first has copied
+    remap_send(153, 853, far_expiry(), ST_OK, job);
+    jobs.push_back(job);
+    remap_send(461, 284, far_expiry(), ST_OK, job);
+    jobs.push_back(job);
+    remap_send(255, 301, far_expiry(), ST_OK, job);
+    jobs.push_back(job);
+    wait_core(40);
+    if (model.time_high(core_cycle) >= 48'd2)
+      fail($sformatf("bench: %s: the REMAPs were queued as late as T = %0d", what, model.time_high(core_cycle)));
+
+    finish_in_order(jobs[0:0], what, -1, last);
+    remap_send(153, 363, far_expiry(), ST_OK, job);
+    jobs.push_back(job);
+    finish_in_order(jobs[1:3], what, last, last);
+    foreach (jobs[i])
+      expect_slot(jobs[i], i % 3, what);
+
+    // without the wait: three queue behind the first copy, and two more
+    // take the first two slots while the third copies
+    what = "slot reuse behind a running copy";
+    cfg_write(REG_GUARD, 0, ST_OK);
+    jobs.delete();
+    for (int i = 0; i < 4; i++) begin
+      remap_send(800 + i, 810 + i, far_expiry(), ST_OK, job);
+      jobs.push_back(job);
+    end
+    finish_in_order(jobs[0:1], what, -1, last);
+
+    while (copy_started(jobs[2]) < 0 && !finished)
+      @(posedge clk_core);
+    for (int i = 4; i < 6; i++) begin
+      remap_send(800 + i, 810 + i, far_expiry(), ST_OK, job);
+      jobs.push_back(job);
+    end
+    if (response_waiting(jobs[2].id))
+      fail($sformatf("bench: %s: the third copy ended before the last two REMAPs were taken", what));
+
+    finish_in_order(jobs[2:5], what, last, last);
+    foreach (jobs[i])
+      expect_slot(jobs[i], i < 4 ? i : i - 4, what);
+    check_no_responses(what);
+    set_lookups(percent);
+  endtask
+
   task automatic test_remap();
     slot_job jobs [$];
     slot_job job;
     slot_job waiting;
     int h;
     int saved_focus [$];
-    watchdog_ns = 120000;
+    watchdog_ns = 170000;
     set_lookups(70);
     memory.read_latency = 30;
     memory.w_ready_percent = 80;
     memory.r_gap_percent = 10;
     start_up();
+    copy_queue_reuse();
     set_time(48'd1000);
     cfg_write(REG_GUARD, 1, ST_OK);
 
@@ -1570,8 +1674,114 @@
   endtask
 
   //--------------------------------------------------------------------
-  // reset_head: each head reset alone in mid-traffic
+  // reset_head: each head reset alone in mid-traffic, and over a grid of
+  // release phases against an expired lease
   //--------------------------------------------------------------------
+  // Time from a given moment to the next core edge, with the core clock
+  // taken as running on from its last edge
+  function automatic realtime core_edge_after(realtime moment);
+    realtime phase;
+    phase = moment - core_edge_time;
+    phase = phase - core_period * $floor(phase / core_period);
+    return phase == 0.0 ? 0.0 : core_period - phase;
+  endfunction
+
+  // One head reset, released head_lead after a head edge and as close as
+  // the clocks allow to core_lead before a core edge, then lookups for 30
+  // head cycles. Every lookup served after the release must answer EXPIRED.
+  task automatic expired_reset(int h, int x, int point, realtime head_lead, realtime core_lead);
+    int index;
+    realtime now;
+    realtime candidate;
+    realtime moment;
+    realtime distance;
+    realtime best;
+    realtime length;
+    index = h * 128 + x;
+    @(posedge clk_h[h]);
+    now = $realtime;
+
+    // the core phase moves by the difference of the periods each head cycle
+    best = core_period;
+    moment = 0.0;
+    for (int k = 0; k < 16; k++) begin
+      candidate = now + 30.0 + real'(k) * head_period + head_lead;
+      distance = core_edge_after(candidate) - core_lead;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance > core_period / 2.0)
+        distance = core_period - distance;
+      if (distance < best) begin
+        best = distance;
+        moment = candidate;
+      end
+    end
+    length = 20.0 + real'(random_range(0, 1000)) / 100.0;
+    #(moment - length - $realtime);
+    rst_h_n[h] = 1'b0;
+    #(moment - $realtime);
+    rst_h_n[h] = 1'b1;
+    seen_status[index] = 0;
+    wait_head(h, 30);
+    if (seen_status[index][LK_OK])
+      fail($sformatf("head %0d reset at grid point %0d, released %.3f ns after a head edge and %.3f ns before a core edge: a lookup of host extent %0d answered OK, though its lease expired at T = 4",
+                     h, point, head_lead, core_edge_after(moment), x));
+    if (!seen_status[index][LK_EXPIRED])
+      fail($sformatf("head %0d reset at grid point %0d: no lookup of host extent %0d served within 30 head cycles", h, point, x));
+  endtask
+
+  // A lease that is live only while the head's time copy reads 0: GUARD 3
+  // and expiry 4, granted while T = 0 and looked up from T = 5 on. When a
+  // head starts serving depends on where its release falls against its own
+  // clock and against the core clock, which brings the confirmation, so the
+  // releases are placed on a grid of both phases. Heads 0 and 1 share the
+  // grid between them, and so do heads 2 and 3, half a grid apart.
+  localparam int HEAD_PHASES = 20;
+  localparam int CORE_PHASES = 16;
+  localparam int PHASE_POINTS = HEAD_PHASES * CORE_PHASES;
+
+  task automatic expired_after_head_reset();
+    logic [63:0] value;
+    cfg_read(REG_TIME, value, ST_OK);
+    if (value != 64'd0)
+      fail($sformatf("bench: TIME reads %0d before the expired lease is granted", value));
+    cfg_write(REG_GUARD, 3, ST_OK);
+    for (int n = 0; n < 4; n++)
+      grant_ok(n, 9, 900 + n, 1, 1, 48'd4);
+    set_lookups(0);
+    wait_time(48'd5);
+
+    // lookups of the expired lease in every head cycle
+    for (int n = 0; n < 4; n++) begin
+      lookup_fixed[n] = 9;
+      lookup_percent[n] = 100;
+    end
+    for (int count = 0; count < PHASE_POINTS / 2; count++) begin
+      fork
+        expired_grid(0, count);
+        expired_grid(1, count);
+        expired_grid(2, count);
+        expired_grid(3, count);
+      join
+    end
+
+    // A REVOKE here could meet the expiry fallback and leave an unmatched
+    // acknowledgment, so a core reset clears the leases instead.
+    for (int n = 0; n < 4; n++)
+      lookup_fixed[n] = -1;
+    set_lookups(100);
+    pulse_core_reset(30);
+    recover_core(0);
+    wait_heads_ready();
+  endtask
+
+  task automatic expired_grid(int h, int count);
+    int point;
+    point = (count * 2 + h % 2 + (h / 2) * (PHASE_POINTS / 2)) % PHASE_POINTS;
+    expired_reset(h, 9, point, head_period * real'(point % HEAD_PHASES) / real'(HEAD_PHASES),
+                  core_period * real'(point / HEAD_PHASES) / real'(CORE_PHASES));
+  endtask
+
   task automatic test_reset_head();
     slot_job job;
     slot_job held [$];
@@ -1582,9 +1792,10 @@
     int percent;
     bit unfenced;
     bit retried;
-    watchdog_ns = 80000;
+    watchdog_ns = 100000;
     set_lookups(100);
     start_up();
+    expired_after_head_reset();
     set_time(48'd1000);
     for (int n = 0; n < 4; n++) begin
       for (int x = 0; x < 4; x++) begin
