@@ -520,7 +520,37 @@ if {[llength $unguided]} {
   error "spares: [llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
 }
 set eco_cells $spares
-route_changes $block spares
+
+# A second route of only the nets left in violation (an end-of-line keep-out
+# on M2 between a routed net and a held one) stopped the router with DRT-0053
+# in run release-2-2. Those nets then go again with every held net whose
+# wires lie over their pins' box.
+if {[catch {route_changes $block spares} message]} {
+  if {![string match "*DRT-0053*" $message]} {
+    error $message
+  }
+  set loose {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loose $net
+    }
+  }
+  if {![llength $loose]} {
+    error "spares: DRT-0053 with no net left to route"
+  }
+  set again $loose
+  foreach net $loose {
+    set box [$net getTermBBox]
+    foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      lappend again [$block findNet $name]
+    }
+  }
+  set again [lsort -unique $again]
+  puts "spares: DRT-0053 with [llength $loose] nets to route ([join [lmap net $loose {$net getName}]]), [llength $again] nets routed again"
+  route_unwired $block {} $again
+  route_changes $block spares_again
+}
 elapsed "routing"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
