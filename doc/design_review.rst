@@ -4,12 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. The interface and the port rules got a
 second review of the same kind, and so did the plan of the release 1.2 ECO
-(rows EC-1 to EC-19, Remap engine specification, Release 1.2 ECO) and the
-plan of release 1.3 (scan capture, rows CP-1 to CP-5, Remap engine
-specification, Scan capture), that of release 1.4 (spare cells, rows SP-1
-to SP-7, Remap engine specification, Spare cells) and that of release 1.5
-(metal-only change, rows MO-1 to MO-5, Remap engine specification,
-Metal-only change). Each row is
+(rows EC-1 to EC-19, Remap engine specification at commit 196a318, section
+Release 1.2 ECO) and the plan of release 1.3 (scan capture, rows CP-1 to
+CP-5, Remap engine specification, Scan capture), that of release 1.4 (spare
+cells, rows SP-1 to SP-7, Remap engine specification, Spare cells) and that
+of release 1.5 (metal-only change, rows MO-1 to MO-5, Remap engine
+specification at commit 196a318, section Metal-only change). Each row is
 a case that failed on the plan as written, with what was done and the test or
 run that covers it. Bench runs are
 named by their plusargs, Murphi models by name, and flow runs by their record.

@@ -2,14 +2,46 @@ Remap engine release notes
 ==========================
 
 Release 1.1 is the remap engine as one flat block, built from its frozen
-RTL. Every later release is an ECO stage on the final database of the
-release before it, and ``make signoff`` builds and signs off the released
-ones in turn. A release run is one ``make signoff`` on a fresh clone of the
-release commit with an empty build folder, and each so far has repeated the
-development run before it exactly. The README gives the latest release's
+RTL, and releases 1.2 to 1.5 are ECO stages, each on the final database of
+the release before it. They are built and signed off by ``make signoff`` at
+commit 196a318, with the configurations now kept in ``signoff/releases/``.
+Release 2.0 lays the whole RTL out again from synthesis: the RTL of 1.1
+with the changes of 1.2 and 1.5 and two mends, in the outline fixed at RTL
+freeze, with the capture and spares stages of 1.3 and 1.4 as steps of the
+flow. A release run is one ``make signoff`` on a fresh clone of the release
+commit with an empty build folder. The README gives the latest release's
 figures against the targets and their limits (rme: lease-based extent remap
 engine, section Targets and results). The figures of each earlier release
 are given in its own section below.
+
+Release 2.0: copy queue order and head time copy
+------------------------------------------------
+
+Release 2.0 mends two faults of the RTL of release 1.1, which releases 1.2
+to 1.5 carry unchanged, and is laid out from synthesis.
+
+* Copy queue. A slot's row of the copy queue's age matrix was written only
+  when the slot entered the queue, and a slot's bit was never cleared in the
+  other rows when it left. When a ``REMAP`` reused the slot of an answered
+  one while older ``REMAP`` commands still queued, two queued slots could each count
+  the other as older, so neither was picked, and the queue hung until a core
+  reset with its slots busy. An entering slot's bit is now cleared in every
+  other row.
+* Head time copy. The head's time receiver was cleared by the head reset
+  and took six head edges to fill again, while the head began to serve
+  sooner, so the first lookup served after a head reset could compare a
+  lease's expiry against T = 0 and answer ``OK`` on an expired lease. The
+  receiver is now cleared by the core reset alone.
+
+The RTL, bench and model of release 1.5 (1.1's with the patch sets of 1.2
+and 1.5) are now the sources in ``rtl/``, ``tb/`` and ``model/``, and ``ID``
+still reads 0x524D02ss. The two mends have their own bench cases, which fail
+on release 1.5's RTL (TBD), and each mend undone is a planted fault of
+``tests/cases/faults``. The configuration is ``signoff/rme_release_2.toml``,
+with the same limits, three modes and a ``[frozen]`` table that holds the
+spares stage to the capture stage's database.
+
+TBD(run release-2-2)
 
 Release 1.5: ECC record priority and ID revision 0x02
 -----------------------------------------------------
@@ -22,8 +54,8 @@ clears ``uncorrectable`` first at its own edge (Remap engine interface,
 Configuration registers). ``ID`` reads 0x524D02ss, so software can tell
 which rule a part follows. The change is 17 spare cells in seven modules
 connected by wires alone: five gates and a buffer for the record priority,
-eleven cells for the revision byte (Remap engine specification, Metal-only
-change). Every cell, its master and place, and the fill are release 1.4's.
+eleven cells for the revision byte (Remap engine specification at commit
+196a318, section Metal-only change). Every cell, its master and place, and the fill are release 1.4's.
 Its copy is ``build/ecc_priority``, its stage ``make ecc-priority`` and its
 configuration ``signoff/rme_ecc_priority.toml``.
 

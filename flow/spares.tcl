@@ -108,6 +108,19 @@ foreach {session pipe out log} $running {
   }
   puts "spares: $session: [llength [split $names \n]] nets"
 }
+# Nets of more than 32 pins keep their sites free too. In run release-2-2
+# the only violations left after the route were between such a net (39
+# pins), routed again over a spare, and a held wire beside its new path, and
+# a second route of the two could not clear them.
+set large 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $critical [$net getName]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 32} {
+    dict set critical [$net getName] 1
+    incr large
+  }
+}
+puts "spares: $large more nets of over 32 pins"
 # A site is kept on each side as well, since the flop's M2 pins must stay
 # clear of such a wire's end (end-of-line keep-out on M2)
 set kept 0
@@ -520,37 +533,7 @@ if {[llength $unguided]} {
   error "spares: [llength $unguided] nets to route have no guides, among them [lrange $unguided 0 4]"
 }
 set eco_cells $spares
-
-# A second route of only the nets left in violation (an end-of-line keep-out
-# on M2 between a routed net and a held one) stopped the router with DRT-0053
-# in run release-2-2. Those nets then go again with every held net whose
-# wires lie over their pins' box.
-if {[catch {route_changes $block spares} message]} {
-  if {![string match "*DRT-0053*" $message]} {
-    error $message
-  }
-  set loose {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend loose $net
-    }
-  }
-  if {![llength $loose]} {
-    error "spares: DRT-0053 with no net left to route"
-  }
-  set again $loose
-  foreach net $loose {
-    set box [$net getTermBBox]
-    foreach name [fs_covering [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-      lappend again [$block findNet $name]
-    }
-  }
-  set again [lsort -unique $again]
-  puts "spares: DRT-0053 with [llength $loose] nets to route ([join [lmap net $loose {$net getName}]]), [llength $again] nets routed again"
-  route_unwired $block {} $again
-  route_changes $block spares_again
-}
+route_changes $block spares
 elapsed "routing"
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -296,3 +296,14 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - sign-off passes on all five configurations
      - identical to capture-2 (1.1 to 1.3), spares-1 (1.4) and
        ecc-priority-1 (1.5)
+   * - `release-2-1 <release-2-1.rst>`_
+     - release 2.0 from synthesis: stopped in detailed routing, its outline
+       sized from the new netlist over the die-area limit (33,953 against
+       33,861 um2); the route killed for lack of memory beside runaway
+       ``awk`` processes
+     - -59.1 at global route (flow's estimate)
+     -
+     - -3.2 at global route (flow's estimate)
+     - 0
+     -
+     -
