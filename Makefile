@@ -29,7 +29,7 @@ OPENROAD := openroad -no_splash -threads 8 -exit
 
 CONSTRAINTS := flow/rme.sdc constraints/clocks.sdc constraints/environment.sdc constraints/interfaces.sdc constraints/crossings.sdc
 
-.PHONY: area-growth bench bumps capture capture-outside capture-outside-fault capture-paths capture-picture capture-run check-floorplan check-floorplan-fault ci ci-flow cts eco eco-run exceptions-report exceptions-report-fault finish floorplan global-place global-route hold-report hold-report-fault model own-checks place place-report release-checks route signoff spare-clock-fault spares spares-inventory spares-picture spares-plan spares-reach spares-reach-fault spares-run synth used-spare-fault views views-check
+.PHONY: repair repair-run area-growth bench bumps capture capture-outside capture-outside-fault capture-paths capture-picture capture-run check-floorplan check-floorplan-fault ci ci-flow cts eco eco-run exceptions-report exceptions-report-fault finish floorplan global-place global-route hold-report hold-report-fault model own-checks place place-report release-checks route signoff spare-clock-fault spares spares-inventory spares-picture spares-plan spares-reach spares-reach-fault spares-run synth used-spare-fault views views-check
 
 synth:
 	$(STAGE) synth $(sort $(wildcard rtl/*.v)) config:Design config:Synthesis "text:$(DONT_USE_SYNTH)" -- \
@@ -111,15 +111,13 @@ capture-run:
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
 # Spare modules for later metal-only changes, on the capture stage's
-# database (flow variant spares), which is the final database: sign-off, the
-# views and the own checks read it. The modules go on free sites in staggered
+# database (flow variant spares). The modules go on free sites in staggered
 # rows inside each unit region, with every input tied and no cell moved; the
 # tie nets and the held nets over the spares are routed from a global route
 # of the nets without wires, and the timing ECO's script then checks func,
 # shift and capture and puts the fill back.
 SPARES_VARIANT ?= spares
 SPARES_RESULTS = build/flow/results/asap7/rme/$(SPARES_VARIANT)
-FINAL = $(SPARES_RESULTS)
 spares: capture
 	$(STAGE) spares stage:capture flow/spares.tcl flow/spare_regions.tcl flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
 	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
@@ -137,6 +135,31 @@ spares-run:
 	START=$(CAPTURE_RESULTS)/6_final.odb FINAL=$(SPARES_RESULTS)/6_final.odb OUT=$(SPARES_RESULTS)/spares_changes.txt \
 	  $(OPENROAD) scripts/error_log_changes.tcl
 
+# Routing repair on the spares stage's database (flow variant repair), which
+# is the final database: sign-off, the views and the own checks read it. The
+# nets of flow/route_repair.txt, those of the routing violations that
+# sign-off reads on the spares stage's database and the router does not, are
+# routed again from a global route with every other net held, and the timing
+# ECO's script then checks func, shift and capture and puts the fill back.
+REPAIR_RESULTS = build/flow/results/asap7/rme/repair
+FINAL = $(REPAIR_RESULTS)
+repair: spares
+	$(STAGE) repair stage:spares flow/route_repair.tcl flow/route_repair.txt flow/eco.tcl flow/free_sites.tcl flow/final.tcl \
+	  config:ECO config:Finishing "text:$(DONT_USE)" constraints/func.sdc constraints/shift.sdc constraints/capture.sdc -- \
+	  $(MAKE) --no-print-directory repair-run
+
+repair-run:
+	mkdir -p $(REPAIR_RESULTS)
+	rm -f $(REPAIR_RESULTS)/*
+	REPAIR_START=$(SPARES_RESULTS)/6_final.odb REPAIR_NETS=flow/route_repair.txt \
+	  $(ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair
+	ECO_ROUTE_UNWIRED=1 ECO_MODES="func shift capture" \
+	  $(ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+	test -f $(REPAIR_RESULTS)/6_final.gds
+	START=$(SPARES_RESULTS)/6_final.odb FINAL=$(REPAIR_RESULTS)/6_final.odb OUT=$(REPAIR_RESULTS)/repair_changes.txt \
+	  $(OPENROAD) scripts/error_log_changes.tcl
+
 # The modules placed on the capture stage's database without routing, with
 # the plan file (counts by region, reach by type, nets to route)
 SPARES_PLAN_VARIANT ?= spares_plan
@@ -150,7 +173,7 @@ spares-plan:
 
 # Reach of the spares: every cell of the function within 15 um of a spare of
 # each type in its own region
-spares-reach: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-reach: ODB = $(FINAL)/6_final.odb
 spares-reach:
 	mkdir -p $(CHECKS)
 	REACH_DB=$(ODB) REACH_OUT=$(CHECKS)/spare_reach.txt $(OPENROAD) scripts/spare_reach.tcl \
@@ -158,7 +181,7 @@ spares-reach:
 	status=$$?; grep -v '^\[' $(CHECKS)/spare_reach.log | grep -v '^#'; exit $$status
 
 # Passes when the reach check fails with the spares of one region left out
-spares-reach-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-reach-fault: ODB = $(FINAL)/6_final.odb
 spares-reach-fault: REGION ?= head0
 spares-reach-fault: spares-reach
 	mkdir -p $(CHECKS)
@@ -175,11 +198,11 @@ spares-reach-fault: spares-reach
 # a session of its own. views-check then reads them back as the chip team
 # would.
 VIEWS ?= build/views
-VIEWS_FINAL ?= $(SPARES_RESULTS)
+VIEWS_FINAL ?= $(FINAL)
 VIEWS_MODES ?= func shift capture
 VIEWS_OPENROAD := openroad -no_splash -threads 4 -exit
 VIEWS_STA := sta -no_splash -threads 4 -exit
-views: spares
+views: repair
 	rm -rf $(VIEWS)/rme* $(VIEWS)/logs $(VIEWS)/liberty $(VIEWS)/check
 	mkdir -p $(VIEWS)/logs
 	for corner in SS TT FF; do \
@@ -200,7 +223,7 @@ views: spares
 # The spares against the capture stage's database
 spares-picture:
 	mkdir -p build/reports
-	openroad -python -exit scripts/layout_picture.py $(SPARES_RESULTS)/6_final.odb \
+	openroad -python -exit scripts/layout_picture.py $(FINAL)/6_final.odb \
 	  build/reports/spares.png 900 $(CAPTURE_RESULTS)/6_final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]' \
 	  | tee build/reports/spares_picture.txt
 	grep -q '^wrote ' build/reports/spares_picture.txt
@@ -344,7 +367,7 @@ bumps: floorplan
 # and stops at the first failure whatever the calling make's options.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
-signoff: spares bumps
+signoff: repair bumps
 	status=0; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(RELEASE_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
@@ -408,7 +431,7 @@ hold-report-fault:
 # spare flop whose clock pin is moved to the leaf net of the nearest register
 # on the core tree, so that it is clocked but on no chain. ODB must hold
 # spare modules.
-spare-clock-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+spare-clock-fault: ODB = $(FINAL)/6_final.odb
 spare-clock-fault: SYNTH_ODB = $(RESULTS)/1_synth.odb
 spare-clock-fault:
 	mkdir -p $(CHECKS)/spare_clock_fault
@@ -437,7 +460,7 @@ spare-clock-fault:
 # inverter driving its module's buffer, counts exactly that inverter and the
 # tie cell holding its input with the standard cells instead of the spares,
 # both areas moving by theirs
-used-spare-fault: ODB = $(SPARES_RESULTS)/6_final.odb
+used-spare-fault: ODB = $(FINAL)/6_final.odb
 used-spare-fault:
 	mkdir -p $(CHECKS)/used_spare_fault
 	ODB=$(ODB) FAULT=used_spare OUT=$(CHECKS)/used_spare_fault/used_spare.odb $(OPENROAD) scripts/spare_fault.tcl \
@@ -469,7 +492,7 @@ used-spare-fault:
 # Inventory of the free spares: modules complete and incomplete, free cells
 # by type and the reach of each type by region, with used spares counted as
 # cells of the function and no bound
-spares-inventory: ODB = $(SPARES_RESULTS)/6_final.odb
+spares-inventory: ODB = $(FINAL)/6_final.odb
 spares-inventory:
 	mkdir -p $(CHECKS)
 	REACH_INVENTORY=1 REACH_DB=$(ODB) REACH_OUT=$(CHECKS)/spare_inventory.txt $(OPENROAD) scripts/spare_reach.tcl \

@@ -3,11 +3,10 @@ design = "design.json"
 patience = 8
 
 # Release 2.0: the whole RTL laid out from synthesis. The final database is
-# the spares stage's, after the timing ECO and the capture stage; -D
-# database=NAME reads another database of the variant's folder
-# (5_spares_placed for the placed spares before routing).
+# the routing repair's, after the timing ECO, the capture stage and the
+# spares stage; -D variant=spares reads the spares stage's.
 [vars]
-variant = "spares"
+variant = "repair"
 database = "6_final"
 
 [files]
@@ -15,8 +14,8 @@ synth = "build/flow/results/asap7/rme/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rme/$variant/$database.odb"
 gds = "build/flow/results/asap7/rme/$variant/6_final.gds"
 
-# The spares stage keeps the capture stage's ports, pins, outline,
-# placement, clock tree and logic. The spares are new cells whose inputs are
+# The spares stage and the routing repair keep the capture stage's ports,
+# pins, outline, placement, clock tree and logic. The spares are new cells whose inputs are
 # all tied, the flop's clock pin among them, so they add, move or resize no
 # cell of a clock tree and drive nothing.
 [frozen]
