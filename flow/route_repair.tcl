@@ -22,6 +22,7 @@ source [file join $root flow/free_sites.tcl]
 set eco_unwired 1
 set eco_cells {}
 
+read_corner SS
 read_db $::env(REPAIR_START)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
