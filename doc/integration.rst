@@ -14,8 +14,8 @@ What each port carries, and what each reset does at the ports, is defined
 in the Remap engine interface. The budgets are derived in the Remap engine
 specification. Unless another run is named, figures come from run route-7,
 a layout of release 1.1's RTL whose database passes every check of
-sign-off. The same figures of the final database are TBD(run release-2-2),
-and Known limits and open items lists what remains.
+sign-off. Figures of the final database come from run release-2-2, and
+Known limits and open items lists what remains.
 
 Pins
 ----
@@ -30,9 +30,8 @@ chains 0 to 3 are on the north edge, east of the command port.
 The table gives each bus, or each group of its bits, with the span of its
 pins along the edge, measured from the die's south-west corner (y on the
 west and east edges, x on the south and north edges). It is generated from
-the final database by ``scripts/pin_map.tcl``. The copy below is route-7's,
-and that of the final database is TBD(run release-2-2). Exact pin shapes
-are in the LEF abstract.
+the final database by ``scripts/pin_map.tcl``, here from that of run
+release-2-2. Exact pin shapes are in the LEF abstract.
 
 .. include:: pin_map.rst
 
@@ -268,8 +267,9 @@ The chip's own drop to the bumps comes on top of that. Sign-off's power
 figure for the whole block in the sustained workload of route-7 is 126.6 mW
 at TT, or 181 mA at 0.70 V. The 20 macros take 102.8 mW of it, the 74.8 mW
 that their models draw and the 28 mW that the sign-off configuration adds
-(3 mW for each ``fakeram_256x128`` and 1 mW for each other macro). The
-power and worst drop of the final database are TBD(run release-2-2).
+(3 mW for each ``fakeram_256x128`` and 1 mW for each other macro). On the
+final database of run release-2-2 the figures are 16.4 mV on ``VSS`` and
+14.7 mV on ``VDD`` (2.34% and 2.11%) and 126.9 mW.
 
 Scan
 ----
@@ -284,15 +284,14 @@ Scan
      - Output
    * - 0 to 3
      - Core
-     - TBD(run release-2-2), with the 50 registers of the
-       ``ECC_ERROR_ADDRESS`` log (1,984 each in route-7)
+     - 1,996 on chains 0 and 2, 1,997 on chains 1 and 3
      - North edge
-     - TBD(run release-2-2) (as shifted in at 1,984)
+     - As shifted in on chains 0 and 2, inverted on chains 1 and 3
    * - 4+N
      - Head N
-     - TBD(run release-2-2) (797 each in route-7)
+     - 797
      - Head N's edge
-     - TBD(run release-2-2) (inverted at 797)
+     - Inverted
 
 The scan flop has only an inverting output, so a chain of an odd number of
 registers returns its data inverted. Each ``scan_out`` is ANDed with
@@ -371,7 +370,7 @@ Counted at the ``clk_scan`` pin, a tester that moves ``scan_en`` between
 corner while the core's mean arrival stays under 300 ps at SS, since it is
 smaller at FF and TT. In run capture-1 it is 283.6 ps at SS, against
 route-7's 282.3 ps in the shift table above. On the final database it is
-TBD(run release-2-2).
+293.1 ps (run release-2-2, ``make views``).
 Every other input and output is timed in capture as in shift, with 2,500 ps
 of input and output delay and 0 ps of hold from the mean arrival of its
 domain.
@@ -412,8 +411,8 @@ can also change what a macro holds.
 Spare cells
 -----------
 
-The block holds TBD(run release-2-2) spare modules for later metal-only
-changes, TBD(run release-2-2) LVT cells in all, and every spare is free. A
+The block holds 209 spare modules for later metal-only changes, 2,926 LVT
+cells in all, and every spare is free (run release-2-2). A
 module is two ``INVx2``, a ``BUFx2``, two ``NAND2xp5``, two ``NOR2xp33``, an
 ``AOI21xp5``, an ``OAI21xp5``, an ``XOR2xp5``, an ``AND2x2`` and an
 ``SDFHx1``, held by a ``TIELOx1`` and a ``TIEHIx1``. Every spare carries no
@@ -489,8 +488,9 @@ a copy without that condition, as ``scripts/views_check.tcl`` does. With it,
 the views gave the same worst setup and hold slack as sign-off in ``func``
 and ``shift`` at all three corners, to within 0.01 ps (run record views:
 hand-off views of route-3). ``make views-check`` prints the worst slack of
-every mode and corner for that comparison. On the final database, in the
-three modes, the comparison is TBD(run release-2-2).
+every mode and corner for that comparison. On the final database of run
+release-2-2 the views give sign-off's worst setup and hold slack in all
+three modes at all three corners to within 0.01 ps.
 
 Make targets
 ------------
@@ -513,8 +513,8 @@ when either fails. The sign-off starts only once the flow has ended, so it
 never shares the machine with a detailed route (22.1 GB in the spares stage,
 run ecc-priority-2). A release run is ``make signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone with an empty build folder, so
-that sign-off applies the release bars. Its time from an empty build folder
-is TBD(run release-2-2).
+that sign-off applies the release bars. Release 2.0 has had no release run,
+so its time from an empty build folder is not measured.
 
 The test command, which CI runs, is ``make ci``. It runs ``signoff run
 signoff/rme_release_2.toml --only lock,design,bench,coverage,mutants``, then
@@ -680,19 +680,22 @@ Known limits and open items
    * - Item
      - Figure
    * - Sign-off of the final database
-     - TBD(run release-2-2) for ``signoff run signoff/rme_release_2.toml``
-       and ``make release-checks`` on the final database
+     - SIGNOFF PASS (29 checks) for ``signoff run signoff/rme_release_2.toml``
+       on the final database of run release-2-2, a development run; no
+       release run of release 2.0 has been made
    * - Setup slack at SS, functional mode
-     - TBD(run release-2-2). In route-7, +6.1 ps after the ECO, on the
-       ``u_cmd.head`` to ``u_owner.bank_wdata`` paths
+     - +6.30 ps (run release-2-2), on a slot's expiry check
+       (``u_seq.slots[3].u_slot.state`` to ``expiry_hit``); hold at FF
+       +4.91 ps in every mode
    * - Memories
      - Typical-only timing views, so every path through a macro is an estimate
    * - Memory layout
      - The kit ships none, so the GDS holds the four macro types as empty cells
    * - Scan capture
      - Timed at SS, FF and TT by sign-off on the final database. Worst
-       hold in capture and the capture stage's delay cells are
-       TBD(run release-2-2). In run capture-1 no path misses in capture,
+       hold in capture is +26.65 ps at SS, +4.91 ps at FF and +14.99 ps at
+       TT, and the capture stage added no delay cell (run release-2-2). In
+       run capture-1 no path misses in capture,
        and the worst hold is +25.7 ps at SS, +5.6 ps at FF and +12.5 ps at
        TT, on a scan hop inside a domain, the same path as in shift
    * - Spare cells
@@ -704,4 +707,4 @@ Known limits and open items
 In the mutant draws of runs error-log-1 and ecc-priority-1 two mutants
 survive (15, a slot's tag-register clock inverted at its gate, and 102 of
 the lease store, which no reachable state shows). The draw of ``make ci``
-on the whole RTL is TBD(run release-2-2).
+on the whole RTL leaves the same two (CI on commit 18979fd).

@@ -35,13 +35,58 @@ to 1.5 carry unchanged, and is laid out from synthesis.
 
 The RTL, bench and model of release 1.5 (1.1's with the patch sets of 1.2
 and 1.5) are now the sources in ``rtl/``, ``tb/`` and ``model/``, and ``ID``
-still reads 0x524D02ss. The two mends have their own bench cases, which fail
-on release 1.5's RTL (TBD), and each mend undone is a planted fault of
-``tests/cases/faults``. The configuration is ``signoff/rme_release_2.toml``,
+still reads 0x524D02ss. The two mends have their own bench cases in
+``+test=remap`` and ``+test=reset_head``. Each mend undone, which gives
+release 1.5's RTL for that fault, is a planted fault of
+``tests/cases/faults`` (``age_row_kept``, ``time_copy_head_reset``), and
+its run fails on it. The configuration is ``signoff/rme_release_2.toml``,
 with the same limits, three modes and a ``[frozen]`` table that holds the
 spares stage to the capture stage's database.
 
-TBD(run release-2-2)
+The layout keeps the outline fixed at RTL freeze, the floorplan, power
+grid, clock and scan structure and the flow of release 1.1, with the
+capture stage and the spares stage of releases 1.3 and 1.4 after the timing
+ECO, and a routing repair stage last. Run release-2-1 sized the outline
+from the new netlist, over the die-area limit, and was stopped. Run
+release-2-2 is the development run. Its spares stage keeps the sites under
+nets of more than 32 pins free as well, after a 39-pin net routed again
+over a spare left violations that two more routes could not clear, and the
+routing repair routes again the two nets of the one violation that
+sign-off's routing check read on the capture stage's database. Sign-off
+passes (SIGNOFF PASS, 29 checks, recorded in ``runs/signoff.csv``), and so
+does every own check. No release run has been made, so release 2.0 is not
+tagged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (ecc-priority-1)
+     - Release 2.0 (release-2-2)
+   * - Synthesized cells
+     - release 1.1's 50,902, with the ECO cells of 1.2
+     - 51,161
+   * - Setup at SS, func / shift / capture
+     - +6.85 / +54.71 / +2,618 ps
+     - +6.30 / +49.33 / +3,061 ps
+   * - Hold at FF, func / shift and capture
+     - +4.89 / +5.93 ps
+     - +4.91 / +4.91 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 324 ps, 52 ps
+     - 345.4 ps, 51.8 ps
+   * - Standard cells, utilization
+     - 58.08% with 17 used spares
+     - 58,282 cells, 9,031.3 um2, 58.2%
+   * - Spares
+     - 205 modules, 17 used, 2,853 free
+     - 209 modules, 2,926 free
+   * - Hold buffers
+     - 2.42% (2,134 cells)
+     - 2.49% (2,204 cells)
+   * - IR drop, power at TT
+     - 2.32%, 126.67 mW
+     - 2.34%, 126.87 mW
 
 Release 1.5: ECC record priority and ID revision 0x02
 -----------------------------------------------------

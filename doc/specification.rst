@@ -77,7 +77,7 @@ nearest 50,000, so ``REMAP_SLOTS`` is 6. Release 1.1's RTL synthesizes to
 9,998 um2 the macros by their Liberty areas (their LEF outlines cover
 10,206 um2; run records Slot count and frozen netlist, and Area growth).
 The netlist that ``make signoff`` lays out, with the error address log,
-comes to TBD(run release-2-2) cells and TBD(run release-2-2) um2.
+comes to 51,161 cells and 17,356 um2 (run release-2-2).
 
 .. list-table::
    :header-rows: 1
@@ -1480,7 +1480,11 @@ limit. The stage therefore times the capture stage's database first and
 keeps the sites under the wires of the critical nets free of spares: every
 net of a path within 30 ps of setup at SS or 15 ps of hold at FF, in any of
 the three modes, and every net within 20% of its slew or load limit at SS
-(4,402 nets in run spares-1).
+(4,402 nets in run spares-1). Every net of more than 32 pins keeps its
+sites free as well, so that no large net is routed again. In run
+release-2-2 a 39-pin net routed again over a spare met a held wire beside
+its new path with five markers on M2 that the router could not clear,
+and the rule added 460 nets to that run's 4,272 (209 modules there).
 
 The flop's ``D``, ``SE`` and ``SI`` pins are on M2, and an M2 wire end needs
 31 nm of clear track ahead of it (the end-of-line keep-out). The router

@@ -307,3 +307,13 @@ of the last whole sign-off run, as ``signoff run --record`` wrote them.
      - 0
      -
      -
+   * - `release-2-2 <release-2-2.rst>`_
+     - release 2.0 from synthesis to the routing repair, development build;
+       SIGNOFF PASS (29 checks) and every own check
+     - +6.3 (+49.3 shift, +3,061 capture)
+     - 0
+     - +4.9 (+4.9 shift, +4.9 capture)
+     - 0
+     - 0 (sign-off)
+     - 58,282 cells, 9,031.3 um2 of standard cells, 58.2%; 2,926 free
+       spares (259.0 um2)

@@ -59,6 +59,21 @@ rme_error_log,setup_slack_ns,0.006111
 rme_error_log,synth_cells,51169
 rme_error_log,timed_endpoints,52458
 rme_error_log,wire_length_um,579424
+rme_release_2,bench_copy_beats_per_kcycle,994
+rme_release_2,bench_lookup_latency_cycles,5
+rme_release_2,cell_area_um2,9290.32
+rme_release_2,core_area_um2,33059.6
+rme_release_2,die_area_um2,33861
+rme_release_2,excepted_endpoints,22853
+rme_release_2,exceptions,20
+rme_release_2,hold_slack_ns,0.004913
+rme_release_2,max_delays_ns,11.176
+rme_release_2,period_ns,1.176
+rme_release_2,power_mw,126.874
+rme_release_2,setup_slack_ns,0.006295
+rme_release_2,synth_cells,51141
+rme_release_2,timed_endpoints,90527
+rme_release_2,wire_length_um,583628
 rme_spares,bench_copy_beats_per_kcycle,994
 rme_spares,bench_lookup_latency_cycles,5
 rme_spares,cell_area_um2,9250.76
