@@ -441,8 +441,8 @@ stage's database (``build/reports/spares.png``).
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database (the spares stage's,
-``VIEWS_FINAL``) into ``build/views`` and then reads them back with ``make
+``make views`` builds the views from the final database (the routing
+repair's, ``VIEWS_FINAL``) into ``build/views`` and then reads them back with ``make
 views-check``. It runs the flow first if the final database is not yet
 built. None of the views is committed. Each corner and each mode is written
 in an OpenROAD session of its own, because a timing model written with
@@ -503,9 +503,10 @@ inputs or an earlier stage's key change. A flow stage runs at 8 threads.
 ``make signoff`` lays the block out from synthesis in one chain: synthesis,
 floorplan, placement, clock tree, routing, the timing ECO in ``func`` and
 ``shift`` (flow variant ``eco``), the capture stage on the timing ECO's
-database (flow variant ``capture``) and the spares stage on the capture
-stage's database (flow variant ``spares``, the final database), with the
-bump sources written from the floorplan. It then runs ``signoff run -j 8
+database (flow variant ``capture``), the spares stage on the capture
+stage's database (flow variant ``spares``) and the routing repair on the
+spares stage's database (flow variant ``repair``, the final database), with
+the bump sources written from the floorplan. It then runs ``signoff run -j 8
 signoff/rme_release_2.toml`` (``SIGNOFF_CORES``), every check in ``func``,
 ``shift`` and ``capture`` at every corner, and then ``make release-checks``
 on the same database, which runs even when sign-off fails. The target fails
@@ -580,8 +581,13 @@ signoff/rme_release_2.toml --only lock,design,bench,coverage,mutants``, then
    * - ``spares``
      - The spares stage, with the spare modules placed and their nets
        routed, timing checked in three modes and its GDS (flow variant
-       ``spares``, the final database)
+       ``spares``)
      - The capture stage's database
+   * - ``repair``
+     - The routing repair: the nets of ``flow/route_repair.txt`` routed
+       again with every other net held, timing checked in three modes and
+       its GDS (flow variant ``repair``, the final database)
+     - The spares stage's database, ``flow/route_repair.txt``
    * - ``spares-plan``
      - The modules placed without routing, and the plan (counts by region,
        reach by type, nets to route)
@@ -651,7 +657,7 @@ signoff/rme_release_2.toml --only lock,design,bench,coverage,mutants``, then
      - Standard-cell area by class and stage
      - The stage databases of the variant ``base``
 
-``eco-run``, ``capture-run`` and ``spares-run`` are the bodies of those three
+``eco-run``, ``capture-run``, ``spares-run`` and ``repair-run`` are the bodies of those four
 stages, and run them without looking at the stage's key.
 
 The checks of the project's own scripts on small cases are in

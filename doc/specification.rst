@@ -1568,10 +1568,18 @@ held nets over spares from a global route of the nets without wires with
 every other net held, and moves a spare to other free sites of its region
 when the router cannot reach its pins. The timing ECO's script then checks
 ``func``, ``shift`` and ``capture`` at SS, FF and TT and puts the fill back,
-and the flow writes the GDS. This is the final database, which sign-off,
-the hand-off views and the own checks read. No path of the function gains a
-cell, so every timing figure should repeat the capture stage's within the
-noise of extraction.
+and the flow writes the GDS. No path of the function gains a cell, so
+every timing figure should repeat the capture stage's within the noise of
+extraction.
+
+The routing repair (``flow/route_repair.tcl``) then routes again, from a
+global route with every other net held, the nets that
+``flow/route_repair.txt`` lists: those of a routing violation that
+sign-off's routing check reads and the router's own count does not (one
+Corner Spacing marker on M3 between two nets in run release-2-2). The
+timing ECO's script checks the three modes again and the flow writes the
+GDS. This is the final database, which sign-off, the hand-off views and the
+own checks read.
 
 ``signoff/rme_release_2.toml`` signs the final database off in the three
 modes, with a ``[frozen]`` table against the capture stage's database that

@@ -8,7 +8,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set limit_share 0.03
 # Modes of the repair: func and shift, and capture as well where a stage sets
-# ECO_MODES (release 1.3's)
+# ECO_MODES (the capture, spares and repair stages)
 set modes [concat {*}[lmap mode [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : {func shift}}] {
   list $mode constraints/$mode.sdc
 }]]
@@ -754,10 +754,10 @@ proc stronger {master} {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 hold_setup $block
-# A functional ECO's database is repaired without the incremental global
+# A later stage's database is repaired without the incremental global
 # route: changed cells go to free sites and their nets are routed from a
-# global route of the nets without wires (route_unwired). Release 1.1's own
-# run keeps the incremental route.
+# global route of the nets without wires (route_unwired). The timing ECO's
+# own run keeps the incremental route.
 set eco_unwired [expr {[info exists ::env(ECO_ROUTE_UNWIRED)] && $::env(ECO_ROUTE_UNWIRED)}]
 if {$eco_unwired} {
   source [file join [file dirname $script] free_sites.tcl]
