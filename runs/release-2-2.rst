@@ -104,4 +104,56 @@ three modes then found nothing to repair. Its database is the final one.
 Sign-off
 --------
 
-TBD
+``signoff run -j 8 --record signoff/rme_release_2.toml`` on the final
+database, 15:56 to 16:21::
+
+   PASS  frozen       8 of 8 items passed, 126 s
+   PASS  slack        63 of 63 items passed, 210 s
+   PASS  routing      5 of 5 items passed, 656 s
+   PASS  mutants      2 of 2 items passed, 1359 s
+   SIGNOFF PASS rme_release_2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (ecc-priority-1)
+     - Release 2.0 (release-2-2)
+   * - Setup at SS, func / shift / capture
+     - +6.85 / +54.71 / +2,618.28 ps
+     - +6.30 / +49.33 / +3,061.2 ps
+   * - Hold at FF, func / shift / capture
+     - +4.89 / +5.93 / +5.93 ps
+     - +4.91 / +4.91 / +4.91 ps
+   * - Worst setup path at SS, func
+     - ``u_cmd.head`` to ``u_owner.bank_wdata``
+     - a slot's ``state`` to its ``expiry_hit``
+   * - IR drop, VSS / VDD
+     - 2.32% / 2.10%
+     - 2.34% / 2.11%
+   * - Power at TT
+     - 126.67 mW
+     - 126.87 mW
+   * - Coverage, lines / branches
+     - 99.77% / 99.52%
+     - 99.77% / 99.52%
+   * - Mutants, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20 (15 and 102 survive)
+
+``make release-checks`` on the same database passes: scan shift through
+all eight chains (1,996, 1,997, 1,996, 1,997 and 797 on each head), reset X
+(29 outputs), clock report (``clk_core`` skew 51.8 ps and insertion 345.4
+ps at SS, heads up to 21.3 ps and 184.9 ps), area (SLVT 7.0%, 2,926 spares
+all LVT), hold report (2.49%, 2,204 cells, in three modes at three
+corners), floorplan check (53.13% at the start, 58.19% final), capture
+outside the chains, spare reach, inventory (209 complete modules, all
+free), exceptions report, and the bench against its eight planted faults.
+Each planted fault of the checks is caught. ``make views`` (15:56 to
+16:11) reads back sign-off's worst setup and hold slack in three modes at
+three corners to within 0.01 ps. CI (``.ci/run`` on a fresh clone, empty
+HOME) passed on commit ba1f073 in 13 minutes.
+
+Not run: a release run from an empty build folder (the spares stage and
+the routing repair ran after the earlier stages here), ``signoff run
+--release``, the protocol models, the area-growth report.
